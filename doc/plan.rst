@@ -240,11 +240,15 @@ Pin counts
      - Ports
      - Pins
      - Track supply
-   * - partition spine edge (130 um, M4 at 48 nm, M2 at 36 nm)
+   * - partition spine edge, lane band stretch (51 um, M4 at 48 nm)
      - samples 75, settings 20, state access 143 in and 129 out, results 82,
-       scan 5, clock and reset 2
-     - 456
-     - 2,700 M4 tracks, one pin in 6
+       scan 5, reset 1
+     - 455
+     - 1,060 M4 tracks, one pin in 2.3
+   * - partition spine edge, mid-height
+     - ``clk_core``
+     - 1
+     - one M4 track
    * - top bottom edge (446 um, M5 and M7)
      - ``in_*`` 518, ``clk_core``, ``rst_core_n``
      - 520
@@ -265,16 +269,26 @@ Partition
 ~~~~~~~~~
 
 The master has its spine edge on the left.
-A port strip about 10 um wide runs up that edge and holds the boundary
-registers of ``pnt_lanes``, so the pins spread over the whole edge on M4 (M2
-where needed), and the clock tap sits at mid-height.
 Each pipe is a column of its two SRAMs with their pin edges facing each other
-(the even bank flipped ``MY``, the odd bank ``R0``) and the pipe logic in the
-16 um channel between them.
-The four columns stand side by side from the port strip outwards, flush with
-the top edge, so that a band about 45 um tall along the bottom carries the
-lanes from the strip to the pipes.
+(the even bank flipped ``MY``, the odd bank ``R0``) across an 18 um channel.
+The four columns stand side by side from a 10 um port strip outwards, flush
+with the top edge, so that a band 52 um tall along the bottom, the lane band,
+carries the lanes from the strip to the pipes.
 The partition routes on M1 to M5.
+
+The SRAMs block M1 to M4, so over them only M5 runs, and it runs vertically.
+The channels and the part of the port strip beside the SRAMs are therefore
+dead ends that meet only in the lane band.
+Our first layout placed the pipe logic in the channels and spread the pins
+over the whole edge, and its global route overflowed by some 17,600 tracks
+over the SRAMs: every net between two channels, or between a channel and a
+pin beside the SRAMs, was laid straight across them (run record "Partition
+global route over the SRAMs").
+All cells now stand in the lane band and the port strip below the SRAMs, and
+the channels carry only the SRAM pins' wires down to it.
+Every signal pin is on M4 along the lane band's 51 um of the edge, inputs
+below outputs, and the clock tap alone sits at mid-height.
+The lane band then holds the whole logic at about 54% of its area.
 
 Top
 ~~~
@@ -452,3 +466,18 @@ fails on ASAP7.
 Chains are stitched by location, and no chain ends on a synchronizer's first
 stage.
 Scan shift runs at 100 MHz.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 5b71b24, the first commit of the
+full design.
+The placed, clock-tree and global-route runs since then asked for no change
+to it: the partition meets setup and hold after its clock tree and global
+route, and the top's misses lie in the spine wiring, the clock trees and the
+scan links, which the flow owns.
+From here on an RTL change needs a reason from a timing or sign-off report, a
+review finding or a failing test, and that reason goes in the commit message
+and the run record.
+Line and branch coverage of the testbench on the frozen RTL is 100% (run
+coverage-ae22e42), and CI repeats the coverage check on every change.

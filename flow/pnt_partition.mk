@@ -62,18 +62,19 @@ $(eval $(call pnt_partition_stage,macros,floorplan,,$(pnt_partition_build)/floor
 $(eval $(call pnt_partition_stage,pins,macros,,$(pnt_partition_build)/macros.odb))
 $(eval $(call pnt_partition_stage,pdn,pins,,$(pnt_partition_build)/pins.odb))
 $(eval $(call pnt_partition_stage,scan,pdn,flow/scripts/scan_swap.tcl,$(pnt_partition_build)/pdn.odb))
-$(eval $(call pnt_partition_stage,place,scan,constraints/pnt_partition.func.sdc flow/pnt_partition/regions.tcl,$(pnt_partition_build)/scan.odb))
+$(eval $(call pnt_partition_stage,place,scan,constraints/pnt_partition.func.sdc flow/pnt_partition/regions.tcl flow/pnt_partition/fanout.tcl,$(pnt_partition_build)/scan.odb))
 
 # scan chains through clock tree, routing and hand-off views
-pnt_partition_scripts := flow/pnt_partition/regions.tcl flow/pnt_partition/reports.tcl \
+pnt_partition_scripts := flow/pnt_partition/regions.tcl flow/pnt_partition/fanout.tcl flow/pnt_partition/reports.tcl \
   constraints/pnt_partition.func.sdc
 
-.PHONY: pnt_partition-chains pnt_partition-cts pnt_partition-grt pnt_partition-route pnt_partition-gds
+.PHONY: pnt_partition-chains pnt_partition-cts pnt_partition-grt pnt_partition-route pnt_partition-eco pnt_partition-gds
 .PHONY: pnt_partition-views pnt_partition
 pnt_partition-chains: $(pnt_partition_build)/chains.odb
 pnt_partition-cts: $(pnt_partition_build)/cts.odb
 pnt_partition-grt: $(pnt_partition_build)/grt.odb
 pnt_partition-route: $(pnt_partition_build)/route.odb
+pnt_partition-eco: $(pnt_partition_build)/eco.odb
 pnt_partition-gds: $(pnt_partition_build)/final.gds
 pnt_partition-views: $(pnt_partition_build)/views/pnt_partition.lef
 pnt_partition: pnt_partition-gds pnt_partition-views
@@ -82,6 +83,7 @@ $(eval $(call pnt_partition_stage,chains,place,$(pnt_partition_scripts),$(pnt_pa
 $(eval $(call pnt_partition_stage,cts,chains,$(pnt_partition_scripts),$(pnt_partition_build)/chains.odb))
 $(eval $(call pnt_partition_stage,grt,cts,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl,$(pnt_partition_build)/cts.odb))
 $(eval $(call pnt_partition_stage,route,grt,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl,$(pnt_partition_build)/grt.odb))
+$(eval $(call pnt_partition_stage,eco,route,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl,$(pnt_partition_build)/route.odb))
 
 # GDS: the routed DEF streamed by KLayout with the platform's layer map, the
 # kit's cells merged in. The platform has no layout of the SRAM, which stays
@@ -93,11 +95,11 @@ pnt_partition_lefs := $(pnt_partition_platform)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(pnt_partition_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(pnt_partition_platform)/lef/fakeram_256x128.lef
 
-$(pnt_partition_stamps)/gds: $(pnt_partition_stamps)/route pnt_partition-always
+$(pnt_partition_stamps)/gds: $(pnt_partition_stamps)/eco pnt_partition-always
 	@sh flow/scripts/stamp.sh $@ "$$(klayout -v) $(pnt_partition_cell_gds) $(pnt_partition_lefs)" \
-	  $(pnt_partition_stamps)/route
+	  $(pnt_partition_stamps)/eco
 
-$(pnt_partition_build)/final.gds: $(pnt_partition_stamps)/gds $(pnt_partition_build)/route.odb
+$(pnt_partition_build)/final.gds: $(pnt_partition_stamps)/gds $(pnt_partition_build)/eco.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(pnt_partition_platform)/KLayout/asap7.lyt \
 	  --output $(pnt_partition_build)/klayout.lyt --lef-files $(pnt_partition_lefs) \
 	  --reference-dir $(pnt_partition_build)
@@ -111,11 +113,11 @@ $(pnt_partition_build)/final.gds: $(pnt_partition_stamps)/gds $(pnt_partition_bu
 pnt_partition_views := $(addprefix $(pnt_partition_build)/views/pnt_partition,.lef .v \
   $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
 
-$(pnt_partition_stamps)/views: $(pnt_partition_stamps)/route pnt_partition-always
-	@sh flow/scripts/stamp.sh $@ "$$(openroad -version)" $(pnt_partition_stamps)/route \
+$(pnt_partition_stamps)/views: $(pnt_partition_stamps)/eco pnt_partition-always
+	@sh flow/scripts/stamp.sh $@ "$$(openroad -version)" $(pnt_partition_stamps)/eco \
 	  flow/pnt_partition/settings.tcl flow/pnt_partition/views.tcl constraints/pnt_partition.func.sdc
 
-$(pnt_partition_views) &: $(pnt_partition_stamps)/views $(pnt_partition_build)/route.odb
+$(pnt_partition_views) &: $(pnt_partition_stamps)/views $(pnt_partition_build)/eco.odb
 	mkdir -p $(pnt_partition_build)/views
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(pnt_partition_openroad) flow/pnt_partition/views.tcl \

@@ -3,6 +3,7 @@
 source flow/pnt_partition/settings.tcl
 source flow/scripts/views.tcl
 source flow/pnt_partition/regions.tcl
+source flow/pnt_partition/fanout.tcl
 source flow/pnt_partition/reports.tcl
 read_db $build/place.odb
 set db [ord::get_db]
@@ -106,43 +107,7 @@ dict for {name net} $ties {
   incr removed_ties
 }
 
-# Scan enable tree. Repair alone strings buffers along one Steiner tree,
-# so the enable pins are split four ways by location, again and again down
-# to groups that one buffer drives.
-set leaf_size 32
-set leaf_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
-set node_buffer [$db findMaster BUFx8_ASAP7_75t_L]
-set tree_buffers 0
-proc enable_tree {input loads} {
-  global block leaf_size leaf_buffer node_buffer tree_buffers
-  set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
-  set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
-  set master [expr {[llength $loads] <= $leaf_size ? $leaf_buffer : $node_buffer}]
-  set buffer [odb::dbInst_create $block $master scan_enable_buffer_$tree_buffers]
-  set output [odb::dbNet_create $block scan_enable_$tree_buffers]
-  incr tree_buffers
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $buffer setPlacementStatus PLACED
-  if {$master eq $leaf_buffer} {
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    return
-  }
-  set points [lsort -integer -index 1 [lmap load $loads x $xs y $ys {list $load $x $y}]]
-  set half [expr {[llength $points] / 2}]
-  foreach side [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
-    set side [lsort -integer -index 2 $side]
-    set quarter [expr {[llength $side] / 2}]
-    foreach group [list [lrange $side 0 [expr {$quarter - 1}]] [lrange $side $quarter end]] {
-      if {[llength $group]} { enable_tree $output [lmap point $group {lindex $point 0}] }
-    }
-  }
-}
+# scan enable tree
 # The clock gates' test enables join the tree, and the buffers that fed them
 # alone go.
 set enable_pins [lmap iterm [$scan_en_net getITerms] {
@@ -151,7 +116,7 @@ set enable_pins [lmap iterm [$scan_en_net getITerms] {
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend enable_pins [$inst findITerm SE] }
 }
-enable_tree $scan_en_net $enable_pins
+fanout_tree $scan_en_net $enable_pins scan_enable
 set removed_buffers 0
 set unloaded 1
 while {$unloaded} {

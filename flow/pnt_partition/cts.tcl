@@ -30,8 +30,11 @@ foreach inst [$block getInsts] {
 # tree
 set root_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree goes without non-default rules: double-spaced clock wires crowd
+# the channels, and the global router's fallback for them repeats its whole
+# congestion loop once for each such net.
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets
+  -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
 
 # The tree builder puts its roots at the centre of their sinks, which leaves
 # the port's driving cell on the trunk wire. The roots go next to the pin.
@@ -44,10 +47,18 @@ foreach iterm [[$clock_port getNet] getITerms] {
   incr offset $row_height
 }
 
-# Each SRAM takes a buffer of its own, driven from the ungated tree at the
-# level of the clock gates, on the net whose driver is nearest its clock
-# pin. Its clock then comes before that of the gated registers that feed it,
-# which eases the 50 ps hold of its inputs.
+join_regions
+detailed_placement
+
+# Each SRAM takes a buffer of its own, driven from the ungated tree on the
+# nearest net that is early enough, so that its clock comes about 60 ps
+# before the registers' mean. That eases the 50 ps hold of its inputs, and
+# its outputs have the time to spare.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies [lsort -real [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]]
+set sram_lead 60
+set sram_target [expr {[lindex $latencies [expr {[llength $latencies] / 2}]] - $sram_lead}]
 proc ungated_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -60,23 +71,22 @@ proc ungated_nets {net} {
   }
   return $found
 }
-set gate_nets {}
+
+# A buffer and its wire to the pin take about 30 ps.
+set early_nets {}
 foreach net [ungated_nets [lindex $srams 1]] {
   set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
   if {$driver eq ""} continue
-  foreach term [$net getITerms] {
-    if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
-      lappend gate_nets [list $net [[$driver getInst] getBBox]]
-      break
-    }
-  }
+  set inst [$driver getInst]
+  set arrival [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  if {$arrival <= $sram_target - 30} { lappend early_nets [list $net [$inst getBBox]] }
 }
-set sram_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set sram_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 set index 0
 foreach {sram net} $srams {
   set pin [[$sram findITerm clk] getBBox]
   set best ""
-  foreach entry $gate_nets {
+  foreach entry $early_nets {
     lassign $entry net box
     set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
@@ -111,7 +121,7 @@ set_false_path -setup -from [get_ports scan_en]
 # Hold is repaired with a margin for the top's flat timing, which reads
 # hold inside a partition a few picoseconds worse than the partition alone.
 set hold_margin 8
-repair_timing -setup -hold -skip_buffer_removal -hold_margin $hold_margin -verbose
+repair_timing -setup -hold -hold_margin $hold_margin -verbose
 
 join_regions
 detailed_placement

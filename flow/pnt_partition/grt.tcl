@@ -18,15 +18,23 @@ set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# The platform's adjustment, on the layers this block routes on
-set_global_routing_layer_adjustment $signal_layers 0.25
-
-proc route_congestion {file} {
-  tee -variable text -quiet [list global_route -congestion_report_file $file -allow_congestion -verbose]
-  return $text
+# Every net between the lane band and a channel turns upwards at the
+# channel's mouth, 18 um wide, so the vertical layers keep only 10% of
+# their tracks in reserve there. The horizontal ones keep the platform's 25%.
+foreach {layer adjustment} {M2 0.25 M3 0.10 M4 0.25 M5 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-proc total_overflow {text} {
-  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} { error "no congestion table in the router's report" }
+
+# The incremental routes report no table, so their overflow is summed
+# from the congested cells that they write out.
+proc total_overflow {text file} {
+  if {[regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} { return $overflow }
+  set overflow 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $channel]] { incr overflow $count }
+    close $channel
+  }
   return $overflow
 }
 
@@ -35,10 +43,30 @@ corridor_feet
 join_regions
 detailed_placement
 
-# global route
+# global route, its extra passes bounded to about half an hour
 pin_access
-set congestion [route_congestion $reports/grt_congestion.rpt]
-set overflow [total_overflow $congestion]
+tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion.rpt \
+  -congestion_iterations 30 -allow_congestion -verbose]
+set initial_overflow [total_overflow $congestion $reports/grt_congestion.rpt]
+set report [open $reports/grt_overflow.txt w]
+puts $report $congestion
+close $report
+set picture $reports/grt_congestion.png
+set picture_congestion 1
+gui::show "source flow/pnt_partition/picture.tcl" false
+
+# Repair on a congested route is wasted, and detailed routing starts only
+# from a route without overflow, so a congested route stops the stage here
+# with its reports.
+if {$initial_overflow > 0} {
+  estimate_parasitics -global_routing
+  stage_reports grt
+  set summary [open $reports/grt_summary.txt a]
+  puts $summary "global route overflow      $initial_overflow"
+  close $summary
+  write_db $build/grt_congested.odb
+  error "global route leaves $initial_overflow overflow"
+}
 
 # electrical and timing repair with routed parasitics
 estimate_parasitics -global_routing
@@ -50,32 +78,23 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 
 estimate_parasitics -global_routing
 set hold_margin 8
-repair_timing -setup -hold -skip_buffer_removal -hold_margin $hold_margin -verbose
+repair_timing -setup -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 join_regions
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+file delete $reports/grt_congestion_repair_timing.rpt
+tee -variable congestion [list global_route -end_incremental -verbose \
+  -congestion_report_file $reports/grt_congestion_repair_timing.rpt]
+set overflow [total_overflow $congestion $reports/grt_congestion_repair_timing.rpt]
 check_placement -verbose
 global_connect
-
-# congestion after the repairs
-set congestion [route_congestion $reports/grt_congestion.rpt]
-set overflow [total_overflow $congestion]
-set report [open $reports/grt_overflow.txt w]
-puts $report $congestion
-close $report
 
 estimate_parasitics -global_routing
 stage_reports grt
 set summary [open $reports/grt_summary.txt a]
-puts $summary "global route overflow      $overflow"
+puts $summary "global route overflow      $initial_overflow first, $overflow after the repairs"
 close $summary
 
-set picture $reports/grt_congestion.png
-set picture_congestion 1
-gui::show "source flow/pnt_partition/picture.tcl" false
-
-# Detailed routing starts only from a route without overflow.
 if {$overflow > 0} {
   write_db $build/grt_congested.odb
   error "global route leaves $overflow overflow"

@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 set pipes [dict size $banks]
 
 # The columns fill the width beside the port strip, each a whole number of
-# sites wide. What is left after the SRAMs goes to the channels, which hold
-# the pipe logic.
+# sites wide. What is left after the SRAMs goes to the channels, which carry
+# the SRAM pins' wires.
 set site [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
 set strip_box [lindex [[$block findRegion port_strip] getBoundaries] 0]
 set strip_edge [ord::dbu_to_microns [$strip_box xMax]]
@@ -45,25 +45,19 @@ for {set pipe 0} {$pipe < $pipes} {incr pipe} {
   place_macro -macro_name [dict get $banks $pipe odd] -location "[expr {$x + $odd_offset}] $y" -orientation R0 -exact
 }
 
-# Each pipe's logic is fenced to its own column, the channel and the lane
-# band under it. The channels meet only in the lane band, so a pipe's cell in
-# the next channel would reach its SRAMs by a detour down and up again. The
-# placers keep every other cell out of a fence, so a shared band along the
-# bottom edge is left for the rest of the lanes' logic. The SRAMs join their
-# pipe's group, because the global placer sees only the group's own cells
-# inside a fence.
-set shared_band 6.48
-for {set pipe 0} {$pipe < $pipes} {incr pipe} {
-  set x [expr {$strip_edge + $pipe * $column_width}]
-  set region [odb::dbRegion_create $block pipe_$pipe]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $x] [expr {[$core yMin] + [ord::microns_to_dbu $shared_band]}] \
-    [ord::microns_to_dbu [expr {$x + $column_width}]] [$core yMax]
-  odb::dbGroup_create $region pipe_$pipe
-}
-foreach inst [$block getInsts] {
-  if {[regexp {^gen_pipe\\?\[(\d+)\\?\]\.u_pipe/} [$inst getName] -> pipe]} {
-    [$block findGroup pipe_$pipe] addInst $inst
+# No cell stands above the lane band. M2 and M4, the horizontal layers of
+# this block, are blocked over the SRAMs, so the channels between the
+# columns are dead ends that meet only in the lane band: a cell placed in a
+# channel talks to the next channel by a detour down and up again, which
+# the global router does not find (run record "Partition global route over
+# the SRAMs"). The channels carry only the SRAM pins' wires down to the lane
+# band, and the rows above it go.
+set lane_top [ord::microns_to_dbu [expr {$y - $macro_halo}]]
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $lane_top} {
+    odb::dbRow_destroy $row
+    incr removed_rows
   }
 }
 
@@ -73,8 +67,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set report [open $build/reports/macros.txt w]
 puts $report "channel width (um)    [format %.3f [expr {$odd_offset - $sram_width}]]"
 puts $report "lane band height (um) [format %.3f $y]"
-for {set pipe 0} {$pipe < $pipes} {incr pipe} {
-  puts $report [format "pipe %d region cells     %d" $pipe [llength [[$block findGroup pipe_$pipe] getInsts]]]
+puts $report "rows removed above it $removed_rows"
+foreach group [$block getGroups] {
+  puts $report [format "%-21s %d cells" "[$group getName] fence" [llength [$group getInsts]]]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue

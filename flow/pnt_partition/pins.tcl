@@ -12,8 +12,12 @@ set track_offset [ord::dbu_to_microns $track_offset]
 set track_pitch [ord::dbu_to_microns $track_pitch]
 set pin_width [ord::dbu_to_microns [$layer getWidth]]
 
-# Inputs come up the spine and take the lower half of the edge, outputs
-# continue up it from the upper half. Ports are grouped by prefix and keep
+# Every signal pin faces the lane band, the only part of the block where the
+# horizontal layers run, so that no port net climbs the port strip beside
+# the SRAMs (run record "Partition global route over the SRAMs"). Inputs
+# come up the spine and take the lower part of that stretch, outputs the
+# upper part. The clock tap alone stays at mid-height. Ports are grouped
+# by prefix and keep
 # their bus order within a group.
 set groups {input {scan_ rst_ par_ sta_ smp_} output {res_ sta_ scan_}}
 set ports {}
@@ -37,14 +41,16 @@ set clock_y [expr {$track_offset + round(($height / 2 - $track_offset) / $track_
 place_pin -pin_name clk_core -layer $pin_layer -location "[expr {$pin_length / 2}] $clock_y" \
   -pin_size "$pin_length $pin_width" -force_to_die_boundary
 
-# Each half is filled evenly, with a clearance around the clock pin.
-foreach direction {input output} low [list 0 [expr {$clock_y + $clock_clearance}]] \
-    high [list [expr {$clock_y - $clock_clearance}] $height] {
-  set names [dict get $ports $direction]
-  set step [expr {($high - $low) / [llength $names]}]
-  set index 0
-  foreach name $names {
-    set y [expr {$low + ($index + 0.5) * $step}]
+# The lane band's stretch of the edge is filled evenly, inputs first.
+set lane_top [ord::dbu_to_microns [lindex [lsort -integer -decreasing [lmap row [$block getRows] {[$row getBBox] yMax}]] 0]]
+set names [concat [dict get $ports input] [dict get $ports output]]
+set step [expr {$lane_top / [llength $names]}]
+if {$step < 2 * $track_pitch} { error "[llength $names] pins do not fit the lane band's [format %.1f $lane_top] um at two tracks a pin" }
+if {$clock_y - $clock_clearance < $lane_top} { error "the clock pin stands inside the lane band's stretch of the edge" }
+set index 0
+foreach direction {input output} {
+  foreach name [dict get $ports $direction] {
+    set y [expr {($index + 0.5) * $step}]
     set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
     place_pin -pin_name $name -layer $pin_layer -location "[expr {$pin_length / 2}] $y" \
       -pin_size "$pin_length $pin_width" -force_to_die_boundary

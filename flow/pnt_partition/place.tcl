@@ -3,6 +3,7 @@
 source flow/pnt_partition/settings.tcl
 source flow/scripts/views.tcl
 source flow/pnt_partition/regions.tcl
+source flow/pnt_partition/fanout.tcl
 read_db $build/scan.odb
 set block [ord::get_db_block]
 read_sdc constraints/$design.func.sdc
@@ -16,16 +17,18 @@ set_dont_use $dont_use
 # global placement
 global_placement -timing_driven -density $place_density
 
-# Electrical repair, with a buffer at the foot of each dead-end corridor
-# that a net spans. The buffers that timing-driven placement kept ignore
-# the corridors, and would string a net through one, so they go first and
-# the repair buffers the split nets afresh.
+# Electrical repair, with a buffer tree for each net of more than 48 loads
+# and a buffer at the foot of each dead-end corridor that a net spans. The
+# buffers that timing-driven placement kept ignore the corridors, and would
+# string a net through one, so they go first and the repair buffers the
+# split nets afresh.
 set placement_buffers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^place\d+$} [lindex [split [$inst getName] /] end]]} { lappend placement_buffers [$inst getName] }
+foreach cell [get_cells -hierarchical *] {
+  if {[regexp {(^|/)place\d+$} [get_full_name $cell]]} { lappend placement_buffers $cell }
 }
 if {[llength $placement_buffers]} { remove_buffers {*}$placement_buffers }
 buffer_ports
+fanout_trees 48
 corridor_feet
 estimate_parasitics -placement
 repair_design

@@ -2,27 +2,37 @@
 
 # Port, clock, repair and hold buffers join no group, and the placers keep
 # them out of every fence. Each one that lands inside a fence joins that
-# fence's group before legalization, or it is pushed out past the SRAMs. One
-# left over an SRAM or beside the core joins the nearest fence.
+# fence's group before legalization, or it is pushed out past the SRAMs.
+# One that the repair left above the lane band outside a fence, over an
+# SRAM or in its halo, first drops into the lane band below, since no
+# horizontal layer crosses an SRAM; one beside the core joins the nearest
+# fence. The rest stay in the lane band under the SRAMs.
 proc join_regions {} {
   set block [ord::get_db_block]
   set fences {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] { lappend fences [list $box [lindex [$region getGroups] 0]] }
   }
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
-  }
   set core [$block getCoreArea]
+  set lane_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set lane_top [expr {min($lane_top, [[$inst getBBox] yMin])}] }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
-    set outside [expr {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]}]
-    foreach box $macros {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set outside 1 }
+    set fenced 0
+    foreach fence $fences {
+      set box [lindex $fence 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set fenced 1 }
     }
+    if {!$fenced && $y > $lane_top - 2 * $row_height} {
+      set y [expr {$lane_top - 6 * $row_height}]
+      $inst setLocation $x $y
+    }
+    set outside [expr {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]}]
     set nearest ""
     foreach fence $fences {
       lassign $fence box group

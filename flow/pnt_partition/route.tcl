@@ -12,19 +12,20 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Fill goes in ahead of the router, because decap cells added after it can
-# break spacing to its wires.
+# break spacing to its wires. The placer fills each gap with cells of the
+# threshold voltage beside it, so all three are offered.
 set fill_cells {}
-foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${cell}_ASAP7_75t_L
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
 # detailed route
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 write_db $build/route.odb
 
