@@ -9,11 +9,8 @@ module pnt_clock_gate (
 
   logic enable_q;
 
-  // The enable is taken on the falling edge rather than in a latch, because
-  // the Verilator scheduler orders an always_latch wrongly against a flop on
-  // the same edge.
-  always_ff @(negedge clk_in) begin
-    enable_q <= enable | test_enable;
+  always_latch begin
+    if (!clk_in) enable_q = enable | test_enable;
   end
 
   assign clk_out = clk_in & enable_q;
