@@ -48,11 +48,27 @@ set_output_delay {*}$cfg -max 4000 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # scan
+# Chain 17 holds the clk_cfg flops of the top and shifts on clk_cfg, so its
+# two ports are timed against clk_cfg, at 40% of that period. Against
+# clk_core they would be timed across the asynchronous crossing, at the
+# nearest edges of the two clocks.
+set core_scan_inputs {scan_en}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
 set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max $scan_budget [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+
+set cfg_scan_budget [expr {0.4 * $cfg_period}]
+set_input_delay {*}$cfg -max $cfg_scan_budget [get_ports {scan_in[17]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$cfg -max $cfg_scan_budget [get_ports {scan_out[17]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[17]}]
 
 # register port crossing
 set cfg_request [get_cells u_cfg_bridge/request*]

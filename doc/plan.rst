@@ -229,6 +229,9 @@ The first estimate, at about 0.12 um^2 a cell, is 24,000 cells (about
 The first synthesis sets the logic area, and the partition outline is then
 derived again from it by the floorplan script, keeping the aspect ratio and
 the starting utilization.
+With the synthesized 4,267 um^2 of logic the outline is 216.432 x 136.080 um,
+and with the spine of 43.2 um (Floorplan, Top) the die is 476.064 x
+599.400 um.
 
 Pin counts
 ~~~~~~~~~~
@@ -293,8 +296,13 @@ The lane band then holds the whole logic at about 54% of its area.
 Top
 ~~~
 
-The die holds two columns of four partitions on either side of a spine about
-30 um wide.
+The die holds two columns of four partitions on either side of a spine
+43 um wide.
+About 2,000 nets cross the spine just above the bottom band, most of them
+the sample and state buses going up to the partitions.
+M3, M5 and M7 give about 57 vertical tracks a micron there after the global
+router's derating, so a spine of 30 um, which holds some 1,700, left the
+global route with overflow.
 The right column is placed ``R0`` and the left column ``MY``, so that every
 spine edge faces the spine, and each copy is the same master flipped.
 Partition rows are 5 um apart.
@@ -365,6 +373,16 @@ Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
 cells and nets.
 In ``shift`` ``scan_en`` is 1; the ICG test enable is ``scan_en``.
 
+The pipe stage registers are on clock gates, and each gated clock pulses at an
+edge exactly when its stage takes valid work: a valid sample at E3, E4 and E6
+to E9, a valid sample or a state-engine read at E5, and a sample that writes
+its row back at E10.
+The lanes clock their E3 state access registers only for a valid access and
+their E10 result register only for a valid result, and the output register
+clocks each partition's lanes only for that partition's valid result.
+Every other register, the valid bits and the LFSR included, is on the free
+clock, and in ``shift`` every gated clock runs.
+
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
 has an asynchronous one.
 The only asynchronous-reset flops are the two-flop reset synchronizers, which
@@ -411,8 +429,11 @@ last levels.
 
 LVT is the first threshold voltage, so flops and clock buffers are LVT, and RVT
 and SLVT are the others; SLVT stays at or below 25% of the cells.
-The H-tree is routed on M6 and M7 at double width and spacing, the partition
-trees on M4 and M5.
+The H-tree is routed on M6 and M7 at double spacing, the partition trees on M4
+and M5.
+ASAP7 allows no even multiple of the minimum width on M6 and M7, so the
+H-tree's long M7 runs take five times the minimum width (0.16 um), the next
+width its rules allow, and M6 keeps the minimum.
 
 Power
 -----
@@ -425,6 +446,44 @@ partition pins, and an M8 and M9 mesh fed from bumps.
 The static drop limit of 3% per rail is shared as 1% inside the partition and
 2% at the top, because drops at the two levels add; each SRAM is taken at
 6 mW.
+
+The bump pitch follows from the top's 2% (14 mV at 0.7 V).
+At the typical corner and an input activity of 0.2, OpenROAD's power report
+gives a partition about 62 mW of logic and clock, to which its eight SRAMs
+add 48 mW, and the top logic about 24 mW, so the die of 0.29 mm^2 draws
+about 0.90 W, or 3.2 W/mm^2.
+Each rail's M8 and M9 straps (1.6 um at a 10 um pitch, 0.4 ohm a square)
+act as a sheet of Rs = 0.4 x 10 / 1.6 = 2.5 ohm a square.
+With VDD and VSS bumps alternating on a square array of pitch p, a bump
+feeds A = 2 p^2 through a pad of radius r0 = 8 um and drops about
+dV = (I Rs / 2 pi) (ln(R / r0) + 0.9), where I is the current drawn from A,
+R = sqrt(A / pi), and 0.9 allows for the vias and the M6 and M7 straps below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch p
+     - Current per bump
+     - Drop
+   * - 25 um
+     - 5.7 mA
+     - 0.6%
+   * - 30 um
+     - 8.1 mA
+     - 0.9%
+   * - 35 um
+     - 11.1 mA
+     - 1.4%
+   * - 40 um
+     - 14.5 mA
+     - 1.9%
+
+We take 30 um, which leaves half the budget for the error of the activity
+estimate.
+The array is centred on the die, 15 columns by 19 rows (143 VDD and 142 VSS
+bumps), and each bump feeds its rail's M9 straps under its 16 um pad at
+points 4 um apart, which the sign-off configuration lists as the supply
+sources.
 
 Budgets
 -------

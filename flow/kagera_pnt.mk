@@ -131,21 +131,41 @@ $(kagera_pnt_build)/reports/place.png: $(kagera_pnt_stamps)/image $(kagera_pnt_b
 kagera_pnt_back_end := flow/kagera_pnt/corners.tcl flow/kagera_pnt/bands.tcl flow/kagera_pnt/paths.tcl \
   flow/kagera_pnt/reports.tcl $(KAGERA_PNT_SDC) $(kagera_pnt_views)
 
-.PHONY: kagera_pnt-chains kagera_pnt-htree kagera_pnt-cts kagera_pnt-grt kagera_pnt-route kagera_pnt-gds
+.PHONY: kagera_pnt-chains kagera_pnt-htree kagera_pnt-cts kagera_pnt-grt kagera_pnt-route kagera_pnt-final
+.PHONY: kagera_pnt-gds
 .PHONY: kagera_pnt
 kagera_pnt-chains: $(kagera_pnt_build)/chains.odb
 kagera_pnt-htree: $(kagera_pnt_build)/htree.odb
 kagera_pnt-cts: $(kagera_pnt_build)/cts.odb
 kagera_pnt-grt: $(kagera_pnt_build)/grt.odb
 kagera_pnt-route: $(kagera_pnt_build)/route.odb
+kagera_pnt-final: $(kagera_pnt_build)/final.odb
 kagera_pnt-gds: $(kagera_pnt_build)/final.gds
-kagera_pnt: kagera_pnt-gds
+kagera_pnt: kagera_pnt-gds $(kagera_pnt_build)/reports/route.png
 
 $(eval $(call kagera_pnt_stage,chains,place,$(kagera_pnt_back_end),$(kagera_pnt_build)/place.odb))
 $(eval $(call kagera_pnt_stage,htree,chains,$(kagera_pnt_back_end),$(kagera_pnt_build)/chains.odb))
 $(eval $(call kagera_pnt_stage,cts,htree,$(kagera_pnt_back_end),$(kagera_pnt_build)/htree.odb))
 $(eval $(call kagera_pnt_stage,grt,cts,$(kagera_pnt_back_end),$(kagera_pnt_build)/cts.odb))
-$(eval $(call kagera_pnt_stage,route,grt,$(kagera_pnt_back_end),$(kagera_pnt_build)/grt.odb))
+$(eval $(call kagera_pnt_stage,route,grt,$(kagera_pnt_back_end) flow/scripts/finish.tcl,$(kagera_pnt_build)/grt.odb))
+$(eval $(call kagera_pnt_stage,final,route,$(kagera_pnt_back_end) flow/scripts/finish.tcl,$(kagera_pnt_build)/route.odb))
+
+# picture of the routed die
+$(kagera_pnt_build)/reports/route.png: $(kagera_pnt_build)/final.odb flow/scripts/picture.tcl
+	PICTURE_ODB=$(kagera_pnt_build)/final.odb PICTURE_PNG=$@ PICTURE_WIDTH=1400 \
+	  $(kagera_pnt_openroad) flow/scripts/picture.tcl > $(kagera_pnt_build)/logs/picture.log 2>&1 || \
+	  { tail -20 $(kagera_pnt_build)/logs/picture.log; exit 1; }
+
+# Supply bumps on the M9 straps, in the form of the sign-off's [power]
+# sources, to be carried into signoff/kagera_pnt.toml whenever the mesh or
+# the die changes.
+.PHONY: kagera_pnt-bumps
+kagera_pnt-bumps: $(kagera_pnt_build)/reports/bumps.toml
+
+$(kagera_pnt_build)/reports/bumps.toml: $(kagera_pnt_build)/pdn.odb flow/kagera_pnt/bumps.tcl flow/kagera_pnt/settings.tcl
+	mkdir -p $(kagera_pnt_build)/reports $(kagera_pnt_build)/logs
+	BUMPS_ODB=$(kagera_pnt_build)/pdn.odb $(kagera_pnt_openroad) flow/kagera_pnt/bumps.tcl \
+	  > $(kagera_pnt_build)/logs/bumps.log 2>&1 || { tail -20 $(kagera_pnt_build)/logs/bumps.log; exit 1; }
 
 # GDS: the routed DEF streamed by KLayout with the kit's cells and the
 # partition's own GDS merged in. The platform has no layout of the SRAM,
@@ -158,11 +178,11 @@ kagera_pnt_lefs := $(kagera_pnt_platform)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(kagera_pnt_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(abspath $(kagera_pnt_views_dir))/pnt_partition.lef
 
-$(kagera_pnt_stamps)/gds: $(kagera_pnt_stamps)/route kagera_pnt-always
-	@sh flow/scripts/stamp.sh $@ "$$(klayout -v) $(kagera_pnt_lefs)" $(kagera_pnt_stamps)/route \
+$(kagera_pnt_stamps)/gds: $(kagera_pnt_stamps)/final kagera_pnt-always
+	@sh flow/scripts/stamp.sh $@ "$$(klayout -v) $(kagera_pnt_lefs)" $(kagera_pnt_stamps)/final \
 	  $(kagera_pnt_gds_in)
 
-$(kagera_pnt_build)/final.gds: $(kagera_pnt_stamps)/gds $(kagera_pnt_build)/route.odb
+$(kagera_pnt_build)/final.gds: $(kagera_pnt_stamps)/gds $(kagera_pnt_build)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kagera_pnt_platform)/KLayout/asap7.lyt \
 	  --output $(kagera_pnt_build)/klayout.lyt --lef-files $(kagera_pnt_lefs) \
 	  --reference-dir $(kagera_pnt_build)

@@ -104,7 +104,7 @@ def main():
     parser.add_argument("top")
     parser.add_argument("partition")
     parser.add_argument("output")
-    parser.add_argument("--instances", default=r"gen_partition\\?\[\d+\\?\]\.u_partition",
+    parser.add_argument("--instances", default=r"gen_partition\\?\[\d+\\?\]\\?\.u_partition",
                         help="regular expression of the copies' names as the top SPEF writes them")
     args = parser.parse_args()
 

@@ -20,3 +20,36 @@ proc join_bands {} {
   }
   return $joined
 }
+
+# Repair strings buffers along the straight line between a partition pin and
+# a band, over the partitions, and legalization then drops them on the
+# nearest row, up to a partition width away (slews of 590 ps). Each cell that
+# stands over a partition or in a channel moves first to the spine edge of
+# its column, at its own height.
+proc into_spine {} {
+  set block [ord::get_db_block]
+  set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set left [tcl::mathfunc::max {*}[lmap box $partitions {expr {[$box xMin] == 0 ? [$box xMax] : [continue]}}]]
+  set right [tcl::mathfunc::min {*}[lmap box $partitions {expr {[$box xMin] > 0 ? [$box xMin] : [continue]}}]]
+  set lowest [tcl::mathfunc::min {*}[lmap box $partitions {$box yMin}]]
+  set highest [tcl::mathfunc::max {*}[lmap box $partitions {$box yMax}]]
+  set clearance [ord::microns_to_dbu 2.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $lowest || $y > $highest} continue
+    if {$x < $left + $clearance} {
+      set new_x [expr {$left + $clearance}]
+    } elseif {$x > $right - $clearance} {
+      set new_x [expr {$right - $clearance - [$box getDX]}]
+    } else {
+      continue
+    }
+    $inst setLocation $new_x [$box yMin]
+    incr moved
+  }
+  return $moved
+}

@@ -168,8 +168,8 @@ dict for {chain members} $chains {
 # and again, down to groups that one buffer drives.
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set leaf_size 32
-set leaf_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
-set node_buffer [$db findMaster BUFx8_ASAP7_75t_L]
+set leaf_buffer [$db findMaster BUFx8_ASAP7_75t_L]
+set node_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set enable_buffers 0
 proc enable_tree {input loads} {
   global block leaf_size leaf_buffer node_buffer enable_buffers
@@ -219,7 +219,7 @@ dict for {name net} $vacated {
 # Scan links between the ports and the partitions. Placement's repair and
 # legalization left some of their buffers far off the path (one at the far
 # edge of the die, with 580 ps of wire behind it), so each link is stripped
-# of its buffers and buffered again along its band and the spine centre.
+# of its buffers and buffered again along its band and the spine.
 proc single_load {net} {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
   if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return "" }
@@ -246,22 +246,32 @@ proc strip_buffers {net} {
   }
   odb::dbNet_destroy $net
 }
+set link_cells {}
+set link_nets {}
 proc repeated {net points prefix} {
-  global block db repeater_cell
+  global block db scan_link_cell link_cells link_nets
   set index 0
   foreach {x y} $points {
-    set buffer [odb::dbInst_create $block [$db findMaster $repeater_cell] ${prefix}_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_link_cell] ${prefix}_$index]
     set output [odb::dbNet_create $block ${prefix}_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend link_cells $buffer
+    lappend link_nets $output
     set net $output
     incr index
   }
   return $net
 }
 set link_step [ord::microns_to_dbu $scan_link_segment]
+
+# Each link runs along the spine in a column of its own, left of the
+# H-tree's columns as the spine feeders are right of them, so that the
+# links do not crowd the routing cells of the spine centre.
+set link_column [ord::microns_to_dbu 3.0]
+set link_pitch [ord::microns_to_dbu 0.4]
 set links 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -285,7 +295,8 @@ foreach inst [$block getInsts] {
       set pin_box [$iterm getBBox]
       set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
       set pin_x [expr {[$pin_box xMin] < $centre ? [$pin_box xMin] : [$pin_box xMax]}]
-      set corners [list [$port_box xMax] [$port_box yMin] $centre [$port_box yMin] $centre $pin_y $pin_x $pin_y]
+      set column [expr {$centre - $link_column - $links * $link_pitch}]
+      set corners [list [$port_box xMax] [$port_box yMin] $column [$port_box yMin] $column $pin_y $pin_x $pin_y]
       set points [concat [list [$port_box xMax] [$port_box yMin]] [points_along $corners $link_step]]
       $iterm disconnect
       $iterm connect [repeated $net $points scan_link_$links]
@@ -297,8 +308,9 @@ foreach inst [$block getInsts] {
       set pin_box [$iterm getBBox]
       set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
       set pin_x [expr {[$pin_box xMin] < $centre ? [$pin_box xMin] : [$pin_box xMax]}]
-      set corners [list $pin_x $pin_y $centre $pin_y $centre [$port_box yMin] [$port_box xMax] [$port_box yMin]]
-      set points [concat [points_along $corners $link_step] [list [$port_box xMax] [$port_box yMin]]]
+      set column [expr {$centre - $link_column - $links * $link_pitch}]
+      set corners [list $pin_x $pin_y $column $pin_y $column [$port_box yMin] [$port_box xMax] [$port_box yMin]]
+      set points [concat [list $pin_x $pin_y] [points_along $corners $link_step]]
       $port disconnect
       set inner [odb::dbNet_create $block scan_link_${links}_partition]
       foreach term [$net getITerms] {
@@ -317,6 +329,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
+into_spine
 join_bands
 detailed_placement -max_displacement $legalizer_displacement
 optimize_mirroring
@@ -358,6 +371,17 @@ dict for {chain members} $chains {
 puts $summary "scan enable loads     [llength $enable_pins] scan flops, [expr {$enable_buffers}] tree buffers"
 puts $summary "tie cells removed     $removed_ties"
 close $summary
+
+# Timing repair later removes repeaters that it judges idle, and the
+# partitions' scan pins carry no slew limit to stop it, so the links are
+# left as built. Their cells take their supplies first, because
+# global_connect skips a cell that is marked so. The repeater at a scan
+# input port stays free, because hold repair inserts its delay cells on the
+# port's net and fails when every load there is marked.
+set held_cells [lmap inst $link_cells {
+  expr {[llength [[[$inst findITerm A] getNet] getBTerms]] ? [continue] : [get_cells [$inst getName]]}
+}]
+set_dont_touch [concat [lmap net $link_nets {get_nets [$net getName]}] $held_cells]
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement

@@ -145,6 +145,7 @@ foreach group $groups {
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
   -sink_clustering_size 30 -sink_clustering_max_diameter 40 -apply_ndr none -clk_nets [join $tree_nets]
 
+into_spine
 join_bands
 detailed_placement -max_displacement $legalizer_displacement
 set_propagated_clock [all_clocks]
@@ -203,6 +204,7 @@ foreach group $groups {
   lappend padding [list [dict get $group row] [dict get $group name] [$root getName] [llength $sinks] $count \
     [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+into_spine
 join_bands
 detailed_placement -max_displacement $legalizer_displacement
 check_placement -verbose
@@ -231,6 +233,7 @@ stage_reports cts_built
 # parasitics. The scan flops' SI is timed in the functional mode too, so
 # the shift paths get their hold repair here without freeing the enable.
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
+into_spine
 join_bands
 detailed_placement -max_displacement $legalizer_displacement
 check_placement -verbose

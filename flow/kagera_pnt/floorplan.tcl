@@ -123,7 +123,12 @@ dict for {name band} $bands {
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   foreach unit $units {
-    foreach inst [get_cells $unit/*] {
+    set cells [get_cells $unit/*]
+    if {$unit in $band_registers_only} {
+      set cells [concat [get_cells -quiet $unit/* -filter "ref_name =~ ICG*"] \
+        [lmap cell [all_registers -cells] {expr {[string match $unit/* [get_full_name $cell]] ? $cell : [continue]}}]]
+    }
+    foreach inst $cells {
       $group addInst [sta::sta_to_db_inst $inst]
       dict incr fenced $name
     }

@@ -13,12 +13,17 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $htree_layers
 set_dont_use $dont_use
 
-# The platform's adjustment, on the layers this level routes on. M8 and M9
-# carry the supply mesh only.
-set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+# M8 and M9 carry the supply mesh only.
+foreach {layers adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
+# The router gives up a net's non-default rule between rounds of its
+# congestion iterations, and with the default 50 a round here took over ten
+# minutes, so a round is kept to 10.
 proc route_congestion {file} {
-  tee -variable text -quiet [list global_route -congestion_report_file $file -allow_congestion -verbose]
+  tee -variable text [list global_route -congestion_report_file $file -allow_congestion -congestion_iterations 10 \
+    -verbose]
   return $text
 }
 proc total_overflow {text} {
@@ -31,17 +36,25 @@ pin_access
 set congestion [route_congestion $reports/grt_congestion.rpt]
 set first_overflow [total_overflow $congestion]
 
-# electrical and timing repair with routed parasitics
+# electrical and timing repair with routed parasitics, the scan enable
+# released as in placement
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
+into_spine
 join_bands
 detailed_placement -max_displacement $legalizer_displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
+into_spine
 join_bands
 detailed_placement -max_displacement $legalizer_displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt

@@ -85,15 +85,22 @@ foreach branches [list $pair_branches $row_branches] {
 }
 
 # Every node buffer goes on a row near its point, where no tap or end cap
-# stands, and is fixed there.
+# stands, and is fixed there. With an anchor pin, that pin rather than the
+# cell's middle stands on the point, so that a row node's output pin lies
+# exactly midway between the two clock pins of its row.
 set blocked {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] && ![[$inst getMaster] isBlock]} { lappend blocked [$inst getBBox] }
 }
-proc place_node {name master_name x y} {
+proc place_node {name master_name x y {anchor ""}} {
   global db block blocked
   set master [$db findMaster $master_name]
   set width [$master getWidth]
+  set shift [expr {$width / 2}]
+  if {$anchor ne ""} {
+    set box [[lindex [[$master findMTerm $anchor] getMPins] 0] getBBox]
+    set shift [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
   set candidates {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -105,7 +112,7 @@ proc place_node {name master_name x y} {
     set row [lindex $entry 1]
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
-    set left [expr {[$box xMin] + round(double($x - $width / 2 - [$box xMin]) / $site) * $site}]
+    set left [expr {[$box xMin] + round(double($x - $shift - [$box xMin]) / $site) * $site}]
     set right [expr {$left + $width}]
     set free 1
     foreach other $blocked {
@@ -140,7 +147,6 @@ proc feed {net inst} {
 # Registers of the top that talk to a partition hang from that partition's
 # row node, so that a spine register and its partitions share the tree down
 # to the row node. The rest take the row node nearest to them.
-set row_of {}
 foreach row {0 1 2 3} {
   foreach side {left right} {
     set inst [get_cells [[dict get [lindex $rows $row] $side] getName]]
@@ -175,7 +181,6 @@ proc chosen_row {name y} {
 
 # A clock gate takes the row that most of its registers take.
 set sinks {}
-set gate_votes {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -210,17 +215,21 @@ for {set index 0} {$index < $trunk_count} {incr index} {
   set y [expr {$trunk_y + $index * ($root_y - $trunk_y) / $trunk_count}]
   lappend trunk [place_node htree_trunk_$index $htree_trunk_buffer [expr {$spine_x - $column}] $y]
 }
-set root [place_node htree_root $htree_node_buffer $spine_x $root_y]
+# The root's input pin stands on the trunk's column, so that the trunk runs
+# straight into it. Ending on the root's middle, the trunk shared the spine
+# centre with the root's lower branch for its last 100 um, where the router
+# wove it between M7 and M5 and it took 87 ps instead of about 25.
+set root [place_node htree_root $htree_node_buffer [expr {$spine_x - $column}] $root_y A]
 set pairs [lmap index {0 1} {
   place_node htree_pair_$index $htree_node_buffer [expr {$spine_x + $column}] [lindex $pair_y $index]
 }]
-set row_nodes [lmap index {0 1 2 3} {place_node htree_row_$index $htree_row_buffer $spine_x [lindex $tap_y $index]}]
+set row_nodes [lmap index {0 1 2 3} {place_node htree_row_$index $htree_row_buffer $spine_x [lindex $tap_y $index] Y}]
 
 # One spine buffer on each row node, a row above it, so that all four row
 # nodes carry the same load whatever registers hang below.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spine_buffers [lmap index {0 1 2 3} {
-  place_node htree_spine_$index $htree_spine_buffer $spine_x [expr {[lindex $tap_y $index] + $row_height}]
+  place_node htree_spine_$index $htree_spine_buffer $spine_x [expr {[lindex $tap_y $index] + $row_height}] A
 }]
 
 # connections

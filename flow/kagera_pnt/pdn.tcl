@@ -14,6 +14,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The M7 pairs are set off so that the spine centre falls midway between
+# two of them, which leaves the clock trunk and the H-tree their columns.
+set die [[ord::get_db_block] getDieArea]
+set centre [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set m7_offset [format %.3f [expr {fmod($centre - ($m7_pitch + $m7_pair) / 2.0 + 10 * $m7_pitch, $m7_pitch)}]]
+
 # Rails and M5 straps serve the rows, and stop at the partitions, whose own
 # grid ends in M5 straps. M6 and M7 run over everything, and the M8 and M9
 # mesh above them takes the supply from the bumps, which land on M9.

@@ -3,6 +3,7 @@
 source flow/kagera_pnt/settings.tcl
 set process SS
 source flow/kagera_pnt/views.tcl
+source flow/kagera_pnt/bands.tcl
 read_liberty $views/${partition_master}_[string tolower $process].lib
 read_db $build/scan.odb
 set block [ord::get_db_block]
@@ -41,27 +42,19 @@ estimate_parasitics -placement
 # net from repair, so it is released while the nets are repaired.
 unset_case_analysis [get_ports scan_en]
 repair_design
+into_spine
 
 # Repair buffers join no group. Those that landed in a band belong to it,
 # or legalization pushes them out of the fence.
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set box [lindex [$region getBoundaries] 0]
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $group addInst $inst
-    }
-  }
-}
+join_bands
 
-# Repair puts some buffers of the long spine nets over a partition, where
-# the nearest row can be a partition width away. Legalization moves them,
-# so the nets are repaired once more on the legal placement.
+# Some nets still break the slew limit once their buffers are legal, so they
+# are repaired once more.
 detailed_placement -max_displacement $legalizer_displacement
 estimate_parasitics -placement
 repair_design
+into_spine
+join_bands
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $legalizer_displacement
 optimize_mirroring

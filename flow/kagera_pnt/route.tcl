@@ -1,8 +1,8 @@
-# kagera_pnt detailed route, fill, final database, DEF and netlist, routed timing
+# kagera_pnt fill and detailed route
 
 source flow/kagera_pnt/settings.tcl
 source flow/kagera_pnt/corners.tcl
-source flow/kagera_pnt/reports.tcl
+source flow/scripts/finish.tcl
 read_db $build/grt.odb
 set block [ord::get_db_block]
 set reports $build/reports
@@ -11,56 +11,17 @@ read_sdc $::env(KAGERA_PNT_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $htree_layers
 
-# Fill goes in ahead of the router, because decap cells added after it can
-# break spacing to its wires.
-set fill_cells {}
-foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${cell}_ASAP7_75t_L
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+place_fill
 
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# Detailed route. The first two iterations take about ten minutes each on
+# this die, and the last markers cleared by iteration 16, so the router stops
+# after 20 and reports whatever is left.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 write_db $build/route.odb
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $build/final.v
-
-# routed timing, each corner with its own reading of the extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
-stage_reports route
-
-# H-tree wires as routed, by net and layer
-tee -file $reports/route_htree.txt -quiet \
-  [list report_wire_length -net [lmap net [$block getNets] {
-    expr {[string match htree_* [$net getName]] || [string match spine_feeder_* [$net getName]] ? [$net getName] : [continue]}
-  }] -detailed_route -verbose]
-
-set summary [open $reports/route_summary.txt a]
+set summary [open $reports/route_summary.txt w]
 puts $summary "router violations             $violations"
 tee -variable wire -quiet {report_wire_length -detailed_route -summary}
 puts $summary [string trim $wire]
 close $summary
-
-# routed die, without the supply grid
-save_image -width 1400 -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} \
-  -display_option {"Misc/Scale bar" true} $reports/route.png

@@ -11,7 +11,11 @@ set views [expr {[info exists ::env(KAGERA_PNT_VIEWS)] ? $::env(KAGERA_PNT_VIEWS
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # floorplan
-set spine_width 30.0
+# The spine carries the sample and state buses up from the bottom band, the
+# read data down and the results up to the top band. At some 57 vertical
+# tracks a micron on M3, M5 and M7 after derating, a spine of 30 um left the
+# global route with overflow, so it is 43 um wide.
+set spine_width 43.2
 set channel_height 5.0
 set band_height 20.0
 set edge_margin 1.08
@@ -20,6 +24,10 @@ set height_step 0.27
 set macro_halo 1.0
 set bottom_band_units {u_input u_state_engine u_regbank u_cfg_bridge}
 set top_band_units {u_output}
+# The state engine ORs the eight partitions' read data into one row. Only
+# its registers are fenced, so that the OR trees stand in the spine and one
+# row of 128 bits, not eight, comes down into the bottom band.
+set band_registers_only {u_state_engine}
 
 # Partition index by row, bottom to top. The end rows have the longest
 # spine transit in one direction, so they take the partitions whose lanes
@@ -58,6 +66,11 @@ set m9_spacing 0.4
 set m9_pitch 10.0
 set m9_offset 4.0
 
+# supply bumps on M9 (design plan, Power)
+set bump_pitch 30.0
+set bump_pad 16.0
+set bump_point_step 4.0
+
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -66,7 +79,13 @@ set legalizer_displacement 250
 set repeater_cell BUFx4f_ASAP7_75t_L
 
 # scan
-set scan_link_segment 100.0
+set scan_link_cell BUFx12f_ASAP7_75t_L
+set scan_link_segment 150.0
+
+# Routing. The spine's vertical tracks are nearly all taken by the nets
+# between the bands and the partitions, so the upper layers, which have
+# few pins to reach, are derated less than the platform's 0.25.
+set global_route_adjustments {M2 0.25 M3 0.15 M4-M7 0.05}
 
 # clock H-tree and spine trees
 set htree_layers M6-M7
@@ -75,10 +94,17 @@ set htree_ndr_spacings {M6 0.064 M7 0.064}
 set htree_column_offset 1.5
 
 # Placement estimates of the clock wires, for the H-tree and the spine
-# feeders on M7 at five times the minimum width (kohm and fF per um)
+# feeders on M7 at five times the minimum width (kohm and fF per um). The
+# extraction rules give the wide wire the resistance of the minimum width,
+# five times this figure, so the trees come out later once extracted (the
+# taps by about 80 ps). With that figure here, the spine trees' long
+# feeders already arrive 100 ps after their target, and hold repair runs
+# out of buffers.
 set htree_wire_resistance 0.0025
 set htree_wire_capacitance 0.19
-set htree_trunk_segment 150.0
+# One trunk buffer drives the 300 um from the port to the root on the wide
+# M7 rule, which saves a stage against the insertion cap.
+set htree_trunk_segment 320.0
 set htree_trunk_buffer BUFx16f_ASAP7_75t_L
 set htree_node_buffer BUFx16f_ASAP7_75t_L
 set htree_row_buffer BUFx12f_ASAP7_75t_L
