@@ -31,7 +31,7 @@ $(check_placed): check-floorplan-%:
 	  tee $(checks)/floorplan_$*.log; exit $${PIPESTATUS[0]}
 
 # sign-off measurements
-signoff-scripts: check-flat-timing check-clock-figures check-cell-mix check-scan-shift check-final-floorplan
+signoff-scripts: check-flat-timing check-clock-figures check-cell-mix check-scan-shift check-final-floorplan check-gating
 
 check-final-floorplan: $(check_final)
 $(check_final): check-final-floorplan-%:
@@ -60,6 +60,12 @@ $(check_mix): check-cell-mix-%:
 	CHECK_ODB=build/$*/final.odb $(check_openroad) scripts/cell_mix.tcl 2>&1 | \
 	  tee $(checks)/cell_mix_$*.log; exit $${PIPESTATUS[0]}
 
+# Clock gating: the bench's gating run, which reaches inside the design, on a
+# copy of the bench. It catches a clock gate held open, which no port shows.
+.PHONY: check-gating
+check-gating:
+	THREADS=$(check_threads) scripts/gating.sh $(checks)/gating
+
 check-scan-shift: check-scan-shift-pnt_partition check-scan-shift-kagera_pnt
 .PHONY: check-scan-shift-pnt_partition check-scan-shift-kagera_pnt
 check-scan-shift-pnt_partition:
@@ -75,7 +81,7 @@ check-scan-shift-kagera_pnt:
 # Bad inputs: a command that must fail, and a line (grep -E) that its log must show
 check_cases := sram_turned cell_in_halo partition_unmirrored clock_pin_moved chain_cut \
   flat_late_clock_timing flat_late_clock_clocks flat_unstitched flat_missing_spef spef_truncated \
-  cell_mix_heavy scan_inverted scan_report_short
+  cell_mix_heavy scan_inverted scan_report_short gate_stuck
 
 check_case_floorplan = $(check_openroad) tests/cases/$(1).tcl && \
   CHECK_ODB=$(checks)/cases/$(1).odb $(check_openroad) scripts/check_floorplan.tcl
@@ -117,6 +123,8 @@ expect_scan_inverted := ^chain 1: 2 flops, [0-9]+ bits checked, [1-9][0-9]* wron
 case_scan_report_short := scripts/scan_shift.sh -top pnt_partition -out $(checks)/cases/scan_report_short \
   -chains tests/cases/scan_report_short.txt tests/cases/scan_inverted/pnt_partition.v
 expect_scan_report_short := chain 0 lists 2 flops, its header 3
+case_gate_stuck := THREADS=$(check_threads) scripts/gating.sh $(checks)/cases/gate_stuck_copy tests/cases/gate_stuck.patch
+expect_gate_stuck := clock pulsed with no valid work in its stage
 
 check-cases: $(addprefix check-case-,$(check_cases))
 	@echo "check-cases: all $(words $(check_cases)) bad inputs rejected"
