@@ -7,8 +7,11 @@ Timing is at SS (0.63 V, 100 C) with the sign-off's uncertainty and 5% derates
 and the SRAMs derated by 10%, in the functional mode; placed timing uses an
 ideal clock and estimated parasitics.
 The SRAM figures rest on a typical-only model and are estimates.
-Pictures in ``pictures/`` are written by ``flow/scripts/picture.tcl`` from the
-run's database, and ``excerpts/`` holds lines cut from the run's reports.
+Pictures in ``pictures/`` are the flow's own pictures of the run's database
+(``flow/scripts/picture.tcl`` and ``flow/pnt_partition/picture.tcl``), scaled
+down, and ``excerpts/`` holds lines cut from the run's reports.
+``signoff.csv`` holds the sign-off's main figures as ``signoff run --record``
+wrote them, which its record check compares later runs against.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +96,66 @@ run's database, and ``excerpts/`` holds lines cut from the run's reports.
      -
      - 2,922 (spine and bands)
      - `Trial netlist`_
+   * - grt-channels (working tree)
+     - partition
+     - global route, stopped
+     - +2.2 after the tree
+     - 0
+     - +7.5 (FF)
+     - 14,815 congested cells, not converged
+     -
+     - 5,866
+     - `Partition global route over the SRAMs`_
+   * - full-5d85fa3
+     - partition
+     - detailed route
+     - +30.2
+     - 0
+     - -9.7 (FF)
+     - 0
+     - 0
+     - 5,750
+     - `Partition first full pass`_
+   * - full-5d85fa3
+     - partition
+     - eco, GDS and views
+     - +72.0
+     - 0
+     - -3.1 (FF)
+     - 0
+     - 0
+     - 5,790
+     - `Partition first full pass`_
+   * - pass2 (working tree)
+     - partition
+     - global route, stopped on overflow
+     - +61.0 after the tree
+     - 0
+     - +7.8 (FF)
+     - 0 first, 336 and 291 after the repairs
+     -
+     - 5,683
+     - `Partition second pass, stopped at global route`_
+   * - top-full-1 (stage scripts of b8e2cae)
+     - top
+     - detailed route, final files and GDS
+     - -296.8
+     - -21,936
+     - -45.7 (FF)
+     - 0
+     - 0
+     - 2,422 (spine and bands)
+     - `Top first full pass`_
+   * - flat-1
+     - both, flat
+     - own scripts on the final files
+     - -608.2
+     -
+     - -183.1 (shift, SS)
+     -
+     -
+     -
+     - `Own scripts on both levels`_
 
 Sample pipe stage split
 -----------------------
@@ -243,3 +306,410 @@ Hold is not repaired before the clock tree.
 Not checked in this run: clock trees, routing, extraction and every
 sign-off check but lock, design, bench, mutants, coverage and the early
 checks.
+
+Partition global route over the SRAMs
+-------------------------------------
+
+The first global route of the partition after its clock tree (working tree,
+with the pipe logic fenced into each pipe's channel and lane band section and
+the pins spread over the whole spine edge) did not converge: after 24 of its
+30 extra passes, 40 minutes in, its congestion report still listed 14,815
+congested grid cells, and the run was stopped.
+Summed by where they lie, the overflows were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Horizontal
+     - Vertical
+   * - over the SRAMs (capacity 0 on M2 and M4)
+     - 17,629
+     - 5,183
+   * - in the channels between the SRAM columns
+     - 230
+     - 2,513
+   * - in the port strip beside the SRAMs
+     - 313
+     - 1,907
+   * - in the lane band
+     - 4
+     - 265
+
+::
+
+    violation type: Horizontal congestion
+        srcs: net:corridor_net_769 net:res_data[66] net:corridor_net_542 net:corridor_net_658
+        comment: capacity:0 usage:4 overflow:4
+        bbox = (13.1100, 64.9800) - (13.6800, 65.5500) on Layer -
+
+The SRAMs block M1 to M4, so over them only M5 runs, vertically.
+The channels and the port strip above the lane band are dead ends, and
+every net between two of them must go down into the lane band and up again.
+The router laid such nets straight across the SRAMs instead: the buffers at
+the channels' feet (``corridor_net_*``, 7,100 congested cells), repair
+buffers, the output ports ``sta_rdata`` and ``res_data`` whose pins stood
+beside the SRAMs, and clock and scan enable nets whose trees were built by
+location across channels.
+The port strip's own tracks could not carry the nets of the pins above the
+lane band down to it either.
+
+The fix moved every cell and every signal pin into the lane band.
+The SRAM placement script removes the rows above the lane band, the pipe
+fences go, the port strip's fence ends at the lane band, and the pins fill
+the lane band's 51 um of the spine edge on M4 (455 pins, one every 2.3
+tracks) with the clock pin left at mid-height.
+The channels now carry only the SRAM pins' wires.
+The lane band holds the logic at about 54% of its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Logic in the channels
+     - Logic in the lane band
+   * - placed WNS at SS (ps)
+     - -41.8 (run trial-ae22e42)
+     - +163.2
+   * - WNS at SS after the clock tree (ps)
+     - +2.2
+     - +107.7
+   * - global route overflow
+     - not converged (above)
+     - 0 after 11 extra passes, 27.9% of the resources used
+   * - global route stage time
+     - over 40 minutes, stopped
+     - 4 minutes with both repairs
+
+Partition first full pass
+-------------------------
+
+Run full-5d85fa3 took the partition from its netlist to GDS and views on the
+tree of commit 5d85fa3 (``make pnt_partition-gds pnt_partition-views``).
+Detailed routing ended with no violation after 19 minutes at 8 threads.
+Routed timing with extracted parasitics met setup at SS but missed hold at
+FF on the SRAM inputs of pipe 3, whose estimate at global route had been up
+to 18 ps too short:
+
+::
+
+    Startpoint: u_lanes/engine_select[6]$_SDFF_PN0_
+    Endpoint: gen_pipe[3].u_pipe/u_sram_even/u_macro
+                           -9.7   slack (VIOLATED)
+
+The eco stage repairs hold on the routed block's own extraction with the
+flow's 8 ps margin (546 buffers), keeps every other cell where it stood, and
+routes the block again.
+Routing only the nets that the new buffers touch stopped the detailed router
+at its first pass on broken connections of untouched nets (``Error:
+checkConnectivity break, net sta_wdata[98]``), so the stage routes the whole
+block afresh, which took 23 minutes and ended with no violation.
+That second route moved the parasitics of some scan paths, and five ``SI``
+pins now miss hold by up to 3.1 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted)
+     - Route
+     - After the eco stage
+   * - setup WNS at SS (ps)
+     - +30.2
+     - +72.0
+   * - hold WNS at FF (ps)
+     - -9.7 (TNS -95.2)
+     - -3.1 (TNS -5.9, five scan inputs)
+   * - hold buffers
+     - 6,574, 8.3% of cell area
+     - 7,120, 9.0% of cell area
+   * - router violations
+     - 0
+     - 0
+   * - flop clock pins at SS before derate (ps)
+     - 239.8 to 323.3
+     - 237.9 to 318.2
+   * - SRAM clock pins at SS before derate (ps)
+     - 163.5 to 314.1
+     - 167.4 to 302.1
+
+The partition's tree misses its own budget of 280 ps from the tap to any
+sink by about 40 ps, and its flops spread over 80 ps, most of it between the
+near pipe 0 and the far pipe 3: the tree's root stands by the pin at the
+spine edge, and the wire from it to the far half's first buffer, about
+160 um of M4, costs 114 ps at global route.
+The SRAMs are clocked up to 70 ps before the flops, which eases their 50 ps
+input hold but puts the flat skew limit of 100 ps over flops and SRAMs out of
+reach.
+Three scratch trees from the same database were tried and rejected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - CTS buffers every 50 um and balanced levels
+     - flops 228 to 331 ps, no better
+   * - root at the sinks' centre, with a buffer by the pin
+     - the port strip's registers clocked late: input hold at the ports
+       -27 ps, and hold repair stopped at its buffer limit (RSZ-0060)
+   * - SRAMs clocked 20 ps before the flops' median
+     - SRAM input hold -20.6 ps on 5,132 endpoints, and hold repair stopped
+       at its buffer limit
+
+The views for the top were written one corner a session from the final
+database.
+The project's floorplan, cell-mix and scan shift checks passed on it (two
+chains of 3,364 and 3,363 flops shifted through with no wrong bit).
+
+.. image:: pictures/pnt_partition_route.png
+
+Partition first sign-off run
+----------------------------
+
+``signoff run signoff/pnt_partition.toml`` on the layout of run
+full-5d85fa3 (19 minutes at four jobs) passed 23 checks and failed five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What failed
+     - Cause
+   * - electrical
+     - slew over 320 ps on 212 pins at SS (worst 553 ps), 7 at TT, 4 at FF
+     - the eco stage's second route lengthened nets that nothing repaired
+       afterwards
+   * - slack
+     - hold at FF, -3.1 ps on six scan inputs, in both modes
+     - the same second route (see above)
+   * - clocks
+     - clock slew at TT of 68 ps at one flop (limit 60)
+     - the tree was built to the Liberty's slew limit only
+   * - rtl
+     - the next state and clock of 6,169 of 6,730 registers differ from the
+       RTL
+     - every gated register: the clock gate's RTL model takes its enable in
+       a falling-edge flop, which the check does not take as a clock gate,
+       and the 42 gates' enable flops have no partner in the netlist
+   * - record
+     - ``runs/signoff.csv`` has no row for the partition
+     - no run was recorded yet
+
+Equivalence between the synthesized and the final netlist, crossings,
+DRC, LVS (metal traced to the cells' pins, since the kit has no LVS deck),
+the grid, static IR drop, gate-level simulation and the mutants passed.
+
+The rtl check's failure was the RTL's, so the clock gate's model now holds
+its enable in a latch (commit 9654b86), and the same check then passed on
+the same netlist.
+Run signoff-part-9654b86 repeated the whole sign-off on that layout with
+the three other misses listed in ``signoff/pending``, and ended
+``SIGNOFF OPEN pnt_partition (not signed off): 24 passed; open: slack,
+clocks, electrical``, with setup slack +72.0 ps, 93.3 mW at the bench's
+workload and no DRC error beyond the 14 rules that stock blocks break.
+It was run with ``--record``, which wrote its figures to
+``runs/signoff.csv``.
+
+Partition second pass, stopped at global route
+----------------------------------------------
+
+A second pass (working tree, after commit 9654b86) tried to clear the
+partition's sign-off misses and to bring the SRAM clocks nearer the flops'.
+It changed the SRAM clock hook-up to measure each SRAM's arrival and choose
+its source net again, repaired slew with margins in the eco stage, raised
+the eco stage's hold margin to 12 ps, and moved the fill and final files
+into procedures shared by both levels.
+After the clock tree the SRAMs arrived at 192 to 267 ps before derate (163
+to 314 in run full-5d85fa3), but the global route stage failed twice after
+its timing repair:
+
+::
+
+    [INFO RSZ-0046] Found 1377 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1045 hold buffers.
+    Total          2237998        645243           28.83%             6 /  6 / 336
+    Error: grt.tcl, 102 global route leaves 336 overflow
+
+Every overflow lay in the port strip's lowest 20 um, where 1,219 hold
+buffers stood in chains of about five in front of the input registers of
+``pnt_lanes`` (``sample_data``, ``sample_word``, ``shift``).
+An incremental route of them ran for 15 minutes and stopped on
+``GRT-0232``, and a fresh one left 336 and then 291 overflows.
+Reading the SDC again on the routed parasitics, so that the ports' reference
+register is picked on the routed tree, did not change the count.
+The first pass had met the same repair with an incremental route that was
+started only after the repair, so that the global router never saw the new
+buffers, and the detailed router then routed them clean.
+
+The pass was stopped and its changes were left out of the flow, so that
+the flow of commit 5d85fa3 stays the one that built the partition that the
+top uses.
+The next pass needs the port strip's input registers clocked ahead of the
+ports' reference register, as the SRAMs are, so that the inputs need no
+hold chains, and the incremental routes started ahead of each repair.
+
+Top first full pass
+-------------------
+
+Run top-full-1 built the top on the partition views of run full-5d85fa3
+with the stage scripts that commit b8e2cae holds, run one by one rather than
+through make; the shared fill and final-file procedures were split out of
+the route and final stages afterwards, with the same commands.
+The H-tree, the spine trees and the scan links were first tried on abstract
+views of the partition's clock-tree database, then the top was built again
+from its floorplan on the routed views.
+Global route had no overflow before and after its repairs, and detailed
+routing ended with no violation at its 14th pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless noted)
+     - Clock tree
+     - Global route
+     - Routed, extracted
+   * - setup WNS, TNS (ps)
+     - -226.1, -2,022
+     - -184.0, -2,214
+     - -296.8, -21,936
+   * - setup WNS at FF (ps)
+     - -44.7
+     - -15.1
+     - -32.1
+   * - hold WNS at SS, FF (ps)
+     - +15.2, +10.1
+     - +32.8, +9.2
+     - -10.3, -45.7
+   * - H-tree taps before derate (ps)
+     - 196.5 to 196.6
+     - 185.2 to 185.7
+     - 253.6 to 266.3
+   * - hold buffers
+     - 2,873 (8.7%)
+     - 2,941 (8.9%)
+     - 2,941
+
+The worst paths before this pass were traced to three causes.
+``scan_in[17]`` to ``cfg_ack`` (-841 ps) and ``cfg_rdata`` to
+``scan_out[17]`` were timed against ``clk_core`` although chain 17 holds the
+``clk_cfg`` flops, so the SDC now times those two ports against
+``clk_cfg``.
+The partitions' read data ran down the spine unmerged, because the OR trees
+were fenced into the bottom band; only the state engine's registers are
+fenced now, and cells that the repair leaves over a partition are moved to
+the spine edge before each legalization.
+The scan links from the partitions' ``scan_out`` pins to the top's ports
+cannot meet the func-mode budget at all (below).
+
+After routing, the sample nets to the upper rows run about 450 um from the
+bottom band over the partitions with no repeater, since none can stand over
+a partition, and that is the worst path:
+
+::
+
+    place13455/Y (BUFx3_ASAP7_75t_L)    88.7 fF   slew 122.7 ps
+    gen_partition[3].u_partition/hold10481/A     slew 2081.9 ps, wire 693.2 ps
+                            -296.8   slack (VIOLATED)   (top alone)
+                            -608.2   slack (VIOLATED)   (flat, run flat-1)
+
+The extraction gives the H-tree's 0.16 um M7 wires the minimum width's
+resistance, so the taps land about 80 ps after the estimate, and the spine
+flops at 496 to 617 ps.
+The scan links to the top's ``scan_out`` ports miss by up to 166 ps in
+func at SS: the partitions' own clock-to-``scan_out`` is about 600 ps, and
+the 40% output budget of 888.8 ps then leaves about 115 ps for a link of 550
+to 600 um.
+
+Not done in this pass: the sample nets' repeaters in the spine, a post-route
+hold repair at the top, and the spine trees' balance after extraction.
+
+.. image:: pictures/kagera_pnt_route.png
+
+Own scripts on both levels
+--------------------------
+
+Run flat-1 ran the project's scripts of ``make signoff-scripts`` on the final
+files of full-5d85fa3 and top-full-1.
+The first try of the flat timing stopped at its first step, because the SPEF
+stitching matched no partition pin (``stitch_spef: no top net reaches a
+partition pin``): the extracted SPEF escapes the dot of the hierarchy
+(``gen_partition\[0\]\.u_partition``), which the copies' pattern left out.
+With the pattern mended, 3,648 pins of the eight copies were joined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - flat setup WNS, func, SS / TT / FF (ps)
+     - -608.2 / -379.7 / -231.1
+     - 0
+   * - flat hold WNS, func, SS / TT / FF (ps)
+     - -0.7 / -31.3 / -46.3
+     - 0
+   * - flat hold WNS, shift, SS / TT / FF (ps)
+     - -183.1 / -174.5 / -170.5
+     - 0
+   * - spine-to-partition and partition-to-spine hold, every copy
+     - met in every run
+     - 0
+   * - insertion delay at SS, derated (ps)
+     - 616.2
+     - 595
+   * - skew over every flop and SRAM (ps)
+     - 181.0
+     - 100
+   * - H-tree tap spread, extracted (ps)
+     - 13.3
+     - 15
+   * - hold buffers, partition / top
+     - 9.0% / 8.9%
+     - 10%
+   * - SLVT share, partition / top
+     - 11.1% / 9.9%
+     - 25%
+   * - scan shift
+     - 18 chains, no wrong bit
+     - every bit
+
+The partition's clock tree takes 310.7 ps from its tap to the latest flop
+before derate (budget 280), and the top's 267.5 ps from the port to the taps
+(budget 260), so insertion misses by 21 ps; the SRAMs' early clocks and the
+spine flops' late ones make up most of the skew.
+
+Top first sign-off run
+----------------------
+
+Run signoff-top-1 (``signoff run signoff/kagera_pnt.toml -j 4 --record`` on
+top-full-1, with the partition's views and GDS of full-5d85fa3) took 71
+minutes, 60 of them in DRC, and ended ``SIGNOFF FAIL kagera_pnt (not signed
+off): 25 passed; failed: slack, clocks, electrical, levels``.
+The rows for the top's misses went into ``signoff/pending`` while it ran,
+and its levels check read the partition's report while the partition's own
+run was rewriting it (``no run of its own has judged this GDS``).
+The levels check alone, run again afterwards, is open against its row
+(``build/signoff/pnt_partition/report.json says OPEN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -296.8 ps at SS (312 endpoints), hold -45.7 ps at FF (396),
+       scan_out output setup -165.9 ps at SS in func, scan_out[17] output
+       hold -185.4 ps at SS in shift
+   * - electrical
+     - slew over 320 ps on 305 pins at SS (worst 684 ps), capacitance over
+       92.16 fF on 27 pins
+   * - clocks
+     - clock slew at TT up to 209 ps on 16 spine flops (limit 60), port
+       register skew at SS of 64.9 ps on 272 of 1,138 port registers
+       (limit 44.4)
+   * - ir
+     - 1.22% on VDD and 1.07% on VSS from the 1,144 and 1,136 bump points
+       (limit 2%)
+   * - drc, lvs, routing, grid, crossings, equiv, rtl, gatesim, mutants
+     - passed (mutants 29 of 30 and 20 of 20; the survivor is a clock gate
+       held open, which the project's gating check catches)

@@ -1,0 +1,34 @@
+name,figure,value
+kagera_pnt,bench_burst_cycles,512
+kagera_pnt,bench_latency_cycles,11
+kagera_pnt,bench_traffic_end_ns,4100
+kagera_pnt,bench_traffic_start_ns,1201
+kagera_pnt,cell_area_um2,2421.62
+kagera_pnt,core_area_um2,284324
+kagera_pnt,die_area_um2,285353
+kagera_pnt,excepted_endpoints,348
+kagera_pnt,exceptions,18
+kagera_pnt,hold_slack_ns,-0.18542
+kagera_pnt,max_delays_ns,10.8888
+kagera_pnt,period_ns,0.8888
+kagera_pnt,power_mw,14.5293
+kagera_pnt,setup_slack_ns,-0.296833
+kagera_pnt,synth_cells,6805
+kagera_pnt,timed_endpoints,12404
+kagera_pnt,wire_length_um,843759
+pnt_partition,bench_burst_cycles,512
+pnt_partition,bench_latency_cycles,11
+pnt_partition,bench_traffic_end_ns,4100
+pnt_partition,bench_traffic_start_ns,1201
+pnt_partition,cell_area_um2,5756.78
+pnt_partition,core_area_um2,29276.6
+pnt_partition,die_area_um2,29452.1
+pnt_partition,excepted_endpoints,0
+pnt_partition,exceptions,2
+pnt_partition,hold_slack_ns,-0.003097
+pnt_partition,period_ns,0.8888
+pnt_partition,power_mw,93.319
+pnt_partition,setup_slack_ns,0.071983
+pnt_partition,synth_cells,30955
+pnt_partition,timed_endpoints,29570
+pnt_partition,wire_length_um,362883

@@ -10,46 +10,65 @@ It is built as two levels: the top `kagera_pnt` with the spine logic, and
 eight copies of the hardened partition `pnt_partition` (four sample pipes and
 eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 
-![Placed partition, run trial-ae22e42](runs/pictures/pnt_partition_place.png)
+![Routed top, run top-full-1](runs/pictures/kagera_pnt_route.png)
 
 **Status: not signed off.**
-The RTL, its self-checking testbench and the placement of both levels are
-done; the clock trees, routing, GDS and the sign-off runs are under way.
+Both levels are routed with GDS, and `signoff run` has been run to the end on
+both, in both modes: the partition is OPEN on three checks and the top
+failed four, with timing far from met at the top.
+The RTL is frozen.
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column; [runs/runs.rst](runs/runs.rst)
 has their records.
-Run trial-ae22e42 is commit ae22e42 built from an empty tree (`make ci`, then
-`make kagera_pnt-place KAGERA_PNT_VIEWS_SOURCE=abstract`).
-Placed timing uses an ideal clock and estimated parasitics, and every SRAM
-figure rests on a typical-only model, so both are estimates.
+
+- full-5d85fa3: the partition built by the flow of commit 5d85fa3 to GDS and
+  views, eco stage included.
+- signoff-part-9654b86: `signoff run signoff/pnt_partition.toml` on that
+  layout with the RTL of commit 9654b86.
+- top-full-1: the top built on the partition views of full-5d85fa3 by the
+  stage scripts of commit b8e2cae, run one by one (the make stamps were not
+  used), to routing, final files and GDS.
+- signoff-top-1: `signoff run signoff/kagera_pnt.toml` on top-full-1.
+- flat-1: the project's own scripts (`make signoff-scripts`) on full-5d85fa3
+  and top-full-1.
+
+Every SRAM figure rests on a typical-only model and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | trial-ae22e42, bench |
-| input to output latency | 12 cycles | 11 cycles | trial-ae22e42, bench |
+| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | signoff-part-9654b86, bench |
+| input to output latency | 12 cycles | 11 cycles | signoff-part-9654b86, bench |
 | write-back offset | odd, at most 7 | 7 | by construction; `test=gaps` |
-| bench runs on RTL | all pass | 11 of 11 pass | trial-ae22e42, bench |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | trial-ae22e42, bench |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | coverage-ae22e42 |
-| partition cells at synthesis | planned 24,000 | 29,430 logic cells, no buffers | trial-ae22e42 |
-| top cells at synthesis | planned 12,000 | 6,195 logic cells, no buffers | trial-ae22e42 |
-| partition starting utilization, aspect | 53%, 1.6 | 52.6%, 1.590 | trial-ae22e42 |
+| bench runs on RTL and netlists | all pass | 11 of 11, and gate-level on both final netlists | signoff-top-1, bench and gatesim |
+| mutants caught | 85% of 30, 70% of 20 in control | partition draw 86.7%, 80%; top draw 96.7%, 100% | signoff-part-9654b86, signoff-top-1 |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | signoff-part-9654b86 |
+| partition starting utilization, aspect | 53%, 1.6 | 52.9%, 1.594 | flat-1, check-final-floorplan |
 | channels between partitions | at most 10 um | 5.04 um | trial-ae22e42 |
-| clk_core setup at SS, partition | WNS 0 at sign-off; trial within 44 ps | -41.8 ps placed | trial-ae22e42 |
-| clk_core setup at SS, top | WNS 0 at sign-off; trial within 44 ps | -6.9 ps placed | trial-ae22e42 |
-| hold at SS and FF under OCV | met | -7.4 ps before hold repair | trial-ae22e42 |
-| SLVT share of cells | at most 25% | 10.3% in the placed partition | trial-ae22e42 |
-| insertion delay, clock port to any flop or SRAM | at most 595 ps | not measured: no clock tree at this commit | |
-| skew over every flop and SRAM | at most 100 ps | not measured | |
-| H-tree tap spread, extracted | at most 15 ps | not measured | |
-| hold buffer area | at most 10% of cell area | not measured | |
-| static IR drop | 1% partition, 2% top | not run | |
-| flat timing across both levels | met at SS, TT, FF | not run | |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run past lock, design, bench, mutants, coverage and the early checks | |
+| clk_core setup at SS, partition | WNS 0 | +72.0 ps | signoff-part-9654b86 |
+| hold at SS and FF, partition | met | -3.1 ps at FF on six scan inputs | signoff-part-9654b86 |
+| clk_core setup at SS, top | WNS 0 | -296.8 ps | signoff-top-1 |
+| hold at SS and FF, top | met | -45.7 ps at FF | signoff-top-1 |
+| flat timing, both levels, SS, TT, FF, func and shift | met | setup -608 ps (func, SS), hold -183 ps (shift, SS) | flat-1 |
+| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run | flat-1 |
+| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 616 ps | flat-1 |
+| skew over every flop and SRAM, flat | at most 100 ps | 181 ps | flat-1 |
+| H-tree tap spread, extracted | at most 15 ps | 13.3 ps | flat-1 |
+| clock port to partition tap, before derate | budget 260 ps | 267.5 ps | flat-1 |
+| partition tap to any flop or SRAM, before derate | budget 280 ps | 310.7 ps | flat-1 |
+| hold buffer area | at most 10% of cell area | 9.0% partition, 8.9% top | flat-1 |
+| SLVT share of cells | at most 25% | 11.1% partition, 9.9% top | flat-1 |
+| static IR drop | 1% partition, 2% top | 0.37% partition (its own supply pins ideal), 1.22% top from the bumps | signoff-part-9654b86, signoff-top-1 |
+| DRC and LVS | no error beyond a stock block's | passed at both levels (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-9654b86, signoff-top-1 |
+| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-1 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition OPEN (24 passed; slack, clocks, electrical open); top FAIL (25 passed; slack, clocks, electrical, levels failed), every failure now listed in signoff/pending | signoff-part-9654b86, signoff-top-1 |
 
+The sign-off's misses stand in [signoff/pending](signoff/pending), a row
+each with its figure.
+The project's own scripts fail `make signoff` on the flat timing, the
+insertion delay and the skew, as listed above.
 
 ## What is closed and what is open
 
@@ -58,12 +77,24 @@ Closed:
 - the specification, the design plan with its derived sizes, and the review
   table with every finding of the plan's reviews;
 - the bit-exact reference model and the self-checking testbench, passing on
-  the RTL with 100% line and branch coverage and mutants above their bars;
+  the RTL and on both levels' final netlists, with 100% line and branch
+  coverage and mutants above their bars;
 - the RTL of both levels at full size (`PIPES` = 4: 64 SRAMs, 32 samples a
-  cycle);
-- constraints by mode for both levels, and the sign-off configurations;
-- both levels synthesized and placed on their designed floorplans, within 5%
-  of the period at SS;
+  cycle), frozen at commit 9654b86 (design plan, RTL freeze);
+- the partition from netlist to GDS and views: scan chains by location,
+  clock tree, routing on M1 to M5 with no overflow and no router violation,
+  a hold repair on the routed block, and views written one corner a session;
+- the top from netlist to GDS: the scripted H-tree (`flow/kagera_pnt/htree.tcl`),
+  the spine trees, scan, routing on M1 to M7 with no overflow and no router
+  violation, the M8 and M9 mesh on bumps at a 30 um pitch, and GDS with the
+  partitions merged;
+- `signoff run` to the end on both levels in both modes (partition OPEN,
+  top FAIL as listed);
+- the project's own scripts run by `make signoff`: flat timing across both
+  levels at SS, TT and FF in both modes with spine-to-partition hold, clock
+  insertion, skew and tap spread, hold buffer area, SLVT share, utilization
+  and aspect, the scan shift simulation through all 18 chains, and the clock
+  gating run; each is rejected on a bad input (`make check-cases`);
 - CI: the bench, mutants and coverage checks, the four-state simulation, the
   partition's flow through placement with its gate and floorplan check, the
   bad inputs of the project's own checks, and the early checks of both
@@ -71,12 +102,22 @@ Closed:
 
 Open:
 
-- the partition's scan stitching, clock tree, routing, GDS and views, and the
-  top's scripted H-tree, spine trees, routing, power mesh and GDS, which are
-  being built in the flow but have not reached a commit with results;
-- every sign-off check beyond the ones above, the flat timing and the
-  project's clock, cell-mix and scan-shift scripts on routed layouts;
-- RTL freeze, which is not declared;
+- top timing: -296.8 ps setup at SS from the sample nets that run over the
+  partitions without repeaters, -45.7 ps hold at FF, and 305 slew misses;
+  flat timing -608 ps at SS;
+- clock insertion of 616 ps against 595, and flat skew of 181 ps against
+  100: the partition's tree takes 311 ps from its tap (budget 280), its
+  SRAMs are clocked up to 70 ps early for their input hold, and the spine
+  flops arrive late through their feeders;
+- partition: 212 slew misses and -3.1 ps hold on six scan inputs, both left
+  by the eco stage's second route, and one clock pin at 68 ps slew at TT;
+  a second partition pass that would have cleared them stopped at global
+  route on hold chains at the port strip's inputs (run record "Partition
+  second pass, stopped at global route");
+- the func-mode budget of the scan ports: the locked limits time them at 40%
+  of the 888.8 ps core period, which leaves about 115 ps for the link from
+  the far partitions to the `scan_out` ports, while the requirements shift
+  scan at 100 MHz; listed under `kagera_pnt:slack` in signoff/pending;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
@@ -87,8 +128,20 @@ Open:
 - the register port's wait for the old acknowledge cannot be shown by any
   test at the specified clock ratio, because the acknowledge always falls
   before a new request arrives; a bench fault that removes the wait was not
-  caught.
-
+  caught;
+- mutants: the top's draw leaves one survivor, a clock gate held open,
+  which changes no port; the sign-off's bench may not reach inside the
+  design, so the project's own gating check (`make check-gating`) stands in
+  and fails on that fault. The partition's draw leaves eight, above the bars
+  but each still owed a better test: a row bit at E9, the dither mask, the
+  variance ceiling's upper sum, one squarer bit, the SRAM wrapper's shift
+  guard (twice) and the reset of two valid bits;
+- the top was built by running its stage scripts one by one, and the
+  partition that it uses by the flow of commit 5d85fa3 before the clock
+  gate's model changed; a clean `make` rebuilds both from the committed
+  files but has not been run end to end;
+- the partition's route and eco stages repeat the fill and final-file steps
+  that `flow/scripts/finish.tcl` now holds for the top.
 
 ## Documents
 
@@ -121,11 +174,13 @@ Icarus simulation, the partition's flow through placement with its placement
 gate and floorplan check, the bad inputs of the project's own checks, and the
 sign-off's early check of both levels.
 
-`make` (or `make signoff`) rebuilds every level from a clean checkout to GDS,
+`make` (or `make signoff`) builds every level from a clean checkout to GDS,
 runs `signoff run` on the partition and on the top, and runs the project's
 own scripts: flat timing across both levels, clock insertion, skew and H-tree
-tap spread, hold buffer area, SLVT share, utilization and the scan shift
-simulation.
+tap spread, hold buffer area, SLVT share, utilization, the scan shift
+simulation and the clock gating run; `make check-cases` shows each of them
+rejecting its bad input.
+A clean `make` has not yet been run end to end (see above).
 It takes hours.
 Stages rebuild when the content of their inputs changes, so `build/` may be
 a link to a cache that outlives the checkout.
