@@ -94,7 +94,7 @@ Closed:
   levels at SS, TT and FF in both modes with spine-to-partition hold, clock
   insertion, skew and tap spread, hold buffer area, SLVT share, utilization
   and aspect, the scan shift simulation through all 18 chains, and the clock
-  gating run; each is rejected on a bad input (`make check-cases`);
+  gating run; each script is rejected on a bad input (`make check-cases`);
 - CI: the bench, mutants and coverage checks, the four-state simulation, the
   partition's flow through placement with its gate and floorplan check, the
   bad inputs of the project's own checks, and the early checks of both
@@ -138,8 +138,12 @@ Open:
   guard (twice) and the reset of two valid bits;
 - the top was built by running its stage scripts one by one, and the
   partition that it uses by the flow of commit 5d85fa3 before the clock
-  gate's model changed; a clean `make` rebuilds both from the committed
-  files but has not been run end to end;
+  gate's model changed; a clean `make` is meant to rebuild both from the
+  committed files, but it has not been run end to end, so that is not shown;
+- the partition's global route stage starts its last incremental route after
+  the timing repair, so the global router never routes the repair's hold
+  buffers (the detailed router then routes them clean); routed afresh, they
+  overflowed at the port strip;
 - the partition's route and eco stages repeat the fill and final-file steps
   that `flow/scripts/finish.tcl` now holds for the top.
 
