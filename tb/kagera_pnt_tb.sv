@@ -1266,6 +1266,38 @@ module kagera_pnt_tb;
     if (models[0].row_of(2, 1) != rows[2]) fail("a bad pixel's row changed");
     high_pedestals();
     threshold_sweep();
+    update_corners();
+  endtask
+
+  // Dark updates near the corners of the update path. Pedestals ending in
+  // 0.25 ADU set bit 2 of every |d|. Gain 0 at s = 2 lands just above the
+  // variance ceiling, gain 1 has bit 11 of |d| set as well, and gain 2 at
+  // s = 13 is moved only by its dither. The even gain 0 variance must come
+  // back unchanged in the rows that gains 1 and 2 wrote.
+  task automatic update_corners();
+    row_t row;
+    reg_write(ADDR_SHIFT, 32'hD42);
+    reg_write(ADDR_K2, 32'h90);
+    fill_rows(gain_row(16004, 65534, 0, 16004, 40000, 0, 16004, 1600, 0));
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int x = 0; x < 1024; x++) begin
+        int lane = x & 31;
+        int gain = (x >> 5) % 3;
+        if (gain == 2) source.samples[x] = sample(2, 999 + lane % 3);
+        else if (frame > 0) source.samples[x] = sample(3, 1000);
+        else if (gain == 0) source.samples[x] = sample(0, 1090 + 4 * (lane % 8));
+        else source.samples[x] = sample(1, 872 - 2 * (lane % 8));
+      end
+      source.push_frame(2, 1);
+    end
+    source.push_idle(20);
+    wait_stream();
+
+    // every pipe of partition 0, one pipe of each other partition
+    for (int word = 0; word < 3; word++) begin
+      for (int lane = 0; lane < 4; lane++) read_row(32 * word + lane, 2, row);
+      for (int part = 1; part < 8; part++) read_row(32 * word + 4 * part + (part + word) % 4, 2, row);
+    end
   endtask
 
   // Light frames whose squared deviations sit a step or two either side of
