@@ -713,3 +713,21 @@ The levels check alone, run again afterwards, is open against its row
    * - drc, lvs, routing, grid, crossings, equiv, rtl, gatesim, mutants
      - passed (mutants 29 of 30 and 20 of 20; the survivor is a clock gate
        held open, which the project's gating check catches)
+
+Mutant survivors at the partition
+---------------------------------
+
+The partition's mutant draw in run signoff-part-9654b86 caught 26 of 30 and
+16 of 20 in control logic.
+Four survivors were datapath faults that the bench did not reach: a row bit
+at E9, the dither mask bit that only s = 13 uses, bit 2 of the variance
+ceiling's upper sum, and one product of the squarer.
+``test=extremes`` now ends with four dark frames at those corners and reads
+33 rows back, and run mutants-0b0f96d (``--only design,bench,mutants`` on
+both configurations) caught 30 of 30 at the partition, each of the four in
+``test=extremes``, and 29 of 30 and 20 of 20 at the top.
+The four control survivors left stand as listed in the README: two lost
+resets of valid bits, which the reset tree's two-cycle minimum hides at the
+ports, and two faults of the SRAM wrapper's shift guard, which only the row
+contents after a shift would show.
+Gate-level simulation of the new readbacks was not run.

@@ -26,6 +26,8 @@ has their records.
 
 - full-5d85fa3: the partition built by the flow of commit 5d85fa3 to GDS and
   views, eco stage included.
+- mutants-0b0f96d: `signoff run --only design,bench,mutants` on both levels'
+  configurations at commit 0b0f96d (the top's with coverage too).
 - signoff-part-9654b86: `signoff run signoff/pnt_partition.toml` on that
   layout with the RTL of commit 9654b86.
 - top-full-1: the top built on the partition views of full-5d85fa3 by the
@@ -43,7 +45,7 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | input to output latency | 12 cycles | 11 cycles | signoff-part-9654b86, bench |
 | write-back offset | odd, at most 7 | 7 | by construction; `test=gaps` |
 | bench runs on RTL and netlists | all pass | 11 of 11, and gate-level on both final netlists | signoff-top-1, bench and gatesim |
-| mutants caught | 85% of 30, 70% of 20 in control | partition draw 86.7%, 80%; top draw 96.7%, 100% | signoff-part-9654b86, signoff-top-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition draw 100%, 80%; top draw 96.7%, 100% | mutants-0b0f96d |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | signoff-part-9654b86 |
 | partition starting utilization, aspect | 53%, 1.6 | 52.9%, 1.594 | flat-1, check-final-floorplan |
 | channels between partitions | at most 10 um | 5.04 um | trial-ae22e42 |
@@ -130,12 +132,14 @@ Open:
   before a new request arrives; a bench fault that removes the wait was not
   caught;
 - mutants: the top's draw leaves one survivor, a clock gate held open,
-  which changes no port; the sign-off's bench may not reach inside the
+  which changes no port value; the sign-off's bench may not reach inside the
   design, so the project's own gating check (`make check-gating`) stands in
-  and fails on that fault. The partition's draw leaves eight, above the bars
-  but each still owed a better test: a row bit at E9, the dither mask, the
-  variance ceiling's upper sum, one squarer bit, the SRAM wrapper's shift
-  guard (twice) and the reset of two valid bits;
+  and fails on that fault. The partition's draw leaves four in control
+  logic: the reset of two valid bits, which no port shows because the reset
+  tree holds each pipe in reset for at least two cycles (reasoned, not
+  proved), and the SRAM wrapper's guard of the chip enable in shift
+  (twice), which no test can show while the interface document leaves the
+  rows undefined after a shift;
 - the top was built by running its stage scripts one by one, and the
   partition that it uses by the flow of commit 5d85fa3 before the clock
   gate's model changed; a clean `make` is meant to rebuild both from the
