@@ -149,7 +149,8 @@ Open:
   buffers (the detailed router then routes them clean); routed afresh, they
   overflowed at the port strip;
 - the partition's route and eco stages repeat the fill and final-file steps
-  that `flow/scripts/finish.tcl` now holds for the top.
+  that `flow/scripts/finish.tcl` now holds for the top, and the top's scan
+  enable tree repeats the partition's fanout tree procedure.
 
 ## Documents
 
