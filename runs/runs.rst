@@ -730,5 +730,5 @@ The four control survivors left stand as listed in the README: two lost
 resets of valid bits, which the reset tree's two-cycle minimum hides at the
 ports, and two faults of the SRAM wrapper's shift guard, which only the row
 contents after a shift would show.
-The partition's gate-level simulation with the new readbacks passed (22 of
-22 items, ``--only gatesim`` at commit 0b0f96d).
+Gate-level simulation with the new readbacks passed at both levels (22 of
+22 items each, ``--only gatesim`` at commit 0b0f96d).
