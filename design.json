@@ -14,6 +14,7 @@
     "rtl/pnt_cfg_bridge.sv",
     "rtl/pnt_regbank.sv",
     "rtl/pnt_reject_count.sv",
+    "rtl/pnt_return.sv",
     "rtl/pnt_state_engine.sv",
     "rtl/kagera_pnt.sv"
   ],

@@ -31,6 +31,7 @@
       "rtl/pnt_cfg_bridge.sv",
       "rtl/pnt_regbank.sv",
       "rtl/pnt_reject_count.sv",
+      "rtl/pnt_return.sv",
       "rtl/pnt_state_engine.sv",
       "rtl/kagera_pnt.sv",
       "model/fakeram_256x128.sv",

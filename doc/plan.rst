@@ -40,6 +40,10 @@ Units
    * - ``pnt_state_engine``
      - top
      - loads, fills and reads back state rows between bursts
+   * - ``pnt_return``
+     - top
+     - read return register of one row's pair of partitions, and the OR
+       that chains the rows down the spine to the state engine
    * - ``pnt_reset``
      - top
      - reset synchronizers and the registered reset tree
@@ -351,6 +355,18 @@ of 450 ps on every functional port, against the mean clock arrival at the
 partition's registers.
 Scan ports, and every port in shift, take 40% of their clock's period as the
 top does.
+
+The read return is the one path that crosses the whole spine in one cycle
+from a partition's port register: every partition's 128 bits ran down to the
+state engine's OR trees, and on the second pass of the flow it missed setup
+by 120 ps at SS once routed and extracted (run record "Top second pass").
+So each row's pair of partitions returns into a register of its own beside
+the row (``pnt_return``), and the four rows' registers form one OR chain down
+the spine to ``read_data`` in the bottom band.
+The run down the spine then starts at a spine register, the spine carries one
+return bus of 128 bits instead of eight, and a read takes one cycle more,
+``STA_BUSY`` still falling well within its 16 cycles
+(Kagera-PNT interface, State access).
 
 Clocks and modes
 ----------------

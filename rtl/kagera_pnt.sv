@@ -84,6 +84,8 @@ module kagera_pnt #(
   logic [127:0]         sta_wdata;
   logic [1023:0]        sta_rdata;
   logic [7:0]           sta_rvalid;
+  logic [4:0][127:0]    chain_data;
+  logic [4:0]           chain_valid;
 
   pnt_reset u_reset (
     .clk_core          (clk_core),
@@ -209,9 +211,35 @@ module kagera_pnt #(
     .sta_bank     (sta_bank),
     .sta_row      (sta_row),
     .sta_wdata    (sta_wdata),
-    .sta_rdata    (sta_rdata),
-    .sta_rvalid   (sta_rvalid)
+    .return_data  (chain_data[0]),
+    .return_valid (chain_valid[0])
   );
+
+  // Read return chain, from the top row down to the state engine. The
+  // floorplan's rows hold, from the bottom up, partitions 2 and 5, 0 and 7,
+  // 1 and 6, and 3 and 4 (design plan, Floorplan, Top), so row r holds
+  // partitions q and 7 - q, with q in bits 3r+2 to 3r of ROW_PAIRS.
+  localparam logic [11:0] ROW_PAIRS = 12'o3102;
+
+  assign chain_data[4] = 128'd0;
+  assign chain_valid[4] = 1'b0;
+
+  for (genvar r = 0; r < 4; r++) begin : gen_return
+    localparam int Q = int'(ROW_PAIRS[3*r +: 3]);
+
+    pnt_return #(
+      .TOP_ROW (r == 3)
+    ) u_return (
+      .clk_core     (clk_core),
+      .core_reset_n (core_reset_n),
+      .sta_rdata    ({sta_rdata[128*(7-Q) +: 128], sta_rdata[128*Q +: 128]}),
+      .sta_rvalid   ({sta_rvalid[7-Q], sta_rvalid[Q]}),
+      .above_data   (chain_data[r+1]),
+      .above_valid  (chain_valid[r+1]),
+      .chain_data   (chain_data[r]),
+      .chain_valid  (chain_valid[r])
+    );
+  end
 
   // partitions, lanes 4p to 4p+3 in partition p
   for (genvar p = 0; p < 8; p++) begin : gen_partition

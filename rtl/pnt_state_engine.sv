@@ -36,8 +36,8 @@ module pnt_state_engine #(
   output logic          sta_bank,
   output logic [7:0]    sta_row,
   output logic [127:0]  sta_wdata,
-  input  logic [1023:0] sta_rdata,
-  input  logic [7:0]    sta_rvalid
+  input  logic [127:0]  return_data,
+  input  logic          return_valid
 );
 
   localparam int LANES = 8 * PIPES;
@@ -53,8 +53,6 @@ module pnt_state_engine #(
   logic [7:0]   row;
   logic [4:0]   word;
   logic [9:0]   lane;
-  logic         returned;
-  logic [127:0] returned_data;
 
   // register writes, ignored while busy
   assign busy = pending | reading | (|writing);
@@ -117,7 +115,7 @@ module pnt_state_engine #(
       writing <= 3'd0;
     end else begin
       pending <= start | (pending & ~(issue & last_step));
-      reading <= (issue & ~sta_write) | (reading & ~returned);
+      reading <= (issue & ~sta_write) | (reading & ~return_valid);
       writing <= {writing[1:0], issue & sta_write};
     end
   end
@@ -150,19 +148,11 @@ module pnt_state_engine #(
   assign sta_all = ctrl[1];
   assign sta_wdata = load_data;
 
-  // read return, only the addressed partition drives it
-  assign returned = |sta_rvalid;
-
-  always_comb begin
-    returned_data = 128'd0;
-    for (int p = 0; p < 8; p++) begin
-      returned_data = returned_data | sta_rdata[128*p +: 128];
-    end
-  end
-
+  // The read return is registered at the partitions' rows a cycle after
+  // their ports and ORed down the spine (pnt_return).
   always_ff @(posedge clk_core) begin
-    if (returned) begin
-      read_data <= returned_data;
+    if (return_valid) begin
+      read_data <= return_data;
     end
   end
 

@@ -24,9 +24,9 @@ set height_step 0.27
 set macro_halo 1.0
 set bottom_band_units {u_input u_state_engine u_regbank u_cfg_bridge}
 set top_band_units {u_output}
-# The state engine ORs the eight partitions' read data into one row. Only
-# its registers are fenced, so that the OR trees stand in the spine and one
-# row of 128 bits, not eight, comes down into the bottom band.
+# Only the state engine's registers are fenced, so that its logic may stand
+# in the spine. The read return registers of the rows (pnt_return) belong to
+# no band and stand beside their rows.
 set band_registers_only {u_state_engine}
 
 # Partition index by row, bottom to top. The end rows have the longest
@@ -132,7 +132,12 @@ set clock_leaf_reach 50.0
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 
 # repair
+# Hold is repaired to 10 ps, and at global route to 25 ps and setup to
+# 25 ps as well: extraction of the routed spine took up to 26 ps of hold and
+# 20 to 27 ps of setup off the global route's figures on the second pass.
 set hold_margin 10
+set grt_hold_margin 25
+set grt_setup_margin 25
 # Longer wires get repeaters whatever their slew, since the spine's nets run
 # on M3 for up to 450 um. The extraction gives M3 about half as much again
 # resistance as the placement estimate, and 200 um segments came out at 125
