@@ -20,7 +20,9 @@ KAGERA_PNT_PARTITION_SDC ?= constraints/pnt_partition.func.sdc
 
 kagera_pnt_build := build/kagera_pnt
 kagera_pnt_stamps := $(kagera_pnt_build)/stamps
-kagera_pnt_threads := 4
+# Stages run at a fixed thread count, so that a run repeats exactly.
+kagera_pnt_threads := 8
+kagera_pnt_synth_threads := 4
 kagera_pnt_orfs := $(kagera_pnt_build)/orfs
 kagera_pnt_results := $(kagera_pnt_orfs)/results/asap7/kagera_pnt/base
 kagera_pnt_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -82,7 +84,7 @@ $(kagera_pnt_build)/synth.v: $(kagera_pnt_stamps)/synth
 	mkdir -p $(kagera_pnt_build)/reports $(kagera_pnt_build)/logs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/kagera_pnt/config.mk \
-	  WORK_HOME=$(CURDIR)/$(kagera_pnt_orfs) NUM_CORES=$(kagera_pnt_threads) \
+	  WORK_HOME=$(CURDIR)/$(kagera_pnt_orfs) NUM_CORES=$(kagera_pnt_synth_threads) \
 	  DONT_USE_CELLS="$(kagera_pnt_dont_use)" \
 	  KAGERA_PNT_RTL="$(abspath $(KAGERA_PNT_RTL))" KAGERA_PNT_SDC="$(abspath $(KAGERA_PNT_SDC))" \
 	  $(CURDIR)/$(kagera_pnt_results)/1_2_yosys.v

@@ -59,17 +59,32 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+# Setup only by threshold voltage swaps, which keep a cell's outline and
+# pins, so that its wires stand.
+repair_timing -setup -sequence vt_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
-# Only new and resized cells may move.
+# A cell counts as changed if it is new or its outline changed; a cell that
+# only took another threshold voltage keeps its place and its wires.
+proc outline {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 set changed {}
+set swapped 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed_before $name] || [lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $placed_before $name] || [outline [lindex [dict get $placed_before $name] 0]] ne [outline $master]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  if {[lindex [dict get $placed_before $name] 0] ne $master} {
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -89,9 +104,13 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set box [$inst getBBox]
-  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $placed_before $name]} {
     dict set touched $name 1
+  } else {
+    lassign [dict get $placed_before $name] master x y
+    if {[outline $master] ne [outline [[$inst getMaster] getName]] || [list $x $y] ne [$inst getLocation]} {
+      dict set touched $name 1
+    }
   }
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
 }
@@ -162,6 +181,7 @@ set summary [open $reports/eco_summary.txt w]
 puts $summary [format "before, extracted: setup WNS slow %.1f, hold WNS fast %.1f, slow %.1f (ps)" \
   $setup_before $hold_before $hold_before_slow]
 puts $summary "cells added or resized         [llength $changed]"
+puts $summary "cells swapped in voltage only  $swapped"
 puts $summary "cells beside them              [dict size $beside]"
 puts $summary "nets routed again              $rerouted"
 puts $summary "detailed route attempts        $attempt"

@@ -49,7 +49,7 @@ detailed_placement -max_displacement $legalizer_displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -hold -setup_margin $grt_setup_margin -hold_margin $grt_hold_margin -verbose
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]

@@ -222,7 +222,7 @@ proc eco_round {round hold_margin whole} {
   # the block is routed in detail again on the same global routes.
   set log $build/logs/eco_route.log
   for {set attempt 1} {[catch {tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt \
-      -drc_report_iter_step 10 -verbose 1]} message]} {incr attempt} {
+      -drc_report_iter_step 10 -droute_end_iter $detailed_route_passes -verbose 1]} message]} {incr attempt} {
     set channel [open $log]
     set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel

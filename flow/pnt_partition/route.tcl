@@ -25,7 +25,8 @@ check_placement -verbose
 global_connect
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 \
+  -droute_end_iter $detailed_route_passes -verbose 1
 set violations [drt::detailed_route_num_drvs]
 write_db $build/route.odb
 

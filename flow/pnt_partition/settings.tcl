@@ -42,3 +42,9 @@ set scan_tie_cell TIELOx1_ASAP7_75t_L
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.60
+
+# Detailed routing stops after this many passes, so that a run that does not
+# close ends in a bounded time. The routed block of full-5d85fa3 closed in 13
+# passes and its eco in 22 and 8; one clean rebuild still had 7 violations
+# after 49, and the eco's first round routes every net again anyway.
+set detailed_route_passes 30
