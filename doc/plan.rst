@@ -564,3 +564,13 @@ review finding or a failing test, and that reason goes in the commit message
 and the run record.
 Line and branch coverage of the testbench on the frozen RTL is 100% (run
 coverage-ae22e42), and CI repeats the coverage check on every change.
+
+Two such changes have been made since.
+At commit 9654b86 the clock gate's model came to hold its enable in a latch,
+as the gating cell does.
+At commit babbaab, at the top only, the read return from the partitions to
+the state engine, which crossed the whole spine in one cycle from a
+partition's port register and missed setup by 120 ps once the top's second
+pass was routed and extracted (run record "Top second pass"), came to be
+registered beside each row (``pnt_return``, Spine transit).
+The partition's logic is otherwise unchanged since the freeze.

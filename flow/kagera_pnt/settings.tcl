@@ -132,11 +132,14 @@ set clock_leaf_reach 50.0
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 
 # repair
-# Hold is repaired to 10 ps, and at global route to 25 ps and setup to
-# 25 ps as well: extraction of the routed spine took up to 26 ps of hold and
-# 20 to 27 ps of setup off the global route's figures on the second pass.
+# Hold is repaired to 10 ps, and at global route to 15 ps and setup to
+# 25 ps: extraction of the routed spine took up to 26 ps of hold and 20 to
+# 27 ps of setup off the global route's figures on the second pass. A hold
+# margin of 25 found 2,225 endpoints and took over 1,400 more buffers
+# without lifting the worst, which would pass the limit on hold buffer area,
+# so the eco repairs the rest of hold on the extracted route.
 set hold_margin 10
-set grt_hold_margin 25
+set grt_hold_margin 15
 set grt_setup_margin 25
 # Longer wires get repeaters whatever their slew, since the spine's nets run
 # on M3 for up to 450 um. The extraction gives M3 about half as much again
