@@ -102,8 +102,11 @@ $(kagera_pnt_build)/reports/synth_cells.txt: $(kagera_pnt_stamps)/synth_report $
 	  { tail -20 $(kagera_pnt_build)/logs/synth_report.log; exit 1; }
 
 # OpenROAD stages: name, stamps before, further inputs, files before
+# A stage's stamp hashes its inputs, so it waits for the partition views
+# among them: a parallel make would otherwise hash them before the partition
+# has written them.
 define kagera_pnt_stage
-$(kagera_pnt_stamps)/$(1): $(addprefix $(kagera_pnt_stamps)/,$(2)) $(filter %/stamps/views %/stamps/abstract,$(3)) kagera_pnt-always
+$(kagera_pnt_stamps)/$(1): $(addprefix $(kagera_pnt_stamps)/,$(2)) $(filter %/stamps/views %/stamps/abstract $(kagera_pnt_views),$(3)) kagera_pnt-always
 	@sh flow/scripts/stamp.sh $$@ "$$$$(openroad -version) $(kagera_pnt_views_dir)" \
 	  $(addprefix $(kagera_pnt_stamps)/,$(2)) $(kagera_pnt_common) flow/kagera_pnt/$(1).tcl $(3)
 
@@ -182,7 +185,7 @@ kagera_pnt_lefs := $(kagera_pnt_platform)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(kagera_pnt_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(abspath $(kagera_pnt_views_dir))/pnt_partition.lef
 
-$(kagera_pnt_stamps)/gds: $(kagera_pnt_stamps)/final kagera_pnt-always
+$(kagera_pnt_stamps)/gds: $(kagera_pnt_stamps)/final $(firstword $(kagera_pnt_gds_in)) kagera_pnt-always
 	@sh flow/scripts/stamp.sh $@ "$$(klayout -v) $(kagera_pnt_lefs)" $(kagera_pnt_stamps)/final \
 	  $(kagera_pnt_gds_in)
 
