@@ -362,10 +362,13 @@ state engine's OR trees, and on the second pass of the flow it missed setup
 by 120 ps at SS once routed and extracted (run record "Top second pass").
 So each row's pair of partitions returns into a register of its own beside
 the row (``pnt_return``), and the four rows' registers form one OR chain down
-the spine to ``read_data`` in the bottom band.
-The run down the spine then starts at a spine register, the spine carries one
-return bus of 128 bits instead of eight, and a read takes one cycle more,
-``STA_BUSY`` still falling well within its 16 cycles
+the spine to the state engine in the bottom band, which registers the chain
+once more before ``read_data``.
+The run down the spine then starts at a spine register and ends at a
+register, the spine carries one return bus of 128 bits instead of eight, the
+strobe that enables all 128 bits of ``read_data`` starts beside them (from
+the top row it missed setup by 32 ps on the third pass), and a read takes two
+cycles more, ``STA_BUSY`` still falling well within its 16 cycles
 (Kagera-PNT interface, State access).
 
 Clocks and modes
@@ -565,12 +568,15 @@ and the run record.
 Line and branch coverage of the testbench on the frozen RTL is 100% (run
 coverage-ae22e42), and CI repeats the coverage check on every change.
 
-Two such changes have been made since.
+Three such changes have been made since.
 At commit 9654b86 the clock gate's model came to hold its enable in a latch,
 as the gating cell does.
 At commit babbaab, at the top only, the read return from the partitions to
 the state engine, which crossed the whole spine in one cycle from a
 partition's port register and missed setup by 120 ps once the top's second
 pass was routed and extracted (run record "Top second pass"), came to be
-registered beside each row (``pnt_return``, Spine transit).
+registered beside each row (``pnt_return``, Spine transit); the next change
+to the state engine registers it once more before ``read_data``, whose
+enable missed setup by 32 ps from the top row on the third pass (run record
+"Top third pass").
 The partition's logic is otherwise unchanged since the freeze.

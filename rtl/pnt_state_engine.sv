@@ -43,6 +43,8 @@ module pnt_state_engine #(
   localparam int LANES = 8 * PIPES;
 
   logic         accepted;
+  logic [127:0] return_q;
+  logic         return_valid_q;
   logic         start;
   logic         pending;
   logic         reading;
@@ -115,7 +117,7 @@ module pnt_state_engine #(
       writing <= 3'd0;
     end else begin
       pending <= start | (pending & ~(issue & last_step));
-      reading <= (issue & ~sta_write) | (reading & ~return_valid);
+      reading <= (issue & ~sta_write) | (reading & ~return_valid_q);
       writing <= {writing[1:0], issue & sta_write};
     end
   end
@@ -149,10 +151,24 @@ module pnt_state_engine #(
   assign sta_wdata = load_data;
 
   // The read return is registered at the partitions' rows a cycle after
-  // their ports and ORed down the spine (pnt_return).
+  // their ports and ORed down the spine (pnt_return), and registered again
+  // here, so that the strobe that enables all of read_data starts at a
+  // register beside it and not at the top row.
   always_ff @(posedge clk_core) begin
-    if (return_valid) begin
-      read_data <= return_data;
+    if (!core_reset_n) begin
+      return_valid_q <= 1'b0;
+    end else begin
+      return_valid_q <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    return_q <= return_data;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (return_valid_q) begin
+      read_data <= return_q;
     end
   end
 

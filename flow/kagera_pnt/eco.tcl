@@ -62,7 +62,7 @@ repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 # Setup only by threshold voltage swaps, which keep a cell's outline and
 # pins, so that its wires stand.
 repair_timing -setup -sequence vt_swap -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # A cell counts as changed if it is new or its outline changed; a cell that

@@ -141,6 +141,12 @@ set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
 set grt_hold_margin 15
 set grt_setup_margin 25
+# The eco reads the same extraction as the sign-off, so it repairs hold to
+# 5 ps only, and leaves alone a path whose setup slack would fall below
+# 20 ps: on the third pass its buffers at 10 ps, placed on estimated wires,
+# took an input port path from +35 ps of setup to -39 once routed.
+set eco_hold_margin 5
+set eco_setup_margin 20
 # Longer wires get repeaters whatever their slew, since the spine's nets run
 # on M3 for up to 450 um. The extraction gives M3 about half as much again
 # resistance as the placement estimate, and 200 um segments came out at 125
