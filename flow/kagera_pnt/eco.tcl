@@ -144,83 +144,28 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # fill and detailed route
-# The router can stop on a pin without access point (DRT-1231) of a routed
-# net that it rips up near the new wires. That net loses its wires and the
-# router runs again, and a second stop takes out every wire.
-proc route_in_detail {log} {
-  global reports rerouted
-  set block [ord::get_db_block]
-  for {set attempt 1} {[catch {tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt \
-      -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1]} message]} {incr attempt} {
-    set channel [open $log]
-    set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {$pins eq "" || $attempt == 3} { error $message }
-    foreach {-> pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr rerouted
-      }
-    }
-    if {$attempt == 2} {
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr rerouted
-        }
-      }
-    }
-  }
-  return $attempt
-}
-
-# A net that the router's report names, as the database spells it: the
-# report escapes the brackets of bus bits, the database may or may not.
-proc reported_net {name} {
-  set block [ord::get_db_block]
-  foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
-    set net [$block findNet $form]
-    if {$net ne "NULL"} { return $net }
-  }
-  error "the router's report names net $name, which the block does not have"
-}
-
+source flow/kagera_pnt/eco_route.tcl
 place_fill
 set attempt [route_in_detail $build/logs/eco_route.log]
 set violations [drt::detailed_route_num_drvs]
+write_db $build/eco.odb
 
 # Violations that the router leaves after its passes stand where new wires
-# met kept ones, and its repair cannot move the kept ones. The nets that its
-# report names lose their wires and are routed again, at most twice. On the
-# third pass this took 38 violations left by 20 passes to none.
-set cleanups 0
-set cleanup_nets 0
-while {$violations > 0 && $cleanups < 2} {
-  incr cleanups
-  set channel [open $reports/eco_drc.rpt]
-  set text [read $channel]
+# met kept ones. They are routed again in a session of their own
+# (eco_cleanup.tcl), which rewrites the database: routed again in this
+# session, after the router's own passes, the 38 of the third pass came
+# back as 38, and from a fresh session they went to none.
+set cleanup_summary "none needed"
+if {$violations > 0} {
+  exec openroad -exit -no_init -threads [ord::thread_count] flow/kagera_pnt/eco_cleanup.tcl \
+    >& $build/logs/eco_cleanup.log
+  set channel [open $reports/eco_cleanup.txt]
+  set cleanup_summary [string trim [read $channel]]
   close $channel
-  set names [dict create]
-  foreach {-> sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} { dict set names $name 1 }
-    }
+  if {![regexp {router violations (\d+)} $cleanup_summary -> violations]} {
+    error "eco_cleanup.tcl reported no violation count"
   }
-  foreach name [dict keys $names] {
-    set net [reported_net $name]
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-    incr cleanup_nets
-  }
-  incr attempt [route_in_detail $build/logs/eco_route_cleanup_$cleanups.log]
-  set violations [drt::detailed_route_num_drvs]
 }
-write_db $build/eco.odb
 
 set summary [open $reports/eco_summary.txt w]
 puts $summary [format "before, extracted: setup WNS slow %.1f, hold WNS fast %.1f, slow %.1f (ps)" \
@@ -230,7 +175,7 @@ puts $summary "cells swapped in voltage only  $swapped"
 puts $summary "cells beside them              [dict size $beside]"
 puts $summary "nets routed again              $rerouted"
 puts $summary "detailed route attempts        $attempt"
-puts $summary "nets of leftover violations   $cleanup_nets, routed again in $cleanups rounds"
+puts $summary "leftover violations           $cleanup_summary"
 puts $summary "router violations              $violations"
 puts $summary "nets renamed for SPEF          $renamed"
 close $summary

@@ -1,0 +1,71 @@
+# Detailed routing of the eco, shared by eco.tcl and eco_cleanup.tcl
+
+# The router can stop on a pin without access point (DRT-1231) of a routed
+# net that it rips up near the new wires. That net loses its wires and the
+# router runs again, and a second stop takes out every wire. Returns the
+# number of attempts; the caller's variable rerouted counts the nets whose
+# wires were taken out.
+proc route_in_detail {log} {
+  global reports rerouted
+  set block [ord::get_db_block]
+  for {set attempt 1} {[catch {tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt \
+      -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1]} message]} {incr attempt} {
+    set channel [open $log]
+    set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$pins eq "" || $attempt == 3} { error $message }
+    foreach {-> pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr rerouted
+      }
+    }
+    if {$attempt == 2} {
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+    }
+  }
+  return $attempt
+}
+
+# The nets that a report of the router names, as the database spells them:
+# the report escapes the brackets of bus bits, and a Tcl list drops the
+# escapes, which the database may keep.
+proc reported_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {-> sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set found NULL
+      foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+        set found [$block findNet $form]
+        if {$found ne "NULL"} break
+      }
+      if {$found eq "NULL"} { error "the router's report names net $name, which the block does not have" }
+      dict set nets [$found getName] $found
+    }
+  }
+  return [dict values $nets]
+}
+
+# Half the perimeter of a net's pins, in microns.
+proc net_span {net} {
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  if {![llength $boxes]} { return 0 }
+  set xs [concat [lmap box $boxes {$box xMin}] [lmap box $boxes {$box xMax}]]
+  set ys [concat [lmap box $boxes {$box yMin}] [lmap box $boxes {$box yMax}]]
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
