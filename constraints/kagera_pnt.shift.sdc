@@ -43,8 +43,16 @@ set cfg [at_mean_arrival clk_cfg]
 
 # every port at 40% of its clock's period
 set core_budget [expr {0.4 * $core_period}]
-set core_inputs [get_ports {in_valid in_cell* in_dark in_data* scan_en scan_in*}]
-set core_outputs [get_ports {out_valid out_data* scan_out*}]
+# Chain 17 holds the clk_cfg flops of the top and shifts on clk_cfg, so its
+# two ports are timed against clk_cfg, as in func; against clk_core its
+# output would be held to the clk_core registers' mean arrival, which a
+# clk_cfg register cannot meet.
+set core_scan_ports {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [list in_valid in_cell* in_dark in_data* scan_en {*}[lsearch -all -inline $core_scan_ports scan_in*]]]
+set core_outputs [get_ports [list out_valid out_data* {*}[lsearch -all -inline $core_scan_ports scan_out*]]]
 set_input_delay {*}$core -max $core_budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $core_budget $core_outputs
@@ -55,6 +63,10 @@ set_input_delay {*}$cfg -max $cfg_budget [get_ports {cfg_req cfg_we cfg_addr* cf
 set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_output_delay {*}$cfg -max $cfg_budget [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay {*}$cfg -max $cfg_budget [get_ports {scan_in[17]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$cfg -max $cfg_budget [get_ports {scan_out[17]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[17]}]
 
 # register port crossing
 set crossing_bound 888.8
