@@ -48,9 +48,10 @@ ci-early: pnt_partition-place kagera_pnt-synth
 
 # every level to GDS, then the sign-off command and the project's own scripts
 # The own scripts build nothing, so they start only once both levels and
-# their sign-off runs are done, in a make of their own.
+# their sign-off runs are done, in a make of their own, which goes on past a
+# failed script (-k) so that every figure is measured, and still fails.
 signoff: signoff-partition signoff-top
-	$(MAKE) --no-print-directory signoff-scripts check-cases
+	$(MAKE) --no-print-directory -k signoff-scripts check-cases
 
 signoff-partition: pnt_partition
 	signoff run signoff/pnt_partition.toml --out $(signoff_runs)/pnt_partition

@@ -51,11 +51,31 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+remove_fillers
+global_route -start_incremental
+# Every digital port has a buffer at its pin, as the sign-off asks: an input
+# whose net reaches anything but a buffer gets one (rst_core_n, which runs
+# from its pin straight to the reset synchronizer, was the one such port on
+# the fourth pass). The clock ports start their trees with a buffer.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
+    -location "[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]" \
+    -buffer_name port_buffer_$port_buffers
+  incr port_buffers
+}
 # repair
 # The scan enable is released so that the shift paths into SI get hold
 # repair too. Its own setup is left out, since it is static in both modes.
-remove_fillers
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
@@ -172,6 +192,7 @@ puts $summary [format "before, extracted: setup WNS slow %.1f, hold WNS fast %.1
   $setup_before $hold_before $hold_before_slow]
 puts $summary "cells added or resized         [llength $changed]"
 puts $summary "cells swapped in voltage only  $swapped"
+puts $summary "port buffers added             $port_buffers"
 puts $summary "cells beside them              [dict size $beside]"
 puts $summary "nets routed again              $rerouted"
 puts $summary "detailed route attempts        $attempt"
