@@ -10,17 +10,17 @@ It is built as two levels: the top `kagera_pnt` with the spine logic, and
 eight copies of the hardened partition `pnt_partition` (four sample pipes and
 eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 
-![Routed top, run top-full-2](runs/pictures/kagera_pnt_route.png)
+![Routed top, run top-full-4](runs/pictures/kagera_pnt_route.png)
 
 **Status: the partition is signed off; the top is not.**
-`signoff run` on the partition ended `SIGNOFF PASS pnt_partition` (run
-signoff-part-f49e549).
-The top's first pass is routed with GDS and was signed off as FAIL (run
-signoff-top-1). Its second pass (run top-full-2) is routed with no slew or
-capacitance violator, but its post-route repair did not converge, so it
-misses hold by 18.4 ps and the read-back path by 120 ps, it has no GDS and
-no sign-off run.
-The RTL is frozen.
+`signoff run` on the partition ended `SIGNOFF PASS pnt_partition` (runs
+signoff-part-f49e549 and, after the top's RTL change, signoff-part-7a671c7).
+The top's fourth pass (run top-full-4) is routed with no router violation,
+repaired on its extracted route and streamed to GDS, and meets setup and
+hold at every interface but the scan ports; its sign-off run
+(signoff-top-8) ends `SIGNOFF OPEN kagera_pnt`: 27 checks pass, and the two
+that fail, slack (only the scan ports' func budget, a limit that misstates
+the requirements) and the static IR drop, are on the pending list.
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
@@ -33,54 +33,53 @@ has their records.
 - eco-f49e549: the eco stage of commit f49e549 on the routed block of
   full-5d85fa3, then its GDS and views by the flow's own commands.
 - signoff-part-f49e549: `signoff run signoff/pnt_partition.toml --record`
-  on eco-f49e549.
-- mutants-0b0f96d: `signoff run --only design,bench,mutants` on both levels'
-  configurations at commit 0b0f96d (the top's with coverage too).
-- top-full-1: the top built on the partition views of full-5d85fa3 by the
-  stage scripts of commit b8e2cae, run one by one (the make stamps were not
-  used), to routing, final files and GDS.
-- signoff-top-1: `signoff run signoff/kagera_pnt.toml` on top-full-1.
-- top-full-2: the top built by the stage scripts of commit 7e2bf35, run one
-  by one on the partition views of full-5d85fa3, to detailed route, then
-  extracted by its final stage on the views of eco-f49e549, without the eco
-  stage, which was stopped (its nets renamed for SPEF as that stage does).
-- flat-1: the project's own scripts (`make signoff-scripts`) on full-5d85fa3
-  and top-full-1.
-- flat-2: the flat timing, clock figures and cell mix scripts on eco-f49e549
-  and top-full-2.
-- release-1: `make` from a fresh clone with an empty `build/` (run record
-  "Clean rebuild from an empty build folder").
+  on eco-f49e549; signoff-part-7a671c7: the same run again on the same files
+  once the top's RTL, which the partition's bench reads, had changed.
+- mutants-7a671c7: `signoff run --only lock,design,bench,mutants,coverage`
+  on the top's configuration at commit 7a671c7 (the RTL of top-full-4).
+- top-full-4: the top built on the partition views of eco-f49e549 by the
+  stage scripts of commit 1d797ae on the RTL of 7a671c7, run one by one (the
+  make stamps were not used), to detailed route, eco, final files and GDS.
+- signoff-top-8: `signoff run signoff/kagera_pnt.toml --record` on
+  top-full-4.
+- flat-3: the project's own scripts (`make -k signoff-scripts`) on
+  eco-f49e549 and top-full-4.
+- top-full-1, signoff-top-1, top-full-2, top-full-3, flat-1, flat-2: the
+  earlier passes of the top, kept in the records.
+- release-1, release-2: `make` from a fresh clone with an empty `build/`
+  (run record "Clean rebuild from an empty build folder").
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | signoff-part-f49e549, bench |
-| input to output latency | 12 cycles | 11 cycles | signoff-part-f49e549, bench |
+| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | signoff-top-8, bench |
+| input to output latency | 12 cycles | 11 cycles | signoff-top-8, bench |
 | write-back offset | odd, at most 7 | 7 | by construction; `test=gaps` |
-| bench runs on RTL and netlists | all pass | 11 of 11, and gate-level on both final netlists | signoff-part-f49e549 and signoff-top-1, bench and gatesim |
-| mutants caught | 85% of 30, 70% of 20 in control | partition draw 100%, 80%; top draw 96.7%, 100% | mutants-0b0f96d |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | signoff-part-f49e549 |
-| partition starting utilization, aspect | 53%, 1.6 | 52.9%, 1.594 | flat-1, check-final-floorplan |
+| bench runs on RTL and netlists | all pass | all items, and gate-level on both final netlists | signoff-part-7a671c7 and signoff-top-8, bench and gatesim |
+| mutants caught | 85% of 30, 70% of 20 in control | top draw 96.7%, 100%; partition draw 100%, 80% | mutants-7a671c7, signoff-part-7a671c7 |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | mutants-7a671c7, signoff-part-7a671c7 |
+| partition starting utilization, aspect | 53%, 1.6 | 52.9%, 1.594 | flat-3, check-final-floorplan |
 | channels between partitions | at most 10 um | 5.04 um | trial-ae22e42 |
 | clk_core setup at SS, partition | WNS 0 | +45.5 ps | signoff-part-f49e549 |
 | hold at SS and FF, partition | met | met, +2.5 ps | signoff-part-f49e549 |
 | slew, capacitance and clock slew, partition | met | met at SS, TT and FF | signoff-part-f49e549 |
-| clk_core setup at SS, top | WNS 0 | -120.4 ps routed without the scan ports, -247.5 ps with them (first pass -296.8) | top-full-2 (signoff-top-1) |
-| hold at SS and FF, top | met | -18.4 ps at FF, +2.0 at SS (first pass -45.7 at FF) | top-full-2 (signoff-top-1) |
-| flat timing, both levels, SS, TT, FF, func and shift | met | setup -185 ps (func, SS; -120 without the scan ports), hold -19 ps (func, FF) and -180 ps (shift, SS) | flat-2 |
-| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run | flat-2 |
-| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 603.7 ps | flat-2 |
-| skew over every flop and SRAM, flat | at most 100 ps | 187.2 ps | flat-2 |
-| H-tree tap spread, extracted | at most 15 ps | 18.3 ps (13.3 in the first pass) | flat-2 (flat-1) |
-| clock port to partition tap, before derate | budget 260 ps | 257.1 ps | flat-2 |
-| partition tap to any flop or SRAM, before derate | budget 280 ps | 317.9 ps | flat-2 |
-| hold buffer area | at most 10% of cell area | 9.96% partition, 6.5% top | flat-2 |
-| SLVT share of cells | at most 25% | 11.3% partition, 7.5% top | flat-2 |
-| static IR drop | 1% partition, 2% top | 0.39% partition (its own supply pins ideal), 1.22% top from the bumps | signoff-part-f49e549, signoff-top-1 |
-| DRC and LVS | no error beyond a stock block's | passed at both levels (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-f49e549, signoff-top-1 |
-| scan shift through every chain | every bit | 18 chains, no wrong bit (not run again on the second pass) | flat-1 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed); top FAIL on its first pass (25 passed; slack, clocks, electrical, levels failed) | signoff-part-f49e549, signoff-top-1 |
+| clk_core setup at SS, top | WNS 0 | +1.8 ps without the scan ports; the scan ports miss by up to 241.6 ps in func (a limit that misstates the requirements) | top-full-4, signoff-top-8 |
+| hold at SS and FF, top | met | met in both modes at every corner: +1.8 ps worst in the sign-off, +5.0 ps at FF in the flow's report | signoff-top-8, top-full-4 |
+| slew, capacitance, clock slew and port register skew, top | met | met | signoff-top-8 |
+| flat timing, both levels, SS, TT, FF, func and shift | met | shift met at every corner; func setup -195.6 ps at SS on the scan ports, -33.7 ps without them (`in_valid`); func hold -3.1 ps at FF (output ports) | flat-3 |
+| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run | flat-3 |
+| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 610.6 ps | flat-3 |
+| skew over every flop and SRAM, flat | at most 100 ps | 184.3 ps | flat-3 |
+| H-tree tap spread, extracted | at most 15 ps | 15.4 ps flat (14.8 ps in the top's own report) | flat-3, top-full-4 |
+| clock port to partition tap, before derate | budget 260 ps | 264.0 ps | flat-3 |
+| partition tap to any flop or SRAM, before derate | budget 280 ps | 317.6 ps | flat-3 |
+| hold buffer area | at most 10% of cell area | 9.96% partition, 7.7% top | flat-3 |
+| SLVT share of cells | at most 25% | 11.3% partition, 11.9% top | flat-3 |
+| static IR drop | 1% partition, 2% top | 0.39% partition (its own supply pins ideal); top 4.0% VDD and 4.3% VSS at the partitions, 0.8% at its own cells | signoff-part-f49e549, signoff-top-8 |
+| DRC and LVS | no error beyond a stock block's | partition passed; top DRC passed (on the windows that the sign-off draws), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-f49e549, signoff-top-8 |
+| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-3 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed); top OPEN (27 passed; slack and ir open on the pending list) | signoff-part-7a671c7, signoff-top-8 |
 
 The top's misses stand in [signoff/pending](signoff/pending), a row each
 with its figure.
@@ -97,21 +96,24 @@ Closed:
   the RTL and on both levels' final netlists, with 100% line and branch
   coverage and mutants above their bars;
 - the RTL of both levels at full size (`PIPES` = 4: 64 SRAMs, 32 samples a
-  cycle), frozen at commit 9654b86 (design plan, RTL freeze);
+  cycle), frozen at commit 5b71b24 with three changes since, each from a
+  timing report or a finding (design plan, RTL freeze): the clock gate's
+  model, and the read return from the partitions registered beside each
+  row and again beside `read_data`;
 - the partition, signed off: netlist to GDS and views with scan chains by
   location, clock tree, routing on M1 to M5 with no overflow and no router
   violation, and a repair of slew, clock slew and hold on the extracted
   route (`flow/pnt_partition/eco.tcl`), views written one corner a session;
   `signoff run` passes all its 27 checks;
-- the top from netlist to GDS in its first pass: the scripted H-tree
-  (`flow/kagera_pnt/htree.tcl`), the spine trees, scan, routing on M1 to M7
-  with no overflow and no router violation, the M8 and M9 mesh on bumps at
-  a 30 um pitch, and GDS with the partitions merged;
-- the top's second-pass flow through detailed route: repeaters on the
-  spine nets, band registers clocked from the nearest row node, spine trees
-  by stretch; routed and extracted, no pin breaks its slew or capacitance
-  limit at SS or FF, the spine flops' clocks spread over 40 ps (121 in the
-  first pass) and the output ports meet hold;
+- the top's fourth pass from netlist to GDS: the scripted H-tree
+  (`flow/kagera_pnt/htree.tcl`), spine trees by stretch, repeated spine
+  nets, scan, repairs at global route with margins, routing on M1 to M7
+  with no overflow and no router violation, a repair on the extracted route
+  (`flow/kagera_pnt/eco.tcl`, which routes any leftover violations again in
+  a session of its own), the M8 and M9 mesh on bumps at a 30 um pitch, and
+  GDS with the partitions merged; setup is met at every interface but the
+  scan ports, hold at SS and FF, and no pin breaks its slew or capacitance
+  limit; the sign-off's clocks, electrical, routing and LVS checks pass;
 - the project's own scripts run by `make signoff`: flat timing across both
   levels at SS, TT and FF in both modes with spine-to-partition hold, clock
   insertion, skew and tap spread, hold buffer area, SLVT share, utilization
@@ -124,35 +126,41 @@ Closed:
 
 Open:
 
-- top: the second pass's post-route repair (`flow/kagera_pnt/eco.tcl`)
-  did not converge. Its first form routed every net again and stayed above
-  10,000 violations; its second form, which routes only the changed nets,
-  legalized the new cells up to 120 um away in the full spine and climbed
-  to 19,842 violations in its first pass. So the top misses hold by
-  18.4 ps at FF on scan inputs and setup by 120.4 ps on the state engine's
-  read-back, and has no GDS of its second pass. Its sign-off is still the
-  first pass's, and `signoff/pending` keeps that run's rows for slack,
-  electrical and clocks (its levels row went when the partition passed);
-- the H-tree's taps spread over 18.3 ps in the second pass (limit 15): the
-  upper rows' taps arrive 14 to 18 ps after the lower rows';
-- clock insertion of 603.7 ps against 595 and flat skew of 187 ps against
-  100: the partition's tree takes 318 ps from its tap (budget 280), and its
-  SRAMs are clocked up to 160 ps before its latest flops;
-  the SRAM clock pins also show 97 to 185 ps of slew at TT, which the
-  sign-off does not count and nothing repairs yet;
+- the func-mode budget of the scan ports: the locked limits time them at 40%
+  of the 888.8 ps core period, which leaves the far partitions' chain links
+  too little time (`scan_out[13]` -239.6 ps, `scan_in[12]` -56.5 ps at SS in
+  top-full-4), while the requirements shift scan at 100 MHz; listed under
+  `kagera_pnt:slack` in signoff/pending, and the only part of the top's
+  slack check that fails;
+- the top's static IR drop: the sign-off now draws each partition's 93.4 mW
+  through its supply pins, and reads 4.0% on VDD and 4.3% on VSS at the
+  partitions (the top rows worst) against 2%, while the top's own cells see
+  at most 0.8%; the bump array and the M6 to M9 grid were sized by a sheet
+  estimate of 0.9% (design plan, Power) and have not been reworked; listed
+  under `kagera_pnt:ir`;
+- flat timing, which times the port budgets against the mean clock arrival
+  over every register, the partitions' included: `in_valid` to the input
+  band misses setup by 33.7 ps at SS and the output band misses output hold
+  by 3.1 ps at FF, while the top alone, on the partition views, meets both
+  (+9.6 and +34.8 ps): the bands' registers are clocked earlier than most
+  of the partitions' (the late arrivals over every sink run from 426 to
+  611 ps at SS, derated, and the spine's from 501 to 577 ps);
+- clock insertion of 610.6 ps against 595 and flat skew of 184 ps against
+  100: the partition's tree takes 317 ps from its tap (budget 280), its
+  SRAMs are clocked up to 160 ps before its latest flops, and the port to
+  the taps takes 264 ps (budget 260); the H-tree's taps spread over 15.4 ps
+  flat (limit 15); the SRAM clock pins also show 97 to 185 ps of slew at TT,
+  which the sign-off does not count and nothing repairs yet;
 - the partition's hold buffers stand at 9.96% of cell area against the 10%
   limit;
-- the func-mode budget of the scan ports: the locked limits time them at 40%
-  of the 888.8 ps core period, which leaves about 115 ps for the link from
-  the far partitions to the `scan_out` ports, while the requirements shift
-  scan at 100 MHz; listed under `kagera_pnt:slack` in signoff/pending;
-- a clean `make` from an empty build folder (run release-1): it showed two
-  faults, now fixed (the own scripts started before the builds, and the
-  partition's first global route overflowed on another checkout's netlist),
-  but the partition's detailed route on that checkout was still at 7
-  violations after 49 passes and 3 hours 40 minutes, and the run was
-  stopped there, so a full rebuild from the committed files is still not
-  shown;
+- a clean `make` from an empty build folder: run release-2 (commit 67a9c09,
+  whose partition flow is unchanged since) got through synthesis, placement,
+  the tree and global route of the partition in 20 minutes, but on that
+  checkout's netlist its detailed route ended at the 30-pass bound with 90
+  violations, and the first round of its eco stopped in the incremental
+  global route (`GRT-0232`, congestion too high), so a full rebuild from the
+  committed files is still not shown, and the partition's flow is not yet
+  robust to the small netlist changes between checkouts;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
@@ -176,8 +184,12 @@ Open:
 - the partition's global route stage starts its last incremental route after
   the timing repair, so the global router never routes the repair's hold
   buffers (the detailed router then routes them clean);
+- the input port buffer that the sign-off asks for is added by the top's eco
+  stage, on the routed block, rather than before placement;
 - repeated code: the two levels' eco stages share the same steps (snapshot,
-  locked legalization, wire removal, extraction in a child session) without
+  locked legalization, wire removal, extraction in a child session, the
+  router's retry on a pin without access point, which the top now keeps in
+  `flow/kagera_pnt/eco_route.tcl` and the partition's eco repeats) without
   a common procedure, every stage script opens with the same few lines, the
   partition's route and eco stages repeat the fill and final-file steps that
   `flow/scripts/finish.tcl` holds for the top, and the top's scan enable
@@ -221,6 +233,7 @@ tap spread, hold buffer area, SLVT share, utilization, the scan shift
 simulation and the clock gating run; `make check-cases` shows each of them
 rejecting its bad input.
 A clean `make` has not yet been run end to end (see above).
-It takes hours.
+It takes hours: the top's stages took about an hour and a half at eight
+threads in run top-full-4.
 Stages rebuild when the content of their inputs changes, so `build/` may be
 a link to a cache that outlives the checkout.
