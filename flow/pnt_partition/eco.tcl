@@ -204,7 +204,10 @@ proc eco_round {round hold_margin whole} {
     }
   }
   puts "round $round: [dict size $touched] cells placed anew, [dict size $beside] beside them, $rerouted nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+  # The hold buffers of a first round can overflow the global route for a
+  # while. The detailed router, which routes the whole block in that round,
+  # then clears it rather than the stage stopping (GRT-0232 on one rebuild).
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
 
   set fill_cells {}
   foreach vt {L R SL} {
