@@ -22,6 +22,7 @@ check_final := $(addprefix check-final-floorplan-,$(check_levels))
 check_mix := $(addprefix check-cell-mix-,$(check_levels))
 .PHONY: check-floorplan check-cases signoff-scripts $(check_placed) $(check_final) $(check_mix)
 .PHONY: check-final-floorplan check-flat-timing check-clock-figures check-cell-mix check-scan-shift check-flat-spef
+.PHONY: check-ir-drop
 
 # placed floorplans
 check-floorplan: $(check_placed)
@@ -31,7 +32,8 @@ $(check_placed): check-floorplan-%:
 	  tee $(checks)/floorplan_$*.log; exit $${PIPESTATUS[0]}
 
 # sign-off measurements
-signoff-scripts: check-flat-timing check-clock-figures check-cell-mix check-scan-shift check-final-floorplan check-gating
+signoff-scripts: check-flat-timing check-clock-figures check-cell-mix check-scan-shift check-final-floorplan check-gating \
+  check-ir-drop
 
 check-final-floorplan: $(check_final)
 $(check_final): check-final-floorplan-%:
@@ -60,6 +62,15 @@ $(check_mix): check-cell-mix-%:
 	CHECK_ODB=build/$*/final.odb $(check_openroad) scripts/cell_mix.tcl 2>&1 | \
 	  tee $(checks)/cell_mix_$*.log; exit $${PIPESTATUS[0]}
 
+# The top's static drop, with each partition drawing its current along its
+# supply pins, at the powers of both levels' sign-off runs
+check_ir := CHECK_ODB=build/kagera_pnt/final.odb CELL_POWER=build/signoff/kagera_pnt/power/instances.tsv \
+  PARTITION_REPORT=build/signoff/pnt_partition/report.json SOURCES=signoff/kagera_pnt.toml
+check-ir-drop:
+	@mkdir -p $(checks)/ir
+	$(check_ir) REPORTS=$(checks)/ir $(check_openroad) scripts/ir_drop.tcl 2>&1 | \
+	  tee $(checks)/ir/ir_drop.log | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
 # Clock gating: the bench's gating run, which reaches inside the design, on a
 # copy of the bench. It catches a clock gate held open, which no port shows.
 .PHONY: check-gating
@@ -81,7 +92,7 @@ check-scan-shift-kagera_pnt:
 # Bad inputs: a command that must fail, and a line (grep -E) that its log must show
 check_cases := sram_turned cell_in_halo partition_unmirrored clock_pin_moved chain_cut \
   flat_late_clock_timing flat_late_clock_clocks flat_unstitched flat_missing_spef spef_truncated \
-  cell_mix_heavy scan_inverted scan_report_short gate_stuck
+  cell_mix_heavy scan_inverted scan_report_short gate_stuck ir_whole_pins
 
 check_case_floorplan = $(check_openroad) tests/cases/$(1).tcl && \
   CHECK_ODB=$(checks)/cases/$(1).odb $(check_openroad) scripts/check_floorplan.tcl
@@ -123,6 +134,9 @@ expect_scan_inverted := ^chain 1: 2 flops, [0-9]+ bits checked, [1-9][0-9]* wron
 case_scan_report_short := scripts/scan_shift.sh -top pnt_partition -out $(checks)/cases/scan_report_short \
   -chains tests/cases/scan_report_short.txt tests/cases/scan_inverted/pnt_partition.v
 expect_scan_report_short := chain 0 lists 2 flops, its header 3
+# Whole pins draw each strap's current at one point, as the sign-off's analysis does.
+case_ir_whole_pins := $(check_ir) PIECE_UM=1000 REPORTS=$(checks)/cases/ir $(check_openroad) scripts/ir_drop.tcl
+expect_ir_whole_pins := ^FAIL +V[DS][DS] drop at the partitions
 case_gate_stuck := THREADS=$(check_threads) scripts/gating.sh $(checks)/cases/gate_stuck_copy tests/cases/gate_stuck.patch
 expect_gate_stuck := clock pulsed with no valid work in its stage
 

@@ -52,3 +52,7 @@ set target(partition_insertion_budget_ps) 280.0
 # Kagera-PNT design plan, Budgets
 set target(hold_buffer_area_share) 0.10
 set target(slvt_cell_share) 0.25
+
+# Kagera-PNT design plan, Power
+set target(supply_v) 0.7
+set target(top_ir_drop_pct) 2.0
