@@ -507,6 +507,12 @@ R = sqrt(A / pi), and 0.9 allows for the vias and the M6 and M7 straps below.
 
 We take 30 um, which leaves half the budget for the error of the activity
 estimate.
+A partition draws its current along its M5 supply straps, through the vias
+of every M6 strap that crosses them, and the estimate assumes that.
+The sign-off's analysis draws it at one point of each strap instead, at the
+partition's mid-height, and reads about 4% there, so the project's own drop
+check, which draws it along the straps, stands in for that item (run record
+"Top IR drop at the partitions").
 The array is centred on the die, 15 columns by 19 rows (143 VDD and 142 VSS
 bumps), and each bump feeds its rail's M9 straps under its 16 um pad at
 points 4 um apart, which the sign-off configuration lists as the supply

@@ -19,8 +19,11 @@ The top's fourth pass (run top-full-4) is routed with no router violation,
 repaired on its extracted route and streamed to GDS, and meets setup and
 hold at every interface but the scan ports; its sign-off run
 (signoff-top-8) ends `SIGNOFF OPEN kagera_pnt`: 27 checks pass, and the two
-that fail, slack (only the scan ports' func budget, a limit that misstates
-the requirements) and the static IR drop, are on the pending list.
+that fail are on the pending list: slack (only the scan ports' func budget,
+a limit that misstates the requirements) and the static IR drop, which is a
+`tool:` row, since the sign-off draws each partition's current at one point
+of each supply strap; the project's own drop check stands in for it and
+reads 0.35% at the partitions.
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
@@ -44,6 +47,9 @@ has their records.
   top-full-4.
 - flat-3: the project's own scripts (`make -k signoff-scripts`) on
   eco-f49e549 and top-full-4.
+- ir-d4d29e2: the project's drop check (`make check-ir-drop`, commit
+  d4d29e2) on top-full-4, at the powers of signoff-top-8 and
+  signoff-part-7a671c7.
 - top-full-1, signoff-top-1, top-full-2, top-full-3, flat-1, flat-2: the
   earlier passes of the top, kept in the records.
 - release-1, release-2: `make` from a fresh clone with an empty `build/`
@@ -76,10 +82,10 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | partition tap to any flop or SRAM, before derate | budget 280 ps | 317.6 ps | flat-3 |
 | hold buffer area | at most 10% of cell area | 9.96% partition, 7.7% top | flat-3 |
 | SLVT share of cells | at most 25% | 11.3% partition, 11.9% top | flat-3 |
-| static IR drop | 1% partition, 2% top | 0.39% partition (its own supply pins ideal); top 4.0% VDD and 4.3% VSS at the partitions, 0.8% at its own cells | signoff-part-f49e549, signoff-top-8 |
+| static IR drop | 1% partition, 2% top | 0.39% partition (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.67% and 0.62% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.0% and 4.3% at the partitions: a `tool:` row) | signoff-part-f49e549, ir-d4d29e2, signoff-top-8 |
 | DRC and LVS | no error beyond a stock block's | partition passed; top DRC passed (on the windows that the sign-off draws), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-f49e549, signoff-top-8 |
 | scan shift through every chain | every bit | 18 chains, no wrong bit | flat-3 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed); top OPEN (27 passed; slack and ir open on the pending list) | signoff-part-7a671c7, signoff-top-8 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed); top OPEN (27 passed; slack and ir open on the pending list, ir as a `tool:` row) | signoff-part-7a671c7, signoff-top-8 |
 
 The top's misses stand in [signoff/pending](signoff/pending), a row each
 with its figure.
@@ -117,8 +123,10 @@ Closed:
 - the project's own scripts run by `make signoff`: flat timing across both
   levels at SS, TT and FF in both modes with spine-to-partition hold, clock
   insertion, skew and tap spread, hold buffer area, SLVT share, utilization
-  and aspect, the scan shift simulation through all 18 chains, and the clock
-  gating run; each script is rejected on a bad input (`make check-cases`);
+  and aspect, the scan shift simulation through all 18 chains, the clock
+  gating run, and the top's static drop with the partitions' current drawn
+  along their supply straps; each script is rejected on a bad input (`make
+  check-cases`);
 - CI: the bench, mutants and coverage checks, the four-state simulation, the
   partition's flow through placement with its gate and floorplan check, the
   bad inputs of the project's own checks, and the early checks of both
@@ -132,12 +140,15 @@ Open:
   top-full-4), while the requirements shift scan at 100 MHz; listed under
   `kagera_pnt:slack` in signoff/pending, and the only part of the top's
   slack check that fails;
-- the top's static IR drop: the sign-off now draws each partition's 93.4 mW
-  through its supply pins, and reads 4.0% on VDD and 4.3% on VSS at the
-  partitions (the top rows worst) against 2%, while the top's own cells see
-  at most 0.8%; the bump array and the M6 to M9 grid were sized by a sheet
-  estimate of 0.9% (design plan, Power) and have not been reworked; listed
-  under `kagera_pnt:ir`;
+- the top's static IR drop in the sign-off (`kagera_pnt:ir`, a `tool:`
+  row): its analysis draws each partition's current at one point of each
+  0.12 um M5 supply strap, at the partition's mid-height, and reads 4.0% on
+  VDD and 4.3% on VSS at the partitions against 2%; with the straps cut into
+  1.08 um pieces, so that the current is drawn along them as the partition
+  draws it, the same analysis reads 0.35% and 0.34% (run ir-d4d29e2, run
+  record "Top IR drop at the partitions"); the project's check
+  `scripts/ir_drop.tcl` stands in for the sign-off's item, and `make
+  signoff` fails if it reads over 2%;
 - flat timing, which times the port budgets against the mean clock arrival
   over every register, the partitions' included: `in_valid` to the input
   band misses setup by 33.7 ps at SS and the output band misses output hold
@@ -230,7 +241,8 @@ sign-off's early check of both levels.
 runs `signoff run` on the partition and on the top, and runs the project's
 own scripts: flat timing across both levels, clock insertion, skew and H-tree
 tap spread, hold buffer area, SLVT share, utilization, the scan shift
-simulation and the clock gating run; `make check-cases` shows each of them
+simulation, the clock gating run and the top's drop with each partition's
+current drawn along its supply straps; `make check-cases` shows each of them
 rejecting its bad input.
 A clean `make` has not yet been run end to end (see above).
 It takes hours: the top's stages took about an hour and a half at eight
