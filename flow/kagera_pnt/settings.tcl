@@ -104,9 +104,12 @@ set htree_column_offset 1.5
 # out of buffers.
 set htree_wire_resistance 0.0025
 set htree_wire_capacitance 0.19
-# One trunk buffer drives the 300 um from the port to the root on the wide
-# M7 rule, which saves a stage against the insertion cap.
-set htree_trunk_segment 320.0
+# Two trunk buffers split the 300 um from the port to the root. The wide M7
+# wire extracts at five times the estimate's resistance, and with one buffer
+# the port reached the taps in 264 ps against 260 (run flat-3). With that
+# resistance in the estimate, two buffers took 18 ps off the taps, and three
+# took 12.
+set htree_trunk_segment 160.0
 set htree_trunk_buffer BUFx16f_ASAP7_75t_L
 set htree_node_buffer BUFx16f_ASAP7_75t_L
 set htree_row_buffer BUFx12f_ASAP7_75t_L
