@@ -47,4 +47,25 @@ foreach bterm [$block getBTerms] {
   $bpin setPlacementStatus FIRM
 }
 
+# strap clearance from the SRAM pin edges
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  lappend pin_edges [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+}
+set clearance [ord::microns_to_dbu $strap_pin_clearance]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      foreach edge $pin_edges {
+        if {$edge > [$wire xMin] - $clearance && $edge < [$wire xMax] + $clearance} {
+          error "a $net_name strap at x [ord::dbu_to_microns [$wire xMin]] um stands within $strap_pin_clearance um of an SRAM pin edge at [ord::dbu_to_microns $edge] um"
+        }
+      }
+    }
+  }
+}
+
 write_db $build/pdn.odb

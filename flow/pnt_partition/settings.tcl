@@ -32,8 +32,13 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
-set strap_offset 1.0
+# The straps stand at least 2 um clear of every SRAM pin edge, where the
+# SRAMs' wires leave for the lane band. At a 5.4 um pitch pairs ran 0.15 um
+# and 1 um from two pin edges, and the router stalled at the second SRAM's
+# bottom corner with 90 violations left (runs release-2 and release-3).
+set strap_pitch 5.724
+set strap_offset 1.136
+set strap_pin_clearance 2.0
 
 # scan
 set scan_tie_cell TIELOx1_ASAP7_75t_L
