@@ -92,6 +92,16 @@ file delete $reports/grt_congestion_repair_timing.rpt
 tee -variable congestion [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion_repair_timing.rpt]
 set overflow [total_overflow $congestion $reports/grt_congestion_repair_timing.rpt]
+
+# The incremental route reroutes only the nets that the repair touched, and
+# it left 5 overflowing edges in run release-4. Then the whole block is
+# routed again, with the first route's extra passes.
+if {$overflow > 0} {
+  file delete $reports/grt_congestion_repair_timing.rpt
+  tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_repair_timing.rpt \
+    -congestion_iterations 30 -allow_congestion -verbose]
+  set overflow [total_overflow $congestion $reports/grt_congestion_repair_timing.rpt]
+}
 check_placement -verbose
 global_connect
 
