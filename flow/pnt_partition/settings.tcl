@@ -36,8 +36,12 @@ set strap_spacing 0.072
 # SRAMs' wires leave for the lane band. At a 5.4 um pitch pairs ran 0.15 um
 # and 1 um from two pin edges, and the router stalled at the second SRAM's
 # bottom corner with 90 violations left (runs release-2 and release-3).
+# Of the offsets that keep the clearance at this pitch, the largest splits
+# the first pair between two routing cells at the pin edge, where the port
+# nets leave their pins: with both straps in one cell, five edges there
+# overflowed after the repairs (run release-4).
 set strap_pitch 5.724
-set strap_offset 1.136
+set strap_offset 1.396
 set strap_pin_clearance 2.0
 
 # scan
