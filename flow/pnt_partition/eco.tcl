@@ -113,7 +113,7 @@ proc layout_state {} {
 # net, for a whole route), global routing of the changed nets, fill and
 # detailed routing.
 proc eco_round {round hold_margin whole} {
-  global build reports
+  global build reports detailed_route_passes
   set block [ord::get_db_block]
   lassign [layout_state] cells_before nets_before
 
@@ -226,6 +226,7 @@ proc eco_round {round hold_margin whole} {
   set log $build/logs/eco_route.log
   for {set attempt 1} {[catch {tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt \
       -drc_report_iter_step 10 -droute_end_iter $detailed_route_passes -verbose 1]} message]} {incr attempt} {
+    if {![file exists $log]} { error $message }
     set channel [open $log]
     set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
