@@ -69,12 +69,14 @@ pnt_partition_scripts := flow/pnt_partition/regions.tcl flow/pnt_partition/fanou
   constraints/pnt_partition.func.sdc
 
 .PHONY: pnt_partition-chains pnt_partition-cts pnt_partition-grt pnt_partition-route pnt_partition-eco pnt_partition-gds
+.PHONY: pnt_partition-cleanup
 .PHONY: pnt_partition-views pnt_partition
 pnt_partition-chains: $(pnt_partition_build)/chains.odb
 pnt_partition-cts: $(pnt_partition_build)/cts.odb
 pnt_partition-grt: $(pnt_partition_build)/grt.odb
 pnt_partition-route: $(pnt_partition_build)/route.odb
 pnt_partition-eco: $(pnt_partition_build)/eco.odb
+pnt_partition-cleanup: $(pnt_partition_build)/cleanup.odb
 pnt_partition-gds: $(pnt_partition_build)/final.gds
 pnt_partition-views: $(pnt_partition_build)/views/pnt_partition.lef
 pnt_partition: pnt_partition-gds pnt_partition-views
@@ -84,6 +86,7 @@ $(eval $(call pnt_partition_stage,cts,chains,$(pnt_partition_scripts),$(pnt_part
 $(eval $(call pnt_partition_stage,grt,cts,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl,$(pnt_partition_build)/cts.odb))
 $(eval $(call pnt_partition_stage,route,grt,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl,$(pnt_partition_build)/grt.odb))
 $(eval $(call pnt_partition_stage,eco,route,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl,$(pnt_partition_build)/route.odb))
+$(eval $(call pnt_partition_stage,cleanup,eco,$(pnt_partition_scripts) flow/scripts/eco_route.tcl,$(pnt_partition_build)/eco.odb))
 
 # GDS: the routed DEF streamed by KLayout with the platform's layer map, the
 # kit's cells merged in. The platform has no layout of the SRAM, which stays
@@ -95,11 +98,11 @@ pnt_partition_lefs := $(pnt_partition_platform)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(pnt_partition_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(pnt_partition_platform)/lef/fakeram_256x128.lef
 
-$(pnt_partition_stamps)/gds: $(pnt_partition_stamps)/eco pnt_partition-always
+$(pnt_partition_stamps)/gds: $(pnt_partition_stamps)/cleanup pnt_partition-always
 	@sh flow/scripts/stamp.sh $@ "$$(klayout -v) $(pnt_partition_cell_gds) $(pnt_partition_lefs)" \
-	  $(pnt_partition_stamps)/eco
+	  $(pnt_partition_stamps)/cleanup
 
-$(pnt_partition_build)/final.gds: $(pnt_partition_stamps)/gds $(pnt_partition_build)/eco.odb
+$(pnt_partition_build)/final.gds: $(pnt_partition_stamps)/gds $(pnt_partition_build)/cleanup.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(pnt_partition_platform)/KLayout/asap7.lyt \
 	  --output $(pnt_partition_build)/klayout.lyt --lef-files $(pnt_partition_lefs) \
 	  --reference-dir $(pnt_partition_build)
@@ -113,11 +116,11 @@ $(pnt_partition_build)/final.gds: $(pnt_partition_stamps)/gds $(pnt_partition_bu
 pnt_partition_views := $(addprefix $(pnt_partition_build)/views/pnt_partition,.lef .v \
   $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
 
-$(pnt_partition_stamps)/views: $(pnt_partition_stamps)/eco pnt_partition-always
-	@sh flow/scripts/stamp.sh $@ "$$(openroad -version)" $(pnt_partition_stamps)/eco \
+$(pnt_partition_stamps)/views: $(pnt_partition_stamps)/cleanup pnt_partition-always
+	@sh flow/scripts/stamp.sh $@ "$$(openroad -version)" $(pnt_partition_stamps)/cleanup \
 	  flow/pnt_partition/settings.tcl flow/pnt_partition/views.tcl constraints/pnt_partition.func.sdc
 
-$(pnt_partition_views) &: $(pnt_partition_stamps)/views $(pnt_partition_build)/eco.odb
+$(pnt_partition_views) &: $(pnt_partition_stamps)/views $(pnt_partition_build)/cleanup.odb
 	mkdir -p $(pnt_partition_build)/views
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(pnt_partition_openroad) flow/pnt_partition/views.tcl \

@@ -164,7 +164,7 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # fill and detailed route
-source flow/kagera_pnt/eco_route.tcl
+source flow/scripts/eco_route.tcl
 place_fill
 set attempt [route_in_detail $build/logs/eco_route.log]
 set violations [drt::detailed_route_num_drvs]

@@ -7,7 +7,7 @@
 # in place, and eco_cleanup.txt gives the outcome.
 
 source flow/kagera_pnt/settings.tcl
-source flow/kagera_pnt/eco_route.tcl
+source flow/scripts/eco_route.tcl
 read_db $build/eco.odb
 set block [ord::get_db_block]
 set reports $build/reports

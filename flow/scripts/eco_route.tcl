@@ -1,4 +1,4 @@
-# Detailed routing of the eco, shared by eco.tcl and eco_cleanup.tcl
+# Detailed routing of an eco and of its leftover violations, shared by both levels
 
 # The router can stop on a pin without access point (DRT-1231) of a routed
 # net that it rips up near the new wires. That net loses its wires and the
@@ -68,4 +68,50 @@ proc net_span {net} {
   set ys [concat [lmap box $boxes {$box yMin}] [lmap box $boxes {$box yMax}]]
   return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# The signal nets with a pin within margin microns of a violation of the
+# router's report. A violation between two wires can stand because a third
+# net's pins leave no other way, so these are routed again too.
+proc nets_near {report margin} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set reach [ord::microns_to_dbu $margin]
+  set boxes {}
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+      [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+          dict set nets [$net getName] $net
+          break
+        }
+      }
+      if {[dict exists $nets [$net getName]]} break
+    }
+  }
+  return [dict values $nets]
+}
+
+# Extraction rewrites the wires that it reads and drops the router's
+# patches, so it runs in a session of its own on the database as written.
+proc extract_in_session {odb spef log} {
+  global platform
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec openroad -exit -no_init -threads [ord::thread_count] $script >& $log
 }
