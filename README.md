@@ -12,9 +12,14 @@ eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 
 ![Routed top, run top-full-4](runs/pictures/kagera_pnt_route.png)
 
-**Status: the partition is signed off; the top is not.**
-`signoff run` on the partition ended `SIGNOFF PASS pnt_partition` (runs
-signoff-part-f49e549 and, after the top's RTL change, signoff-part-7a671c7).
+**Status: one build of the partition is signed off; the top is not, and
+the committed flow does not yet rebuild a partition that passes.**
+`signoff run` on the partition of eco-f49e549 ended `SIGNOFF PASS
+pnt_partition` (runs signoff-part-f49e549 and, after the top's RTL change,
+signoff-part-7a671c7), but a clean rebuild shows that the committed flow
+builds a different block: the latest (release-4) gets through global route
+and the eco with the changes of this pass but leaves one router violation,
+one slew violator and 11.4% of hold buffers against 10%.
 The top's fourth pass (run top-full-4) is routed with no router violation,
 repaired on its extracted route and streamed to GDS, and meets setup and
 hold at every interface but the scan ports; its sign-off run
@@ -50,10 +55,14 @@ has their records.
 - ir-d4d29e2: the project's drop check (`make check-ir-drop`, commit
   d4d29e2) on top-full-4, at the powers of signoff-top-8 and
   signoff-part-7a671c7.
+- top-full-5: the top rebuilt from the H-tree on by the stage scripts of
+  commit c068921 (two trunk buffers) on the partition views of eco-f49e549,
+  to GDS; flat-4: the project's own scripts on eco-f49e549 and top-full-5.
 - top-full-1, signoff-top-1, top-full-2, top-full-3, flat-1, flat-2: the
   earlier passes of the top, kept in the records.
-- release-1, release-2: `make` from a fresh clone with an empty `build/`
-  (run record "Clean rebuild from an empty build folder").
+- release-1 to release-4: `make` from a fresh clone with an empty `build/`
+  (run records "Clean rebuild from an empty build folder" and "Clean
+  rebuilds of the partition").
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
@@ -70,21 +79,22 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | clk_core setup at SS, partition | WNS 0 | +45.5 ps | signoff-part-f49e549 |
 | hold at SS and FF, partition | met | met, +2.5 ps | signoff-part-f49e549 |
 | slew, capacitance and clock slew, partition | met | met at SS, TT and FF | signoff-part-f49e549 |
-| clk_core setup at SS, top | WNS 0 | +1.8 ps without the scan ports; the scan ports miss by up to 241.6 ps in func (a limit that misstates the requirements) | top-full-4, signoff-top-8 |
-| hold at SS and FF, top | met | met in both modes at every corner: +1.8 ps worst in the sign-off, +5.0 ps at FF in the flow's report | signoff-top-8, top-full-4 |
+| clk_core setup at SS, top | WNS 0 | top-full-4: +1.8 ps without the scan ports, which miss by up to 241.6 ps in func (a limit that misstates the requirements); top-full-5: `in_data[507]` -56.5 ps, the scan ports up to -216.5 ps | top-full-4, signoff-top-8, top-full-5 |
+| hold at SS and FF, top | met | met in both modes at every corner: +1.8 ps worst in the sign-off, +5.0 ps at FF in the flow's report (top-full-5 +5.1 ps) | signoff-top-8, top-full-4, top-full-5 |
+| router violations, top | none | top-full-4 none; top-full-5 12, at the foot of the spine | signoff-top-8, top-full-5 |
 | slew, capacitance, clock slew and port register skew, top | met | met | signoff-top-8 |
-| flat timing, both levels, SS, TT, FF, func and shift | met | shift met at every corner; func setup -195.6 ps at SS on the scan ports, -33.7 ps without them (`in_valid`); func hold -3.1 ps at FF (output ports) | flat-3 |
+| flat timing, both levels, SS, TT, FF, func and shift | met | shift met at every corner; func setup on the scan ports -195.6 ps (flat-3), -172.1 ps (flat-4); without them -33.7 ps (`in_valid`, flat-3), -100.7 ps (`in_data[507]`, flat-4); func hold at FF on output ports -3.1 ps (flat-3), -4.5 ps (flat-4) | flat-3, flat-4 |
 | spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run | flat-3 |
-| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 610.6 ps | flat-3 |
-| skew over every flop and SRAM, flat | at most 100 ps | 184.3 ps | flat-3 |
-| H-tree tap spread, extracted | at most 15 ps | 15.4 ps flat (14.8 ps in the top's own report) | flat-3, top-full-4 |
-| clock port to partition tap, before derate | budget 260 ps | 264.0 ps | flat-3 |
-| partition tap to any flop or SRAM, before derate | budget 280 ps | 317.6 ps | flat-3 |
-| hold buffer area | at most 10% of cell area | 9.96% partition, 7.7% top | flat-3 |
+| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 604.5 ps (610.6 ps with one trunk buffer, flat-3) | flat-4 |
+| skew over every flop and SRAM, flat | at most 100 ps | 180.9 ps | flat-4 |
+| H-tree tap spread, extracted | at most 15 ps | 12.6 ps flat (12.0 ps in the top's own report; 15.4 ps with one trunk buffer, flat-3) | flat-4, top-full-5 |
+| clock port to partition tap, before derate | budget 260 ps | 258.0 ps (264.0 ps with one trunk buffer, flat-3) | flat-4 |
+| partition tap to any flop or SRAM, before derate | budget 280 ps | 317.8 ps | flat-4 |
+| hold buffer area | at most 10% of cell area | 9.96% partition, 7.7% top (7.8% in top-full-5) | flat-3, flat-4 |
 | SLVT share of cells | at most 25% | 11.3% partition, 11.9% top | flat-3 |
 | static IR drop | 1% partition, 2% top | 0.39% partition (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.67% and 0.62% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.0% and 4.3% at the partitions: a `tool:` row) | signoff-part-f49e549, ir-d4d29e2, signoff-top-8 |
 | DRC and LVS | no error beyond a stock block's | partition passed; top DRC passed (on the windows that the sign-off draws), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-f49e549, signoff-top-8 |
-| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-3 |
+| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-3, flat-4 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed); top OPEN (27 passed; slack and ir open on the pending list, ir as a `tool:` row) | signoff-part-7a671c7, signoff-top-8 |
 
 The top's misses stand in [signoff/pending](signoff/pending), a row each
@@ -106,11 +116,12 @@ Closed:
   timing report or a finding (design plan, RTL freeze): the clock gate's
   model, and the read return from the partitions registered beside each
   row and again beside `read_data`;
-- the partition, signed off: netlist to GDS and views with scan chains by
-  location, clock tree, routing on M1 to M5 with no overflow and no router
-  violation, and a repair of slew, clock slew and hold on the extracted
-  route (`flow/pnt_partition/eco.tcl`), views written one corner a session;
-  `signoff run` passes all its 27 checks;
+- the partition of eco-f49e549, signed off: netlist to GDS and views with
+  scan chains by location, clock tree, routing on M1 to M5 with no overflow
+  and no router violation, and a repair of slew, clock slew and hold on the
+  extracted route (`flow/pnt_partition/eco.tcl`), views written one corner
+  a session; `signoff run` passes all its 27 checks; the flow as committed
+  builds a different block, which does not yet pass (see Open);
 - the top's fourth pass from netlist to GDS: the scripted H-tree
   (`flow/kagera_pnt/htree.tcl`), spine trees by stretch, repeated spine
   nets, scan, repairs at global route with margins, routing on M1 to M7
@@ -119,7 +130,13 @@ Closed:
   a session of its own), the M8 and M9 mesh on bumps at a 30 um pitch, and
   GDS with the partitions merged; setup is met at every interface but the
   scan ports, hold at SS and FF, and no pin breaks its slew or capacitance
-  limit; the sign-off's clocks, electrical, routing and LVS checks pass;
+  limit; the sign-off's clocks, electrical, routing and LVS checks pass
+  (top-full-4, built by the stage scripts of commit 1d797ae; the fifth
+  pass with the committed scripts is not clean, see Open);
+- the top's static drop with the partitions' current drawn along their
+  supply straps: 0.35% on VDD and 0.34% on VSS at the partitions and at most
+  0.67% at the top's own cells, against 2% (run ir-d4d29e2), standing in
+  for the sign-off's ir item, which is a `tool:` row;
 - the project's own scripts run by `make signoff`: flat timing across both
   levels at SS, TT and FF in both modes with spine-to-partition hold, clock
   insertion, skew and tap spread, hold buffer area, SLVT share, utilization
@@ -150,28 +167,43 @@ Open:
   `scripts/ir_drop.tcl` stands in for the sign-off's item, and `make
   signoff` fails if it reads over 2%;
 - flat timing, which times the port budgets against the mean clock arrival
-  over every register, the partitions' included: `in_valid` to the input
-  band misses setup by 33.7 ps at SS and the output band misses output hold
-  by 3.1 ps at FF, while the top alone, on the partition views, meets both
-  (+9.6 and +34.8 ps): the bands' registers are clocked earlier than most
-  of the partitions' (the late arrivals over every sink run from 426 to
-  611 ps at SS, derated, and the spine's from 501 to 577 ps);
-- clock insertion of 610.6 ps against 595 and flat skew of 184 ps against
-  100: the partition's tree takes 317 ps from its tap (budget 280), its
-  SRAMs are clocked up to 160 ps before its latest flops, and the port to
-  the taps takes 264 ps (budget 260); the H-tree's taps spread over 15.4 ps
-  flat (limit 15); the SRAM clock pins also show 97 to 185 ps of slew at TT,
-  which the sign-off does not count and nothing repairs yet;
+  over every register, the partitions' included: in flat-3 `in_valid` to
+  the input band missed setup by 33.7 ps at SS and the output band missed
+  output hold by 3.1 ps at FF, while the top alone, on the partition views,
+  met both (+9.6 and +34.8 ps); the flat mean (564 ps at SS) lies some 78
+  ps after the top's own (485 ps), because the partitions' flops are
+  clocked later than the top's registers, and the spine-to-partition paths
+  count on that difference, so the bands cannot simply be clocked later;
+  flat-4 adds the input miss of top-full-5 below (-100.7 ps flat);
+- clock insertion of 604.5 ps against 595 and flat skew of 181 ps against
+  100 (flat-4): the partition's tree takes 318 ps from its tap (budget 280),
+  and its SRAMs are clocked up to 160 ps before its latest flops; with two
+  trunk buffers the port reaches the taps in 258 ps (budget 260) and the
+  taps spread over 12.6 ps (limit 15), both met now; the SRAM clock pins
+  also show 97 to 185 ps of slew at TT, which the sign-off does not count
+  and nothing repairs yet;
+- the top's fifth pass (top-full-5, the stage scripts as committed) is not
+  clean: its eco left 12 router violations at the foot of the spine, beside
+  an M5 strap's via stack, which two cleanup rounds did not clear, and its
+  hold repair put a BUFx2 on 27.9 fF of wire at `in_data[507]`, which then
+  misses setup by 56.5 ps at SS (the eco repairs setup only by threshold
+  voltage); the top's last clean layout and sign-off stay top-full-4 and
+  signoff-top-8, built by the stage scripts of commit 1d797ae;
 - the partition's hold buffers stand at 9.96% of cell area against the 10%
-  limit;
-- a clean `make` from an empty build folder: run release-2 (commit 67a9c09,
-  whose partition flow is unchanged since) got through synthesis, placement,
-  the tree and global route of the partition in 20 minutes, but on that
-  checkout's netlist its detailed route ended at the 30-pass bound with 90
-  violations, and the first round of its eco stopped in the incremental
-  global route (`GRT-0232`, congestion too high), so a full rebuild from the
-  committed files is still not shown, and the partition's flow is not yet
-  robust to the small netlist changes between checkouts;
+  limit in eco-f49e549, and at 11.4% in release-4's block;
+- a clean `make` from an empty build folder (run record "Clean rebuilds of
+  the partition"): the flow repeats exactly from any checkout (release-3
+  matched release-2 line for line), and the signed-off partition of
+  eco-f49e549 is not what it builds; release-2 and release-3 stopped in
+  detailed routing with 90 violations, 86 at one SRAM corner beside a
+  strap pair; with the straps 2 um clear of every SRAM pin edge, a full
+  global route when the route after the repairs overflows, the eco's pass
+  bound declared and a cleanup stage after the eco, release-4 reached the
+  cleanup and stopped there with one router violation, at a strap's via
+  stack in the mouth of pipe 0's channel; its block also has 11.4% of hold
+  buffers against 10% and one slew violator (353 ps against 320 ps), and
+  the top was not rebuilt on it, so a full rebuild from the committed files
+  is still not shown;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
@@ -199,9 +231,10 @@ Open:
   stage, on the routed block, rather than before placement;
 - repeated code: the two levels' eco stages share the same steps (snapshot,
   locked legalization, wire removal, extraction in a child session, the
-  router's retry on a pin without access point, which the top now keeps in
-  `flow/kagera_pnt/eco_route.tcl` and the partition's eco repeats) without
-  a common procedure, every stage script opens with the same few lines, the
+  router's retry on a pin without access point, which
+  `flow/scripts/eco_route.tcl` now holds for the top's eco and the
+  partition's cleanup stage while the partition's eco still repeats it)
+  without a common procedure, every stage script opens with the same few lines, the
   partition's route and eco stages repeat the fill and final-file steps that
   `flow/scripts/finish.tcl` holds for the top, and the top's scan enable
   tree repeats the partition's fanout tree procedure.
@@ -244,7 +277,8 @@ tap spread, hold buffer area, SLVT share, utilization, the scan shift
 simulation, the clock gating run and the top's drop with each partition's
 current drawn along its supply straps; `make check-cases` shows each of them
 rejecting its bad input.
-A clean `make` has not yet been run end to end (see above).
+A clean `make` has not yet run through (see above: release-4 stopped in
+the partition's cleanup stage).
 It takes hours: the top's stages took about an hour and a half at eight
 threads in run top-full-4.
 Stages rebuild when the content of their inputs changes, so `build/` may be
