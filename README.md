@@ -17,8 +17,8 @@ the committed flow does not yet rebuild a partition that passes.**
 `signoff run` on the partition of eco-f49e549 ended `SIGNOFF PASS
 pnt_partition` (runs signoff-part-f49e549 and, after the top's RTL change,
 signoff-part-7a671c7), but a clean rebuild shows that the committed flow
-builds a different block: the latest (release-4) gets through global route
-and the eco with the changes of this pass but leaves one router violation,
+builds a different block: the latest rebuild (release-4) gets through
+global route, the eco and a cleanup stage but leaves one router violation,
 one slew violator and 11.4% of hold buffers against 10%.
 The top's fourth pass (run top-full-4) is routed with no router violation,
 repaired on its extracted route and streamed to GDS, and meets setup and
@@ -29,6 +29,9 @@ a limit that misstates the requirements) and the static IR drop, which is a
 `tool:` row, since the sign-off draws each partition's current at one point
 of each supply strap; the project's own drop check stands in for it and
 reads 0.35% at the partitions.
+The top rebuilt by the committed stage scripts (top-full-5) meets the
+clock port-to-tap budget and the tap spread, but is not clean: its eco
+left 12 router violations and an input that misses setup by 56.5 ps.
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
@@ -234,7 +237,8 @@ Open:
   router's retry on a pin without access point, which
   `flow/scripts/eco_route.tcl` now holds for the top's eco and the
   partition's cleanup stage while the partition's eco still repeats it)
-  without a common procedure, every stage script opens with the same few lines, the
+  without a common procedure, the partition's cleanup stage repeats the
+  loop of the top's eco cleanup (`flow/kagera_pnt/eco_cleanup.tcl`), every stage script opens with the same few lines, the
   partition's route and eco stages repeat the fill and final-file steps that
   `flow/scripts/finish.tcl` holds for the top, and the top's scan enable
   tree repeats the partition's fanout tree procedure.
