@@ -12,17 +12,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The eco's last route can leave a few violations at an SRAM corner or a
 # strap's via stack (3 in run release-4). Each round takes out the wires of
 # the nets that the router's report names, and of every net with a pin
-# within a micron of one of its violations, and routes them again.
+# within its reach of one of its violations, and routes them again. Two
+# rounds at a micron left one violation in release-4, which a third at two
+# microns cleared.
 set channel [open $reports/eco_drc.rpt]
 set before [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 set violations $before
 set rerouted 0
 set rounds 0
-while {$violations > 0 && $rounds < 2} {
+foreach reach {1.0 1.0 2.0} {
+  if {$violations == 0} break
   incr rounds
   set nets [dict create]
-  foreach net [concat [reported_nets $reports/eco_drc.rpt] [nets_near $reports/eco_drc.rpt 1.0]] {
+  foreach net [concat [reported_nets $reports/eco_drc.rpt] [nets_near $reports/eco_drc.rpt $reach]] {
     dict set nets [$net getName] $net
   }
   dict for {name net} $nets {
