@@ -15,7 +15,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # within its reach of one of its violations, and routes them again. Two
 # rounds at a micron left one violation in release-4, which a third at two
 # microns cleared.
-set channel [open $reports/eco_drc.rpt]
+# The stage reads the eco's report and writes its own, so that it can run
+# again on the same inputs.
+set report $reports/eco_drc.rpt
+set channel [open $report]
 set before [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 set violations $before
@@ -25,7 +28,7 @@ foreach reach {1.0 1.0 2.0} {
   if {$violations == 0} break
   incr rounds
   set nets [dict create]
-  foreach net [concat [reported_nets $reports/eco_drc.rpt] [nets_near $reports/eco_drc.rpt $reach]] {
+  foreach net [concat [reported_nets $report] [nets_near $report $reach]] {
     dict set nets [$net getName] $net
   }
   dict for {name net} $nets {
@@ -33,7 +36,8 @@ foreach reach {1.0 1.0 2.0} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  route_in_detail $build/logs/cleanup_$rounds.log
+  set report $reports/cleanup_drc.rpt
+  route_in_detail $build/logs/cleanup_$rounds.log $report
   set violations [drt::detailed_route_num_drvs]
 }
 write_db $build/cleanup.odb

@@ -4,12 +4,15 @@
 # net that it rips up near the new wires. That net loses its wires and the
 # router runs again, and a second stop takes out every wire. Returns the
 # number of attempts; the caller's variable rerouted counts the nets whose
-# wires were taken out.
-proc route_in_detail {log} {
+# wires were taken out. The router's report goes to drc, by default the
+# eco's own report.
+proc route_in_detail {log {drc ""}} {
   global reports rerouted
+  if {$drc eq ""} { set drc $reports/eco_drc.rpt }
   set block [ord::get_db_block]
-  for {set attempt 1} {[catch {tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt \
+  for {set attempt 1} {[catch {tee -file $log [list detailed_route -output_drc $drc \
       -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1]} message]} {incr attempt} {
+    if {![file exists $log]} { error $message }
     set channel [open $log]
     set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
