@@ -203,10 +203,12 @@ Open:
   global route when the route after the repairs overflows, the eco's pass
   bound declared and a cleanup stage after the eco, release-4 reached the
   cleanup and stopped there with one router violation, at a strap's via
-  stack in the mouth of pipe 0's channel; its block also has 11.4% of hold
-  buffers against 10% and one slew violator (353 ps against 320 ps), and
-  the top was not rebuilt on it, so a full rebuild from the committed files
-  is still not shown;
+  stack in the mouth of pipe 0's channel; a third cleanup round at twice
+  the reach cleared it on a copy of that database (run cleanup-2um), and
+  the stage now has that round, but has not run as a stage since; the
+  block also has 11.4% of hold buffers against 10% and one slew violator
+  (353 ps against 320 ps), and the top was not rebuilt on it, so a full
+  rebuild from the committed files is still not shown;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
