@@ -208,10 +208,11 @@ Open:
   the stage now has that round, but has not run as a stage since; the
   block also has 11.4% of hold buffers against 10% and one slew violator
   (353 ps against 320 ps), and the top was not rebuilt on it, so a full
-  rebuild from the committed files is still not shown; every violation of
-  these rebuilds stood in a channel mouth, where the straps' via stacks
-  down to the rails meet the SRAMs' wires and their hold buffers, which is
-  where the next change to the partition's grid belongs;
+  rebuild from the committed files is still not shown; every violation
+  that outlived the eco in these rebuilds stood in a channel mouth, where
+  the straps' via stacks down to the rails meet the SRAMs' wires and their
+  hold buffers, which is where the next change to the partition's grid
+  belongs;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
