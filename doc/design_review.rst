@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: ordinary operation, limits and mode
 changes, and the budgets.
 A second reading of the plan added the cases R1 to R5, and the changes made
-since (A1 and A2) were reviewed the same way.
+since (A1 to A3, and the SLVT clock buffers in A4 to A6) were reviewed the
+same way.
 Each row gives the failing case, its severity, the fix now in the design (or
 the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=...``).
@@ -187,3 +188,32 @@ Bench runs are named by their plusargs (``test=...``).
        again after such a reset. Keeping those registers through a core
        reset would make the repeat harmless; it is listed as open.
      - ``test=core_reset`` (the model follows the specified outcome)
+   * - A4
+     - With SLVT clock buffers the SRAMs came at 218 to 259 ps and the flops
+       at 231 to 274 ps at the clock tree stage, so the latest SRAM leads
+       the latest flop by 15 ps, not the planned 40 ps: the SRAM buffers'
+       long wire up the pin edge does not get faster with the buffers. The
+       SRAM inputs' 50 ps hold, with the 10% derate and 8 ps uncertainty,
+       then needs some 48 ps from the data path.
+     - low
+     - The SRAM buffers stay balanced to 40 ps before the registers' target;
+       the plan states the lead as measured, and the hold repair of the SRAM
+       inputs makes up the rest (hold buffers fell by 7% on the whole).
+     - the partition's clock tree report (SRAM clock pins) and the
+       sign-off's hold at FF
+   * - A5
+     - The 38 ps that the SLVT tree gains is a clock tree stage figure,
+       while the 318 ps it is set against is the flat extracted one;
+       extraction added about 6 ps to the latest flop with LVT, which leaves
+       the partition at its 280 ps share with no margin.
+     - low
+     - The plan names the stage of each figure, and the flat insertion is
+       measured again on the rebuilt design.
+     - the project's clock figures on the flat extracted design
+   * - A6
+     - The plan's bump table takes the die's area over 2 p^2, or 158 bumps a
+       rail, where the array has 143 VDD bumps: 9.0 mA a bump, not 8.1 mA,
+       and a drop of about 1.0%, not 0.9%.
+     - low
+     - The plan gives the array's own count and drop; the 2% limit stands.
+     - the project's drop check (``make check-ir-drop``)

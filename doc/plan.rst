@@ -472,8 +472,25 @@ port strip's fence, where there is no room.
 Each SRAM takes its own buffer in the lane band below its pin edge, clocked
 40 ps before the registers, which eases the 50 ps hold of its inputs.
 
-LVT is the first threshold voltage, so flops and clock buffers are LVT, and RVT
+LVT is the first threshold voltage, so flops and clock gates are LVT, and RVT
 and SLVT are the others; SLVT stays at or below 25% of the cells.
+The clock buffers of both levels are SLVT.
+With LVT buffers the partition's latest flops, behind the far pipe's clock
+gates, came 318 ps after the tap in the flat extracted design, 38 ps over
+the partition's share, and the flat insertion delay read 604.7 ps against
+the cap (run flat-5).
+At the clock tree stage, on the same placement, the SLVT tree clocks the
+partition's flops at 231 to 274 ps at SS before derate, against 265 to
+311 ps with LVT, with 7% fewer hold buffers, for some 590 more SLVT cells
+in each partition (14.1% of its cells against 12.4%).
+Extraction added about 6 ps to the latest flop with LVT buffers, which
+would leave the SLVT tree at the partition's share of 280 ps with no margin;
+the flat figure is measured again on the rebuilt design.
+The SRAM buffers are balanced to 40 ps before the registers' target, but
+their clock wire up the pin edge does not get faster with the buffers: at
+that stage the SRAMs came at 218 to 259 ps, so the latest leads the latest
+flop by 15 ps only, and the hold repair of the SRAM inputs makes up the
+rest of their 50 ps hold.
 The H-tree is routed on M6 and M7 at double spacing, the partition trees on M4
 and M5.
 ASAP7 allows no even multiple of the minimum width on M6 and M7, so the
@@ -535,6 +552,9 @@ The array is centred on the die, 15 columns by 19 rows (143 VDD and 142 VSS
 bumps), and each bump feeds its rail's M9 straps under its 16 um pad at
 points 4 um apart, which the sign-off configuration lists as the supply
 sources.
+The table above takes the die's area over 2 p^2, or 158 bumps a rail; with
+the 143 VDD bumps of the array each draws 9.0 mA, for a drop of about 1.0%,
+still half the top's 2%.
 
 Budgets
 -------

@@ -134,8 +134,6 @@ foreach index {0 1 2 3} {
 }
 
 # trees below the group roots and the clock gates, and the clk_cfg tree
-set root_buffer BUFx16f_ASAP7_75t_L
-set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_nets {clk_cfg}
 foreach group $groups {
   set gate [dict get $group gate]
@@ -149,7 +147,7 @@ foreach group $groups {
 # The tree builder splits -clk_nets at spaces and looks each name up as it
 # stands, so the names are joined rather than passed as a Tcl list, which
 # would quote their escaped brackets once more.
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers -sink_clustering_enable \
   -sink_clustering_size 30 -sink_clustering_max_diameter 40 -apply_ndr none -clk_nets [join $tree_nets]
 
 # The tree builder leaves a few nets across a group's whole stretch of the

@@ -110,10 +110,13 @@ set htree_wire_capacitance 0.19
 # resistance in the estimate, two buffers took 18 ps off the taps, and three
 # took 12.
 set htree_trunk_segment 160.0
-set htree_trunk_buffer BUFx16f_ASAP7_75t_L
-set htree_node_buffer BUFx16f_ASAP7_75t_L
-set htree_row_buffer BUFx12f_ASAP7_75t_L
-set htree_spine_buffer BUFx8_ASAP7_75t_L
+# Every clock buffer of the top is SLVT, as in the partition's tree: with
+# LVT buffers the flat insertion delay read 604.7 ps against 595 (run
+# flat-5). The figures above were measured with LVT buffers.
+set htree_trunk_buffer BUFx16f_ASAP7_75t_SL
+set htree_node_buffer BUFx16f_ASAP7_75t_SL
+set htree_row_buffer BUFx12f_ASAP7_75t_SL
+set htree_spine_buffer BUFx8_ASAP7_75t_SL
 
 # Spine trees: a feeder from each row node's spine buffer to each group of
 # its registers, and padding at the group roots until the registers are
@@ -123,16 +126,18 @@ set htree_spine_buffer BUFx8_ASAP7_75t_L
 set spine_feeder_segment 150.0
 set band_group_width 120.0
 set spine_group_height 80.0
-set spine_feeder_buffer BUFx12f_ASAP7_75t_L
+set spine_feeder_buffer BUFx12f_ASAP7_75t_SL
 set spine_feeder_column 3.0
 set spine_feeder_pitch 0.6
 set spine_tree_alignment 0.5
 set insertion_cap 595.0
 set spine_cap_margin 40.0
-set spine_pad_buffer BUFx4f_ASAP7_75t_L
+set spine_pad_buffer BUFx4f_ASAP7_75t_SL
 set spine_pad_step 16.0
 set clock_leaf_reach 50.0
-set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # repair
 # Hold is repaired to 10 ps, and at global route to 15 ps and setup to

@@ -28,12 +28,10 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-set root_buffer BUFx16f_ASAP7_75t_L
-set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The tree goes without non-default rules: double-spaced clock wires crowd
 # the channels, and the global router's fallback for them repeats its whole
 # congestion loop once for each such net.
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers -sink_clustering_enable \
   -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
 
 # The tree builder puts its roots at the centre of their sinks, which leaves
@@ -63,7 +61,7 @@ set trunk [lindex [clock_trunk $port_net] 0]
 # The clock pin is at the top of that edge, far from the trunk. The SRAM
 # clock is to come ahead of the registers', which eases the 50 ps hold of
 # its inputs, and its outputs have the time to spare.
-set sram_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
+set sram_buffer [$db findMaster $clock_sram_buffer]
 set halo [ord::microns_to_dbu [expr {$macro_halo + 0.3}]]
 set index 0
 foreach {sram net} $srams {
@@ -105,7 +103,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set ::clock_branches 0
 estimate_parasitics -placement
-set branches [branch_late $port_net $targets 10.0 [$db findMaster BUFx12f_ASAP7_75t_L]]
+set branches [branch_late $port_net $targets 10.0 [$db findMaster $clock_branch_buffer]]
 join_regions
 detailed_placement
 estimate_parasitics -placement
@@ -122,7 +120,7 @@ if {$late > 0} {
 }
 puts [format "register target %.1f ps" [dict get $targets register]]
 set ::clock_pads 0
-set pad_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set pad_master [$db findMaster $clock_pad_buffer]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set added [pad_early $port_net $targets 6.0 $pad_master 14.0]

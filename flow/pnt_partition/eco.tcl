@@ -115,7 +115,7 @@ proc layout_state {} {
 # earlier by moving. In run part-8c4f6d7 the routed means spread from 307
 # to 344 ps at SS around that cell's 317.
 proc rebalance_clock {} {
-  global sram_lead
+  global sram_lead clock_pad_buffer
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk_core] getNet]
   lassign [node_errors $port_net {register 0 sram 0}] trunk means
@@ -135,7 +135,7 @@ proc rebalance_clock {} {
     if {[regexp {^clkpad_(\d+)$} [$inst getName] -> number]} { set ::clock_pads [expr {max($::clock_pads, $number)}] }
   }
   set pads [pad_early $port_net [dict create register $target sram [expr {$target - $sram_lead}]] 6.0 \
-    [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 14.0 8 1]
+    [[ord::get_db] findMaster $clock_pad_buffer] 14.0 8 1]
   return [list $pads $target]
 }
 
@@ -179,12 +179,13 @@ proc eco_round {round hold_margin whole} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
-  # Port strip inputs, bottom left, crowd easily.
+  # The port strip's fence crowds easily: its new cells are counted.
   set strip 0
+  set fence [lindex [[$block findRegion port_strip] getBoundaries] 0]
   foreach inst [$block getInsts] {
     if {[dict exists $cells_before [$inst getName]]} continue
     lassign [$inst getLocation] x y
-    if {$x < [ord::microns_to_dbu 10.0] && $y < [ord::microns_to_dbu 27.0]} { incr strip }
+    if {$x < [$fence xMax] && $y < [$fence yMax]} { incr strip }
   }
 
   puts "round $round: $changed cells new or resized, $strip of the new ones in the port strip, $split clock sinks split off"

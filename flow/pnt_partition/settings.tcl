@@ -54,6 +54,17 @@ set place_density 0.60
 
 # clock tree: the SRAMs are clocked this much before the registers (ps)
 set sram_lead 40.0
+# The tree's buffers are SLVT. With LVT buffers the far pipe's clock gates,
+# which set the balancing target, came 318 ps after the tap, and the flat
+# insertion delay read 604.7 ps against 595 (run flat-5). On the same
+# placement the SLVT tree clocks the flops 38 ps earlier (274 against 311 ps
+# at SS before derate) with 7% fewer hold buffers; flops and clock gates
+# stay LVT.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_sram_buffer BUFx16f_ASAP7_75t_SL
+set clock_branch_buffer BUFx12f_ASAP7_75t_SL
+set clock_pad_buffer BUFx4f_ASAP7_75t_SL
 
 # Detailed routing stops after this many passes, so that a run that does not
 # close ends in a bounded time. The routed block of full-5d85fa3 closed in 13
