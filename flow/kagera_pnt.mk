@@ -28,7 +28,8 @@ kagera_pnt_results := $(kagera_pnt_orfs)/results/asap7/kagera_pnt/base
 kagera_pnt_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 kagera_pnt_openroad := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(kagera_pnt_threads)
 kagera_pnt_common := flow/kagera_pnt/settings.tcl flow/kagera_pnt/views.tcl
-kagera_pnt_abstracts := $(addprefix $(kagera_pnt_build)/views/pnt_partition,.lef _ss.lib _ff.lib _tt.lib)
+kagera_pnt_abstracts := $(addprefix $(kagera_pnt_build)/views/pnt_partition,.lef _ss.lib _ff.lib _tt.lib \
+  _ss_clock.txt _ff_clock.txt _tt_clock.txt)
 ifeq ($(KAGERA_PNT_VIEWS_SOURCE),routed)
 kagera_pnt_views_dir := build/pnt_partition/views
 kagera_pnt_views_stamp := build/pnt_partition/stamps/views
@@ -38,7 +39,7 @@ kagera_pnt_views_stamp := $(kagera_pnt_stamps)/abstract
 else
 $(error KAGERA_PNT_VIEWS_SOURCE is $(KAGERA_PNT_VIEWS_SOURCE), not routed or abstract)
 endif
-kagera_pnt_views := $(addprefix $(kagera_pnt_views_dir)/pnt_partition,.lef _ss.lib _ff.lib _tt.lib)
+kagera_pnt_views := $(addprefix $(kagera_pnt_views_dir)/pnt_partition,.lef _ss.lib _ff.lib _tt.lib _ss_clock.txt)
 kagera_pnt_openroad_env := KAGERA_PNT_VIEWS=$(kagera_pnt_views_dir) KAGERA_PNT_SDC=$(KAGERA_PNT_SDC)
 
 .PHONY: kagera_pnt-abstract kagera_pnt-synth kagera_pnt-floorplan kagera_pnt-place kagera_pnt-always
@@ -52,7 +53,7 @@ kagera_pnt-place: $(kagera_pnt_build)/place.odb $(kagera_pnt_build)/reports/plac
 $(kagera_pnt_stamps)/abstract: kagera_pnt-always $(KAGERA_PNT_PARTITION_STAMP)
 	@sh flow/scripts/stamp.sh $@ "$$(openroad -version) $(KAGERA_PNT_PARTITION_ODB)" \
 	  $(KAGERA_PNT_PARTITION_STAMP) $(KAGERA_PNT_PARTITION_SDC) $(kagera_pnt_common) \
-	  flow/kagera_pnt/abstract.tcl
+	  flow/kagera_pnt/abstract.tcl flow/scripts/clock_mean.tcl
 
 $(kagera_pnt_abstracts) &: $(kagera_pnt_stamps)/abstract $(KAGERA_PNT_PARTITION_ODB)
 	mkdir -p $(kagera_pnt_build)/views $(kagera_pnt_build)/logs

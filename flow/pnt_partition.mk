@@ -114,11 +114,12 @@ $(pnt_partition_build)/final.gds: $(pnt_partition_stamps)/gds $(pnt_partition_bu
 
 # views for the top, one session a corner
 pnt_partition_views := $(addprefix $(pnt_partition_build)/views/pnt_partition,.lef .v \
-  $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
+  $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef _$(corner)_clock.txt))
 
 $(pnt_partition_stamps)/views: $(pnt_partition_stamps)/cleanup pnt_partition-always
 	@sh flow/scripts/stamp.sh $@ "$$(openroad -version)" $(pnt_partition_stamps)/cleanup \
-	  flow/pnt_partition/settings.tcl flow/pnt_partition/views.tcl constraints/pnt_partition.func.sdc
+	  flow/pnt_partition/settings.tcl flow/pnt_partition/views.tcl constraints/pnt_partition.func.sdc \
+	  flow/scripts/clock_mean.tcl
 
 $(pnt_partition_views) &: $(pnt_partition_stamps)/views $(pnt_partition_build)/cleanup.odb
 	mkdir -p $(pnt_partition_build)/views

@@ -47,6 +47,8 @@ set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 5 > $views/${partition_master}_$corner.checks.txt
 write_timing_model -library_name ${partition_master}_$corner -cell_name $partition_master \
   $views/${partition_master}_$corner.lib
+source flow/scripts/clock_mean.tcl
+write_clock_mean $views/${partition_master}_${corner}_clock.txt fakeram_256x128
 
 if {$process eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$partition_master.lef

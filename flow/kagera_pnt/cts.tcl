@@ -188,9 +188,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay padding. Every group is slowed at its root until its registers are
-# clocked with those of the partitions, as the partitions' port budgets
-# assume, but no later than the insertion cap less a margin. The
-# partition's model gives its earliest and latest clock paths.
+# clocked with those of the partitions, at the mean arrival that the
+# partitions' port budgets are set against, but no later than the insertion
+# cap less a margin. The partition's model gives its earliest and latest
+# clock paths, for the report; its views give the mean. Aligned halfway
+# between the earliest path (an SRAM's) and the latest, the spine registers
+# came early: most flops are padded up to near the latest.
 proc clock_tree_paths {lib} {
   set stream [open $lib]
   set text [read $stream]
@@ -206,10 +209,15 @@ proc clock_tree_paths {lib} {
   return $paths
 }
 lassign [clock_tree_paths $views/${partition_master}_ss.lib] partition_earliest partition_latest
+set stream [open $views/${partition_master}_ss_clock.txt]
+if {![regexp {mean_register_clock_ps ([-0-9.]+)} [read $stream] -> partition_mean]} {
+  error "$views/${partition_master}_ss_clock.txt gives no mean register clock"
+}
+close $stream
 set taps [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [get_property [get_pins [$inst getName]/clk_core] arrival_max_rise] : [continue]}
 }]
-set aligned [expr {[mean $taps] + 1.05 * ($partition_earliest + $spine_tree_alignment * ($partition_latest - $partition_earliest))}]
+set aligned [expr {[mean $taps] + 1.05 * $partition_mean}]
 set target [expr {min($aligned, $insertion_cap - $spine_cap_margin)}]
 
 # The tree builder may clone a group root and move some registers to the
@@ -249,7 +257,8 @@ global_connect
 set reports $build/reports
 set report [open $reports/cts_tree.txt w]
 puts $report [format "partition clock tree paths, SS (ps)        %.1f to %.1f" $partition_earliest $partition_latest]
-puts $report [format "aligned with the partitions at %.2f (ps)   %.1f, SS late" $spine_tree_alignment $aligned]
+puts $report [format "partition register mean, SS (ps)          %.1f" $partition_mean]
+puts $report [format "aligned with the partitions (ps)          %.1f, SS late" $aligned]
 puts $report [format "spine register target, SS late (ps)       %.1f, insertion cap %.0f less %.0f" $target \
   $insertion_cap $spine_cap_margin]
 puts $report "far-load buffers on the built trees       $leaf_buffers"

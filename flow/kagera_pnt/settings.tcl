@@ -120,16 +120,14 @@ set htree_spine_buffer BUFx8_ASAP7_75t_SL
 
 # Spine trees: a feeder from each row node's spine buffer to each group of
 # its registers, and padding at the group roots until the registers are
-# clocked with the partitions' registers, at this fraction of the way from
-# the partition's earliest clock path to its latest, but no later than the
-# insertion cap less a margin (ps, SS late).
+# clocked with the partitions' registers, at their mean arrival, but no
+# later than the insertion cap less a margin (ps, SS late).
 set spine_feeder_segment 150.0
 set band_group_width 120.0
 set spine_group_height 80.0
 set spine_feeder_buffer BUFx12f_ASAP7_75t_SL
 set spine_feeder_column 3.0
 set spine_feeder_pitch 0.6
-set spine_tree_alignment 0.5
 set insertion_cap 595.0
 set spine_cap_margin 40.0
 set spine_pad_buffer BUFx4f_ASAP7_75t_SL

@@ -47,6 +47,8 @@ set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 5 > $build/reports/views_${corner}_checks.txt
 report_clock_latency -digits 1 >> $build/reports/views_${corner}_checks.txt
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+source flow/scripts/clock_mean.tcl
+write_clock_mean $views/${design}_${corner}_clock.txt $sram_master
 
 if {$process eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
