@@ -24,8 +24,15 @@ close $channel
 set violations $before
 set rerouted 0
 set rounds 0
+# A round can leave more violations than the one before (in run release-6
+# the third left 38 where the second had left 2), so the database is
+# written only after a round that leaves fewer than any before it, and the
+# rest of the stage runs on the best one.
+set best $before
+write_db $build/cleanup.odb
+file copy -force $report $reports/cleanup_drc.rpt
 foreach reach {1.0 1.0 2.0} {
-  if {$violations == 0} break
+  if {$best == 0} break
   incr rounds
   set nets [dict create]
   foreach net [concat [reported_nets $report] [nets_near $report $reach]] {
@@ -36,25 +43,18 @@ foreach reach {1.0 1.0 2.0} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  set report $reports/cleanup_drc.rpt
+  set report $reports/cleanup_${rounds}_drc.rpt
   route_in_detail $build/logs/cleanup_$rounds.log $report
   set violations [drt::detailed_route_num_drvs]
+  if {$violations < $best} {
+    set best $violations
+    write_db $build/cleanup.odb
+    file copy -force $report $reports/cleanup_drc.rpt
+  }
 }
-write_db $build/cleanup.odb
 
-# final files of the block: the netlist is the eco's
-write_db $build/final.odb
-write_def $build/final.def
-extract_in_session $build/final.odb $build/final.spef $build/logs/cleanup_extract.log
-
-# timing on the new extraction
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
-stage_reports cleanup
-set summary [open $reports/cleanup_summary.txt a]
-puts $summary "router violations          $before after the eco, $violations after $rounds rounds, $rerouted nets routed again"
-close $summary
-if {$violations > 0} { error "$violations router violations are left" }
+# the slew left by the eco and the final files, in a session of their own
+# on the best database
+set line "router violations          $before after the eco, $best after $rounds rounds (the best kept), $rerouted nets routed again"
+exec env CLEANUP_VIOLATIONS=$best CLEANUP_ROUNDS=$line openroad -exit -no_init -threads [ord::thread_count] \
+  flow/pnt_partition/cleanup_final.tcl >& $build/logs/cleanup_final.log

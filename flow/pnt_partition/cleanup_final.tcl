@@ -1,0 +1,148 @@
+# pnt_partition eco: slew left by the eco, and the block's final files, on the cleanup's best database
+
+source flow/pnt_partition/settings.tcl
+source flow/scripts/views.tcl
+source flow/pnt_partition/reports.tcl
+source flow/scripts/eco_route.tcl
+source flow/scripts/finish.tcl
+read_db $build/cleanup.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $build/reports
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set violations $::env(CLEANUP_VIOLATIONS)
+set rerouted 0
+
+# The drivers of the signal nets with a pin over its slew limit at the slow
+# corner, each with the next larger master of its kind and threshold
+# voltage: a list of pairs of the instance and the master's name.
+proc slow_drivers {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators -corner slow}
+  set found [dict create]
+  foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin is_clock]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [larger_master [get_property $cell ref_name]]
+      if {$master ne ""} { dict set found [get_full_name $cell] [list $cell $master] }
+    }
+  }
+  return [dict values $found]
+}
+
+# The smallest master larger than this one with the same stem and threshold
+# voltage (INVx2_ASAP7_75t_R to INVx3_ASAP7_75t_R), none on the don't-use
+# list; empty if there is none.
+proc larger_master {name} {
+  global db dont_use
+  if {![regexp {^(.*x)(\d+)(p\d+)?[A-Za-z]*_ASAP7_75t_(\w+)$} $name -> stem whole fraction vt]} { return "" }
+  set size [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+  set best ""
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      if {![regexp {^(.*x)(\d+)(p\d+)?[A-Za-z]*_ASAP7_75t_(\w+)$} $other -> other_stem other_whole other_fraction other_vt]} continue
+      if {$other_stem ne $stem || $other_vt ne $vt} continue
+      set banned 0
+      foreach pattern $dont_use { if {[string match $pattern $other]} { set banned 1 } }
+      if {$banned} continue
+      set other_size [expr {$other_whole + ($other_fraction eq "" ? 0 : "0.[string range $other_fraction 1 end]")}]
+      if {$other_size <= $size} continue
+      if {$best eq "" || $other_size < [lindex $best 0]} { set best [list $other_size $other] }
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Legalization of the given cells and of those within reach (um) of them,
+# every other cell held where it is; returns the cells that moved or were
+# given. A sized-up cell alone found no room in the lane band (DPL-0036).
+proc legalize_near {insts reach} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $reach]
+  set boxes [lmap inst $insts {$inst getBBox}]
+  set free {}
+  set locked {}
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set near [expr {$inst in $insts}]
+    foreach other $boxes {
+      if {[$box xMax] >= [$other xMin] - $margin && [$box xMin] <= [$other xMax] + $margin &&
+          [$box yMax] >= [$other yMin] - $margin && [$box yMin] <= [$other yMax] + $margin} { set near 1 }
+    }
+    if {$near} {
+      lappend free $inst
+      dict set before [$inst getName] [$inst getLocation]
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  return [lmap inst $free {
+    expr {$inst in $insts || [$inst getLocation] ne [dict get $before [$inst getName]] ? $inst : [continue]}
+  }]
+}
+
+# Slew that the eco leaves. Its repair judges a routed net on estimated
+# parasitics, and in run release-6 its last extraction left three pins over
+# the 320 ps limit, two of them at the end of a 71 um net that an INVx2
+# drives (386 ps). On this stage's own extraction, the driver of each net
+# with a pin over the limit is sized up a step, legalized with the cells
+# near it, and the nets of every cell that moved routed again, for at most
+# three steps.
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+set resized {}
+for {set step 1} {$step <= 3} {incr step} {
+  extract_in_session $build/cleanup.odb $build/final.spef $build/logs/cleanup_extract.log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/final.spef
+  }
+  set drivers [slow_drivers]
+  if {![llength $drivers]} break
+  set changed {}
+  foreach pair $drivers {
+    lassign $pair cell master
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    lappend changed [sta::sta_to_db_inst $cell]
+    lappend resized "[get_full_name $cell] $master"
+  }
+  remove_fillers
+  set moved [legalize_near $changed 3.0]
+  place_fill
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  set report $reports/cleanup_drc.rpt
+  route_in_detail $build/logs/cleanup_slew_$step.log $report
+  set violations [drt::detailed_route_num_drvs]
+  write_db $build/cleanup.odb
+}
+
+# final files of the block, the netlist written again for the sized drivers
+write_final $build
+extract_in_session $build/final.odb $build/final.spef $build/logs/cleanup_extract.log
+
+# timing on the new extraction
+read_sdc constraints/$design.func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+stage_reports cleanup
+set summary [open $reports/cleanup_summary.txt a]
+puts $summary $::env(CLEANUP_ROUNDS)
+puts $summary "drivers sized up for slew  [llength $resized]: [join $resized {, }]; $rerouted nets routed again, $violations router violations after"
+close $summary
+if {$violations > 0} { error "$violations router violations are left" }
