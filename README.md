@@ -12,44 +12,30 @@ eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 
 ![Routed top, run top-full-4](runs/pictures/kagera_pnt_route.png)
 
-**Status: one build of the partition is signed off; the top is not, and
-the committed flow does not yet rebuild a partition that passes.**
-`signoff run` on the partition of eco-f49e549 ended `SIGNOFF PASS
-pnt_partition` (runs signoff-part-f49e549 and signoff-part-7a671c7), but
-the committed flow builds a different block.
-Its clock tree stage now balances the partition's clock gates, leaf buffers
-and SRAM buffers once the tree is built and stitches the scan chains again
-by clock arrival, and its eco balances again on the extracted route: on
-release-4's placement that took the hold buffers from 11.4% to 6.4% of cell
-area and the flat skew from 181 ps to 110 ps (runs eco-7aaf260 and flat-5),
-while the insertion delay stayed at 605 ps against 595.
-`signoff run` on that block (signoff-part-eco-7aaf260) passed 24 checks,
-clocks, DRC and LVS among them, and failed three: two pins over their slew
-limit and 4.0 ps of input hold at FF, both addressed in the eco since,
-and the record of the older block's figures; the eco as it now stands,
-run again on the same route (eco-c207791), had met hold (+0.4 ps) with the
-constraints read afresh after its first round, with 9 electrical
-violators and 10 router violations left for its later rounds, which were
-stopped unfinished.
-Its rebuild by the committed stages at eight threads (full-c207791) did
-not get through the eco: the first round's whole-block route jammed in the
-port strip, where that build's route had already left 6 of its 8
-violations, and was stopped.
-The last clean make from a fresh clone (release-5, before these changes)
-stopped in the partition's cleanup with 3 router violations.
-The top's fourth pass (run top-full-4) is routed with no router violation,
-repaired on its extracted route and streamed to GDS, and meets setup and
-hold at every interface but the scan ports; its sign-off run
-(signoff-top-8) ends `SIGNOFF OPEN kagera_pnt`: 27 checks pass, and the two
-that fail are on the pending list: slack (only the scan ports' func budget,
-a limit that misstates the requirements) and the static IR drop, which is a
-`tool:` row, since the sign-off draws each partition's current at one point
-of each supply strap (version 1.6d reads the same); the project's own drop
-check stands in for it and reads 0.35% at the partitions.
-The top rebuilt by the committed stage scripts (top-full-5) meets the
-clock port-to-tap budget and the tap spread, but is not clean: its eco
-left 12 router violations and an input that misses setup by 56.5 ps, and
-the top has not been rebuilt on the rebalanced partition.
+**Status: one build of the partition is signed off (eco-f49e549); the top
+is not, and the committed flow does not yet rebuild a partition that
+passes.**
+The clock buffers of both levels are now SLVT, and the top pads its spine
+registers to the partition's mean register clock.
+With those, the top built on the partition of the last clean make (run
+release-6, taken after its eco) meets the clock targets flat for the first
+time (run flat-6): insertion delay 540.1 ps against 595, skew over every
+flop and SRAM 97.6 ps against 100, tap spread 11.8 ps against 15; the flat
+timing meets hold everywhere and fails setup at SS only on the scan inputs
+(-128.3 ps, the func budget that misstates the requirements) and by up to
+38.2 ps on the spine's state and sample data into partitions 3 and 4,
+which the top alone met on the partition's views (run top-8099c87).
+That partition is not clean: the make from a fresh clone (release-6)
+stopped in the partition's cleanup with 4 router violations at two even
+SRAMs' pin-edge corners, where the SRAM's M4 obstruction needs 72 nm to any
+other metal; the cleanup now keeps its best round and sizes up the drivers
+of nets over their slew limit, which left one violation and no slew miss
+on the same eco (run cleanup-6).
+`signoff run` on that partition was not run, since the routing check
+fails on any violation; on the top it is in the records below.
+The top's last sign-off run on a layout that the records call clean stays
+signoff-top-8 on top-full-4 (`SIGNOFF OPEN kagera_pnt`: 27 checks pass,
+and the two that fail are on the pending list).
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
@@ -100,6 +86,18 @@ has their records.
   global and detailed route at eight threads on release-4's placement and
   chains, then the eco and cleanup of commit c207791.
 
+- cts-slvt, htree-slvt, htree-mean, strip-13: working-tree runs of single
+  stages before 8924520 and 8099c87 (run record "Clock buffers in SLVT").
+- release-6: `make kagera_pnt` from a fresh clone at 8924520, with 8099c87
+  pulled during the partition's route; it stopped in the partition's
+  cleanup. cleanup-6: the cleanup of commit 372ef0e (working tree) on
+  release-6's eco.
+- top-8099c87: the top built by the stage scripts of commit 8099c87, one
+  by one at eight threads, on views written from release-6's partition as
+  its eco left it, to final files and GDS; flat-6: the project's own
+  scripts on that partition and top-8099c87 (run record "Top on release-6's
+  partition").
+
 Every SRAM figure rests on a typical-only model and is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -114,20 +112,20 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | channels between partitions | at most 10 um | 5.04 um | trial-ae22e42 |
 | clk_core setup at SS, partition | WNS 0 | +45.5 ps (eco-7aaf260: +81.8 ps) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | hold at SS and FF, partition | met | met, +2.5 ps (eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
-| slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
-| clk_core setup at SS, top | WNS 0 | top-full-4: +1.8 ps without the scan ports, which miss by up to 241.6 ps in func (a limit that misstates the requirements); top-full-5: `in_data[507]` -56.5 ps, the scan ports up to -216.5 ps | top-full-4, signoff-top-8, top-full-5 |
-| hold at SS and FF, top | met | met in both modes at every corner: +1.8 ps worst in the sign-off, +5.0 ps at FF in the flow's report (top-full-5 +5.1 ps) | signoff-top-8, top-full-4, top-full-5 |
-| router violations, top | none | top-full-4 none; top-full-5 12, at the foot of the spine | signoff-top-8, top-full-5 |
+| slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320; release-6's eco three pins up to 386 ps, none left after the cleanup's driver sizing in cleanup-6) | signoff-part-f49e549, signoff-part-eco-7aaf260, release-6, cleanup-6 |
+| clk_core setup at SS, top | WNS 0 | top-8099c87: +0.1 ps without the scan inputs, which miss by 109.0 ps in func (a limit that misstates the requirements); top-full-4: +1.8 ps without the scan ports (up to -241.6 ps) | top-8099c87, top-full-4, signoff-top-8 |
+| hold at SS and FF, top | met | top-8099c87 +3.0 ps at FF and +35.3 ps at SS in the flow's report; top-full-4 +1.8 ps worst in the sign-off | top-8099c87, signoff-top-8 |
+| router violations, top | none | top-8099c87 none; top-full-4 none; top-full-5 12, at the foot of the spine | top-8099c87, signoff-top-8, top-full-5 |
 | slew, capacitance, clock slew and port register skew, top | met | met | signoff-top-8 |
-| flat timing, both levels, SS, TT, FF, func and shift | met | func setup on the scan ports -195.6 ps (flat-3), -172.1 ps (flat-4), -115.9 ps (flat-5); without them -33.7 ps (`in_valid`, flat-3), -100.7 ps and -111.3 ps (`in_data[507]`, flat-4 and flat-5); func hold at FF on output ports -3.1 ps (flat-3), -4.5 ps (flat-4), -8.8 ps (flat-5); shift met at every corner in flat-4, hold at FF -0.7 ps on `out_valid` in flat-5, whose top was padded for the older partition | flat-3, flat-4, flat-5 |
-| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run | flat-3 |
-| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 604.7 ps with the rebalanced partition (604.5 ps in flat-4, 610.6 ps with one trunk buffer in flat-3) | flat-5 |
-| skew over every flop and SRAM, flat | at most 100 ps | 109.8 ps with the rebalanced partition (180.9 ps in flat-4) | flat-5 |
-| H-tree tap spread, extracted | at most 15 ps | 12.6 ps flat (12.0 ps in the top's own report; 15.4 ps with one trunk buffer, flat-3) | flat-4, top-full-5 |
-| clock port to partition tap, before derate | budget 260 ps | 258.0 ps (264.0 ps with one trunk buffer, flat-3) | flat-4 |
-| partition tap to any flop or SRAM, before derate | budget 280 ps | 317.9 ps (317.8 ps in flat-4) | flat-5 |
-| hold buffer area | at most 10% of cell area | partition 6.4% with the chains stitched by clock arrival (9.96% in eco-f49e549, 11.4% in release-4 and release-5); top 7.7% (7.8% in top-full-5) | flat-5, flat-3, flat-4 |
-| SLVT share of cells | at most 25% | 12.3% partition (11.3% in flat-3), 11.9% top | flat-5, flat-3 |
+| flat timing, both levels, SS, TT, FF, func and shift | met | flat-6: func setup at SS -128.3 ps on the scan inputs (`scan_in[13]`), and -38.2 ps without them on the spine's state data into partitions 3 and 4 (`load_data[100]` to `access_wdata[100]`), which the top met on the partition views (+0.1 ps); func at TT -6.0 ps (`scan_in[13]` only); func at FF met (hold +2.5 ps); shift met at SS, TT and FF; earlier: func setup -111.3 ps on `in_data[507]` and hold at FF -8.8 ps on the output ports (flat-5) | flat-6, flat-5 |
+| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run (flat-6: +163.7 ps and +46.9 ps at SS) | flat-6, flat-3 |
+| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 540.1 ps with SLVT clock buffers at both levels (604.7 ps with LVT in flat-5) | flat-6, flat-5 |
+| skew over every flop and SRAM, flat | at most 100 ps | 97.6 ps (442.4 to 540.1 ps; 109.8 ps in flat-5, 180.9 ps in flat-4) | flat-6, flat-5 |
+| H-tree tap spread, extracted | at most 15 ps | 11.8 ps flat (11.4 ps in the top's own report; 12.6 ps in flat-4) | flat-6, top-8099c87 |
+| clock port to partition tap, before derate | budget 260 ps | 219.2 ps (258.0 ps with LVT buffers, flat-4) | flat-6 |
+| partition tap to any flop or SRAM, before derate | budget 280 ps | 295.1 ps (317.9 ps with LVT buffers, flat-5); the total meets the cap | flat-6 |
+| hold buffer area | at most 10% of cell area | partition 6.2% (6.4% in flat-5, 9.96% in eco-f49e549, 11.4% in release-4 and release-5); top 8.0% (7.7% in flat-3) | flat-6, flat-5, flat-3 |
+| SLVT share of cells | at most 25% | 13.9% partition, 14.5% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | flat-6, flat-5, flat-3 |
 | static IR drop | 1% partition, 2% top | 0.39% partition (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.67% and 0.62% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.0% and 4.3% at the partitions, with version 1.6d too: a `tool:` row) | signoff-part-f49e549, ir-d4d29e2, signoff-top-8, ir-retry-1.6d |
 | DRC and LVS | no error beyond a stock block's | partition passed; top DRC passed (on the windows that the sign-off draws), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-f49e549, signoff-top-8 |
 | scan shift through every chain | every bit | 18 chains, no wrong bit | flat-3, flat-4, flat-5 |
@@ -203,63 +201,48 @@ Open:
   `scripts/ir_drop.tcl` stands in for the sign-off's item, and `make
   signoff` fails if it reads over 2%;
 - flat timing, which times the port budgets against the mean clock arrival
-  over every register, the partitions' included: in flat-3 `in_valid` to
-  the input band missed setup by 33.7 ps at SS and the output band missed
-  output hold by 3.1 ps at FF, while the top alone, on the partition views,
-  met both (+9.6 and +34.8 ps); the flat mean (564 ps at SS) lies some 78
-  ps after the top's own (485 ps), because the partitions' flops are
-  clocked later than the top's registers, and the spine-to-partition paths
-  count on that difference, so the bands cannot simply be clocked later;
-  flat-4 adds the input miss of top-full-5 below (-100.7 ps flat);
-- clock insertion and flat skew: with the partition's clock balanced once
-  built and its chains stitched again (eco-7aaf260, measured with the top
-  of top-full-5 in flat-5), the skew over every flop and SRAM fell from
-  181 ps to 110 ps against 100, but the insertion delay stayed at 604.7 ps
-  against 595: the balancing pads every cell up to the latest one that
-  could not move, the far pipe's clock gates, whose flops still come 318 ps
-  after the tap (budget 280); making those gates earlier, or the trunk to
-  the far pipes faster, is the next step; with two trunk buffers the port
-  reaches the taps in 258 ps (budget 260) and the taps spread over 12.6 ps
-  (limit 15), both met; the top was not rebuilt on the rebalanced
-  partition, so its spine registers are still padded to the older block's
-  clock, and the SRAM clock pins' slew at TT was not measured again;
-- the top's fifth pass (top-full-5, the stage scripts as committed) is not
-  clean: its eco left 12 router violations at the foot of the spine, beside
-  an M5 strap's via stack, which two cleanup rounds did not clear, and its
-  hold repair put a BUFx2 on 27.9 fF of wire at `in_data[507]`, which then
-  misses setup by 56.5 ps at SS (the eco repaired setup only by threshold
-  voltage; it now runs a setup repair by sizing after its hold repair,
-  which has not run yet); the top's last clean layout and sign-off stay
-  top-full-4 and signoff-top-8, built by the stage scripts of commit
-  1d797ae;
-- the partition's hold buffers: 3,310 of release-4's hold buffer chains
-  ended at a scan input, so the chains are now stitched again once the
-  clock is built, by place and clock arrival; eco-7aaf260 has 6.4% of its
-  cell area in hold buffers (eco-f49e549 9.96%, release-4 and release-5
-  11.4%), but no block built that way is signed off yet;
-- a clean `make` from an empty build folder (run records "Clean rebuilds of
-  the partition" and "Partition clock balance and chains stitched again"):
-  the flow repeats exactly from any checkout at a fixed thread count, and
-  the signed-off partition of eco-f49e549 is not what it builds; release-5
-  (commit 40a9b28, before the clock balance) stopped after 118 minutes in
-  the partition's cleanup with 3 router violations at pipe 3's even SRAM
-  pin edge and 11.4% of hold buffers; with the balance and the chains
-  stitched again, eco-7aaf260 ended with no router violation and 6.4% of
-  hold buffers, but with two pins over their slew limit (391 and 397 ps
-  against 320) and the input ports 6.7 ps short of hold at FF once the
-  cleanup read the constraints afresh, both since addressed in the eco (a
-  third round, the constraints read in every round) and not yet run; the
-  rebuild by the committed stages at eight threads (full-c207791) left 8
-  router violations in its route, 6 of them in the port strip, and its eco
-  stopped twice at the legalization check, and twice its first round's
-  whole-block route jammed in the port strip and was stopped; the
-  port strip is marginal: with the clock pads of its leaf buffers moved out
-  of it, a variant's global route still overflowed there (235 edges after
-  the repairs), so its width or its share of the hold repair is the next
-  thing to look at; the SRAMs' pin edges stand at different
-  offsets to the M5 tracks (noticed, not changed), and the last violations
-  of release-5 and part-8c4f6d7 stood at one of them; the top was not
-  rebuilt on the new partition;
+  over every register, the partitions' included: the top now pads its spine
+  registers to the partition's own mean, so the top alone and the flat
+  design read the port budgets alike (flat-6: the input and output ports
+  and hold met flat at every corner), but the spine's state and sample data
+  into partitions 3 and 4 miss setup flat at SS by up to 38.2 ps, where the
+  top met them on the partition's views (+0.1 ps): the views carry no
+  derate, and flat timing derates the partition's own clock paths, early at
+  capture, by some 10% of their 290 ps; the views or the top's margin on
+  those interfaces must take that in (not done);
+- clock insertion and flat skew are met in flat-6 (540.1 ps against 595,
+  97.6 ps against 100, tap spread 11.8 ps), with SLVT clock buffers at both
+  levels, but on a partition that is not clean (see the next items) and
+  with 2.4 ps of skew to spare; the partition's tap to its latest flop takes
+  295 ps against its planned share of 280, the top's port to tap 219 ps
+  against 260;
+- the top built on release-6's partition (top-8099c87) has no router
+  violation and meets setup at every interface but the scan inputs on the
+  partition's views, and hold (+3.0 ps at FF); it was built by the stage
+  scripts one by one, not by a clean make, on a partition with router
+  violations, so it is a measurement, not a result that the flow rebuilds;
+  top-full-5, the fifth pass, had left 12 router violations at the foot of
+  the spine;
+- the partition's hold buffers are 6.1% of its cell area in release-6
+  (11.4% in release-4 and release-5), with the chains stitched by place and
+  clock arrival, but no block built that way is signed off yet;
+- a clean `make` from an empty build folder (run records "Clean rebuilds
+  of the partition", "Partition clock balance and chains stitched again"
+  and "Release 6"): release-6 (SLVT trees) routed the partition with 2
+  violations, its eco met setup (+79.5 ps) and hold (+9.7 ps at FF) with
+  three pins over their slew limit, and the cleanup left 4 violations, all
+  at the bottom corners of pipe 1's and pipe 2's even SRAM pin edges, so the
+  make stopped there; the cleanup of 372ef0e keeps its best round (1 left on
+  the same eco) and mends the slew by sizing drivers (none left), but one
+  violation stays: a lane-band net that climbs into the channel beside the
+  SRAM's edge, within the 72 nm that the SRAM's M4 obstruction needs from
+  any other metal; the SRAMs' pin edges also stand at different offsets to
+  the M5 tracks (even edges at 28, 40, 4 and 16 nm modulo 48 nm for pipes
+  0 to 3), and pipe 0's is the only one never named in a violation
+  (noticed, not tested); a keep-out along the SRAM edges or columns on a common M5 offset
+  are the next things to try, both a full rebuild; a wider port strip fence
+  (13 um) was tried and dropped (strip-13: 46 overflow at the input pins
+  after repair);
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
