@@ -92,6 +92,8 @@ has their records.
   pulled during the partition's route; it stopped in the partition's
   cleanup. cleanup-6: the cleanup of commit 372ef0e (working tree) on
   release-6's eco.
+- signoff-top-9: `signoff run signoff/kagera_pnt.toml -j 4` on
+  top-8099c87, in a tree with no partition sign-off report.
 - top-8099c87: the top built by the stage scripts of commit 8099c87, one
   by one at eight threads, on views written from release-6's partition as
   its eco left it, to final files and GDS; flat-6: the project's own
@@ -114,7 +116,7 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | hold at SS and FF, partition | met | met, +2.5 ps (eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320; release-6's eco three pins up to 386 ps, none left after the cleanup's driver sizing in cleanup-6) | signoff-part-f49e549, signoff-part-eco-7aaf260, release-6, cleanup-6 |
 | clk_core setup at SS, top | WNS 0 | top-8099c87: +0.1 ps without the scan inputs, which miss by 109.0 ps in func (a limit that misstates the requirements); top-full-4: +1.8 ps without the scan ports (up to -241.6 ps) | top-8099c87, top-full-4, signoff-top-8 |
-| hold at SS and FF, top | met | top-8099c87 +3.0 ps at FF and +35.3 ps at SS in the flow's report; top-full-4 +1.8 ps worst in the sign-off | top-8099c87, signoff-top-8 |
+| hold at SS and FF, top | met | top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`, both modes), +3.0 ps at FF in the flow's report; top-full-4 +1.8 ps worst in the sign-off | signoff-top-9, top-8099c87, signoff-top-8 |
 | router violations, top | none | top-8099c87 none; top-full-4 none; top-full-5 12, at the foot of the spine | top-8099c87, signoff-top-8, top-full-5 |
 | slew, capacitance, clock slew and port register skew, top | met | met | signoff-top-8 |
 | flat timing, both levels, SS, TT, FF, func and shift | met | flat-6: func setup at SS -128.3 ps on the scan inputs (`scan_in[13]`), and -38.2 ps without them on the spine's state data into partitions 3 and 4 (`load_data[100]` to `access_wdata[100]`), which the top met on the partition views (+0.1 ps); func at TT -6.0 ps (`scan_in[13]` only); func at FF met (hold +2.5 ps); shift met at SS, TT and FF; earlier: func setup -111.3 ps on `in_data[507]` and hold at FF -8.8 ps on the output ports (flat-5) | flat-6, flat-5 |
@@ -129,7 +131,7 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | static IR drop | 1% partition, 2% top | 0.39% partition (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.67% and 0.62% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.0% and 4.3% at the partitions, with version 1.6d too: a `tool:` row) | signoff-part-f49e549, ir-d4d29e2, signoff-top-8, ir-retry-1.6d |
 | DRC and LVS | no error beyond a stock block's | partition passed; top DRC passed (on the windows that the sign-off draws), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-f49e549, signoff-top-8 |
 | scan shift through every chain | every bit | 18 chains, no wrong bit | flat-3, flat-4, flat-5 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on eco-f49e549, FAIL (24 passed; slack, electrical, record) on eco-7aaf260; top OPEN (27 passed; slack and ir open on the pending list, ir as a `tool:` row) | signoff-part-7a671c7, signoff-part-eco-7aaf260, signoff-top-8 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on eco-f49e549, FAIL (24 passed; slack, electrical, record) on eco-7aaf260; top OPEN (27 passed; slack and ir open on the pending list, ir as a `tool:` row) on top-full-4; on top-8099c87 every check but drc had ended when these records were written, all passed but slack (the scan inputs, and 1.7 ps of hold at FF on `in_data[325]`, which the tool filed under the scan ports' pending row) | signoff-part-7a671c7, signoff-part-eco-7aaf260, signoff-top-8, signoff-top-9 |
 
 The misses stand in [signoff/pending](signoff/pending), a row each with its
 figure: the sign-off's under their check's key, and the project's own
@@ -185,6 +187,11 @@ Closed:
 
 Open:
 
+- a hold miss at FF of 1.7 ps on one input (`in_data[325]` to
+  `u_input/smp_data[325]`) in the sign-off of top-8099c87 (signoff-top-9),
+  where the flow's own report read +3.0 ps; the sign-off filed it under the
+  scan ports' pending row of the slack check, whose reason does not cover
+  it, so it is listed here as a miss of its own;
 - the func-mode budget of the scan ports: the locked limits time them at 40%
   of the 888.8 ps core period, which leaves the far partitions' chain links
   too little time (`scan_out[13]` -239.6 ps, `scan_in[12]` -56.5 ps at SS in
@@ -200,6 +207,11 @@ Open:
   record "Top IR drop at the partitions"); the project's check
   `scripts/ir_drop.tcl` stands in for the sign-off's item, and `make
   signoff` fails if it reads over 2%;
+  the sign-off run on top-8099c87 (signoff-top-9) passed the item at
+  0.65%, but only because no partition sign-off report stood in that tree,
+  so the partitions drew no current (its power check notes that a
+  partition's power is only what its views state); that is no retry of
+  the tool row, which stays;
 - flat timing, which times the port budgets against the mean clock arrival
   over every register, the partitions' included: the top now pads its spine
   registers to the partition's own mean, so the top alone and the flat
