@@ -208,8 +208,10 @@ Bench runs are named by their plusargs (``test=...``).
        the partition at its 280 ps share with no margin.
      - low
      - The plan names the stage of each figure, and the flat insertion is
-       measured again on the rebuilt design.
-     - the project's clock figures on the flat extracted design
+       measured again on the rebuilt design: 540.1 ps, with the partition's
+       tap to its latest sink at 295 ps, over its share, within the cap.
+     - the project's clock figures on the flat extracted design (run
+       flat-6)
    * - A6
      - The plan's bump table takes the die's area over 2 p^2, or 158 bumps a
        rail, where the array has 143 VDD bumps: 9.0 mA a bump, not 8.1 mA,

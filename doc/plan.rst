@@ -484,8 +484,11 @@ partition's flops at 231 to 274 ps at SS before derate, against 265 to
 311 ps with LVT, with 7% fewer hold buffers, for some 590 more SLVT cells
 in each partition (14.1% of its cells against 12.4%).
 Extraction added about 6 ps to the latest flop with LVT buffers, which
-would leave the SLVT tree at the partition's share of 280 ps with no margin;
-the flat figure is measured again on the rebuilt design.
+would leave the SLVT tree at the partition's share of 280 ps with no margin.
+Measured flat on the rebuilt partition and top (run flat-6), the port reaches
+the taps in 219 ps and the partition's tap its latest sink in 295 ps before
+derate, 15 ps over the partition's share, and the insertion delay reads
+540.1 ps against the cap, with a skew of 97.6 ps over every flop and SRAM.
 The SRAM buffers are balanced to 40 ps before the registers' target, but
 their clock wire up the pin edge does not get faster with the buffers: at
 that stage the SRAMs came at 218 to 259 ps, so the latest leads the latest
