@@ -95,9 +95,10 @@ Bench runs are named by their plusargs (``test=...``).
        over the 595 ps cap.
      - high
      - 260 ps to the tap and 280 ps inside, 567 ps derated, with LVT flops
-       and clock buffers.
-     - the project's insertion script on the flat extracted design (not yet
-       run)
+       and clock buffers; with LVT buffers the flat design read 604.7 ps, so
+       the clock buffers are now SLVT (A4 to A6).
+     - the project's insertion script on the flat extracted design: 540.1 ps
+       (run flat-6; 604.7 ps with LVT buffers in flat-5)
    * - B2
      - In RVT at SS, ``|d|`` then the squarer takes about 1,160 ps, and
        ``clip - var`` then shift and add about 1,140 ps.
