@@ -32,7 +32,10 @@ other metal; the cleanup now keeps its best round and sizes up the drivers
 of nets over their slew limit, which left one violation and no slew miss
 on the same eco (run cleanup-6).
 `signoff run` on that partition was not run, since the routing check
-fails on any violation; on the top it is in the records below.
+fails on any violation; on the top of top-8099c87 (signoff-top-9) every
+check but drc, which had not ended when these records were written,
+passed but slack: the scan inputs, and a hold miss of 1.7 ps at FF on one
+input (`in_data[325]`).
 The top's last sign-off run on a layout that the records call clean stays
 signoff-top-8 on top-full-4 (`SIGNOFF OPEN kagera_pnt`: 27 checks pass,
 and the two that fail are on the pending list).
