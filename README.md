@@ -333,10 +333,10 @@ tap spread, hold buffer area, SLVT share, utilization, the scan shift
 simulation, the clock gating run and the top's drop with each partition's
 current drawn along its supply straps; `make check-cases` shows each of them
 rejecting its bad input.
-A clean `make` has not yet run through (see above: release-5 stopped in
-the partition's cleanup stage).
-It takes hours: the partition to its cleanup took about two hours at eight
-threads in release-5, and the top's stages about an hour and a half in run
-top-full-4.
+A clean `make` has not yet run through (see above: release-6, like
+release-5, stopped in the partition's cleanup stage).
+It takes hours: the partition to its cleanup took 2 h 38 min at eight
+threads in release-6, and the top's stages, run one by one, 66 minutes in
+top-8099c87.
 Stages rebuild when the content of their inputs changes, so `build/` may be
 a link to a cache that outlives the checkout.
