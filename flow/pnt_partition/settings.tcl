@@ -20,6 +20,13 @@ set channel_width 16.0
 
 # macros
 set macro_halo 1.0
+# routing keep-outs beside each SRAM's pin edge and bottom edge: their
+# width, the clearance of their openings to a connected pin's track (the
+# technology's 72 nm for wide M4), and how far under the macro the bottom
+# keep-out keeps those openings
+set sram_keepout_width 0.1
+set sram_keepout_clearance 0.072
+set sram_keepout_corner 0.3
 
 # pins
 set pin_layer M4
