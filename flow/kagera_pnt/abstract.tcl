@@ -36,9 +36,8 @@ foreach iterm [$clock_net getITerms] {
 }
 read_sdc $::env(PARTITION_SDC)
 
-# The top derates the model's arcs with its own OCV figures, so the model is
-# written without derates to count them once.
-unset_timing_derate
+# The model keeps the block's derates, as the routed views do (see the
+# partition's views stage): the top derates no setup or hold arc of a model.
 
 source $platform/setRC.tcl
 estimate_parasitics -placement

@@ -147,11 +147,13 @@ set clock_tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t
 set hold_margin 10
 set grt_hold_margin 15
 set grt_setup_margin 25
-# The eco reads the same extraction as the sign-off, so it repairs hold to
-# 5 ps only, and leaves alone a path whose setup slack would fall below
-# 20 ps: on the third pass its buffers at 10 ps, placed on estimated wires,
-# took an input port path from +35 ps of setup to -39 once routed.
-set eco_hold_margin 5
+# The eco leaves alone a path whose setup slack would fall below 20 ps: on
+# the third pass its buffers at 10 ps, placed on estimated wires, took an
+# input port path from +35 ps of setup to -39 once routed. It repairs hold
+# to 10 ps: at 5 ps the sign-off read -1.7 ps at FF on an input
+# (`in_data[325]`) where the flow's own report read +3.0 ps (runs
+# top-8099c87 and signoff-top-9).
+set eco_hold_margin 10
 set eco_setup_margin 20
 # Longer wires get repeaters whatever their slew, since the spine's nets run
 # on M3 for up to 450 um. The extraction gives M3 about half as much again

@@ -32,10 +32,15 @@ proc set_driving_cell {args} {
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
-# The model keeps the scan ports' arcs for the shift mode, and the top
-# derates its arcs with its own OCV figures.
+# The model keeps the scan ports' arcs for the shift mode.
 unset_case_analysis [get_ports scan_en]
-unset_timing_derate
+# The model keeps the block's own derates. The top derates only delay arcs,
+# never a model's setup and hold arcs, so a model written without them
+# left out the block's clock paths, early at the capturing register: the
+# flat timing read the spine's data into the far partitions up to 38 ps
+# worse than the top had on the views (run flat-6). With them, the model's
+# clock-to-output arcs are derated once here and again at the top, which
+# is on the safe side.
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
