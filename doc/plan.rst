@@ -297,6 +297,17 @@ Every signal pin is on M4 along the lane band's 51 um of the edge, inputs
 below outputs, and the clock tap alone sits at mid-height.
 The lane band then holds the whole logic at about 54% of its area.
 
+The SRAM's obstruction covers the macro on M1 to M4, and wide M4 needs
+72 nm to any other metal, so a wire of another net that ends beside the
+macro breaks the rule however short it is.
+The detailed router left such wires at the bottom corners of the pin edges,
+where the lane band meets a channel (run records "Release 6" and "Top on
+release-6's partition").
+Before detailed routing the flow therefore lays routing keep-outs 0.1 um
+wide along each SRAM's pin edge and bottom edge: on M4 with an opening on
+each connected pin's track that keeps 72 nm to the pin's wire, and on M2
+whole.
+
 Top
 ~~~
 
@@ -353,6 +364,17 @@ about 300 ps at SS.
 The partition's port budgets are therefore an input delay and an output delay
 of 450 ps on every functional port, against the mean clock arrival at the
 partition's registers.
+
+The top times the partitions on their timing views, written one corner a
+session from the routed block.
+The views keep the block's own 5% derates (10% on the SRAM): the top
+derates a model's delay arcs but never its setup and hold arcs, so views
+written without derates left out the early derate of the block's clock
+path at the capturing register, and flat timing read the spine's data into
+the far partitions up to 38 ps worse than the top had (run record "Top on
+release-6's partition").
+The clock-to-output arcs are then derated in the view and again at the top,
+which errs on the safe side.
 Scan ports, and every port in shift, take 40% of their clock's period as the
 top does.
 
