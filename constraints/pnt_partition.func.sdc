@@ -29,9 +29,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set core [at_mean_arrival clk_core]
 
 # spine inputs: samples, settings, state access and the registered reset
+# Every spine input is launched by a top register that the top clocks at
+# the partition's mean register clock, and that register's clock-to-output
+# alone takes at least 20 ps at FF, derated early (design plan, Spine
+# transit), so the data cannot change sooner after the mean.
+set spine_hold_budget 20
 set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
 set_input_delay {*}$core -max 450 $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
+set_input_delay {*}$core -min $spine_hold_budget $spine_inputs
 
 # spine outputs: results and state read-back
 set spine_outputs [get_ports -filter "direction == output" {res_* sta_*}]

@@ -29,10 +29,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set core [at_mean_arrival clk_core]
 
 # every port at 40% of the shift period
+# The spine inputs change no sooner than 20 ps after the mean register
+# clock, as in the functional mode: their launching registers are clocked
+# at that mean, and their clock-to-output takes at least that at FF.
 set budget [expr {0.4 * $period}]
+set spine_hold_budget 20
+set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
 set inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_* scan_*}]
 set_input_delay {*}$core -max $budget $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" scan_*]
+set_input_delay {*}$core -min $spine_hold_budget $spine_inputs
 set outputs [get_ports -filter "direction == output" {res_* sta_* scan_*}]
 set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0 $outputs

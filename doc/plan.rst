@@ -364,6 +364,14 @@ about 300 ps at SS.
 The partition's port budgets are therefore an input delay and an output delay
 of 450 ps on every functional port, against the mean clock arrival at the
 partition's registers.
+For hold, every spine input is launched by a top register that the top
+clocks at the partition's mean register clock (Clock tree), and that
+register's clock-to-output alone takes 28 ps or more at FF (22 ps with the
+early derate, for the smallest scan flop), so the partition's spine inputs
+change no sooner than 20 ps after the mean, in both modes.
+With a hold budget of 0 ps, the repairs packed 532 hold buffers into the
+6 by 9 um at the port strip's bottom corner, beside the input pins, and
+the global route after them overflowed there (run record "Release 7").
 
 The top times the partitions on their timing views, written one corner a
 session from the routed block.
@@ -598,7 +606,8 @@ Budgets
    * - register port
      - 4 ns each way
    * - partition functional ports
-     - 450 ps each way (Spine transit)
+     - 450 ps each way (Spine transit); the spine inputs' hold budget
+       20 ps after the mean register clock
    * - cells
      - planned 24,000 per partition and 12,000 at the top; the sign-off
        limits set twice each, and allow 1.5 times that after synthesis

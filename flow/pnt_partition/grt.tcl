@@ -22,11 +22,13 @@ set_dont_use $dont_use
 # channel's mouth, 18 um wide, so the vertical layers keep only 10% of
 # their tracks in reserve there. Every port net leaves its M4 pin along the
 # same few microns of the edge, where the platform's 25% on the horizontal
-# layers left nine cells one track short in a clean checkout, and 20% left
-# two cells at the strip's bottom corner one track short once the hold
-# buffers of the input ports stood there (run release-7), so those keep
-# 15%.
-foreach {layer adjustment} {M2 0.15 M3 0.10 M4 0.15 M5 0.10} {
+# layers left nine cells one track short in a clean checkout, so those keep
+# 20%. Once the repairs had packed 532 hold buffers into the 6 by 9 um at
+# the strip's bottom corner beside the input pins, two cells there were
+# one track short with 20%, and 90 with 15%, which lets the first route
+# fill the corner (run release-7); the spine inputs' hold budget now asks
+# for fewer of those buffers.
+foreach {layer adjustment} {M2 0.20 M3 0.10 M4 0.20 M5 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
