@@ -6,11 +6,11 @@
 # macro. The detailed router left such wires at the bottom corners of the
 # pin edges, where the lane band meets a channel, on the tracks of unused
 # SRAM pins and between pins (runs release-6 and cleanup-6), and an M2 wire
-# 15 nm from the macro. The keep-outs are wide themselves, so the router
-# holds every other wire 72 nm off them: on M4 they cover the pin edge and
-# the bottom edge, with an opening on each connected pin's track that keeps
-# 72 nm to the pin's wire; on M2 they cover both edges whole, since the
-# SRAM has no pin there.
+# 15 nm from the macro. The M4 keep-outs are wide themselves, so the router
+# holds every other wire 72 nm off them: they cover the pin edge and the
+# bottom edge, with an opening on each connected pin's track that keeps
+# 72 nm to the pin's wire. On M2, where 18 nm is the spacing, thin ones
+# cover both edges whole, since the SRAM has no pin there.
 
 proc keepout_intervals {lo hi openings} {
   # [lo, hi] less the openings, as a list of {from to}
@@ -27,11 +27,12 @@ proc keepout_intervals {lo hi openings} {
 }
 
 proc sram_edge_keepouts {block master_name report_file} {
-  global sram_keepout_width sram_keepout_clearance sram_keepout_corner
+  global sram_keepout_width sram_keepout_m2_width sram_keepout_clearance sram_keepout_corner
   set tech [ord::get_db_tech]
   set m2 [$tech findLayer M2]
   set m4 [$tech findLayer M4]
   set width [ord::microns_to_dbu $sram_keepout_width]
+  set m2_width [ord::microns_to_dbu $sram_keepout_m2_width]
   set clearance [ord::microns_to_dbu $sram_keepout_clearance]
   set corner [ord::microns_to_dbu $sram_keepout_corner]
   set report [open $report_file w]
@@ -80,8 +81,15 @@ proc sram_edge_keepouts {block master_name report_file} {
       lappend shapes [list $m4 $near_lo [lindex $piece 0] $near_hi [lindex $piece 1]]
     }
     lappend shapes [list $m4 $far_lo [expr {$y0 - $width}] $far_hi $y0]
-    lappend shapes [list $m2 $out_lo [expr {$y0 - $width}] $out_hi $y1]
-    lappend shapes [list $m2 [expr {min($x0, $out_lo)}] [expr {$y0 - $width}] [expr {max($x1, $out_hi)}] $y0]
+    if {[$inst getOrient] eq "R0"} {
+      set m2_lo [expr {$x0 - $m2_width}]
+      set m2_hi $x0
+    } else {
+      set m2_lo $x1
+      set m2_hi [expr {$x1 + $m2_width}]
+    }
+    lappend shapes [list $m2 $m2_lo [expr {$y0 - $m2_width}] $m2_hi $y1]
+    lappend shapes [list $m2 [expr {min($x0, $m2_lo)}] [expr {$y0 - $m2_width}] [expr {max($x1, $m2_hi)}] $y0]
     foreach shape $shapes {
       lassign $shape layer xa ya xb yb
       odb::dbObstruction_create $block $layer $xa $ya $xb $yb

@@ -24,13 +24,29 @@ foreach inst [$block getInsts] {
 }
 set pipes [dict size $banks]
 
-# The columns fill the width beside the port strip, each a whole number of
-# sites wide. What is left after the SRAMs goes to the channels, which carry
-# the SRAM pins' wires.
+# The columns fill the width beside the port strip. What is left after the
+# SRAMs goes to the channels, which carry the SRAM pins' wires.
+# Each column is a whole number of sites and of M5 pitches wide, so that
+# every SRAM pin edge stands alike to the M5 tracks, as pipe 0's does. With
+# columns a whole number of sites only, the even SRAMs' pin edges stood 28,
+# 40, 4 and 16 nm past an M5 pitch in pipes 0 to 3; pipes 0 and 3 have an
+# M5 track over their pins and pipes 1 and 2 none, and the router's last
+# violations stood at the bottom corners of pipes 1 and 2 (run release-6)
+# and mostly of pipe 2 (run release-7), never of pipe 0.
 set site [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
+set site_dbu [[lindex [$block getRows] 0] getSpacing]
+set m5_pitch_dbu [[[ord::get_db_tech] findLayer M5] getPitch]
+set a $site_dbu
+set b $m5_pitch_dbu
+while {$b} {
+  set r [expr {$a % $b}]
+  set a $b
+  set b $r
+}
+set column_step [ord::dbu_to_microns [expr {$site_dbu / $a * $m5_pitch_dbu}]]
 set strip_box [lindex [[$block findRegion port_strip] getBoundaries] 0]
 set strip_edge [ord::dbu_to_microns [$strip_box xMax]]
-set column_width [expr {floor(($core_right - $strip_edge) / $pipes / $site + 1e-6) * $site}]
+set column_width [expr {floor(($core_right - $strip_edge) / $pipes / $column_step + 1e-6) * $column_step}]
 set channel [expr {$column_width - 2 * $sram_width}]
 set odd_offset [expr {floor(($sram_width + $channel) / $site + 1e-6) * $site}]
 
@@ -66,6 +82,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 set report [open $build/reports/macros.txt w]
 puts $report "channel width (um)    [format %.3f [expr {$odd_offset - $sram_width}]]"
+puts $report "column width (um)     [format %.3f $column_width], a multiple of [format %.3f $column_step]"
 puts $report "lane band height (um) [format %.3f $y]"
 puts $report "rows removed above it $removed_rows"
 foreach group [$block getGroups] {

@@ -21,10 +21,14 @@ set channel_width 16.0
 # macros
 set macro_halo 1.0
 # routing keep-outs beside each SRAM's pin edge and bottom edge: their
-# width, the clearance of their openings to a connected pin's track (the
-# technology's 72 nm for wide M4), and how far under the macro the bottom
-# keep-out keeps those openings
-set sram_keepout_width 0.1
+# width on M4 (wide, at 48 nm, so that other wires keep 72 nm off them)
+# and on M2, the clearance of their openings to a connected pin's track
+# (the technology's 72 nm for wide M4), and how far under the macro the
+# bottom keep-out keeps those openings. At 0.1 um on both layers, the
+# router's violations gathered just below them at pipe 2's corner (run
+# release-7).
+set sram_keepout_width 0.048
+set sram_keepout_m2_width 0.024
 set sram_keepout_clearance 0.072
 set sram_keepout_corner 0.3
 
@@ -43,12 +47,16 @@ set strap_spacing 0.072
 # SRAMs' wires leave for the lane band. At a 5.4 um pitch pairs ran 0.15 um
 # and 1 um from two pin edges, and the router stalled at the second SRAM's
 # bottom corner with 90 violations left (runs release-2 and release-3).
-# Of the offsets that keep the clearance at this pitch, the largest splits
-# the first pair between two routing cells at the pin edge, where the port
-# nets leave their pins: with both straps in one cell, five edges there
-# overflowed after the repairs (run release-4).
-set strap_pitch 5.724
-set strap_offset 1.396
+# Of the offsets that keep the clearance at a pitch of 5.724 um, the
+# largest split the first pair between two routing cells at the pin edge,
+# where the port nets leave their pins: with both straps in one cell, five
+# edges there overflowed after the repairs (run release-4).
+# The SRAM columns are now 51.408 um wide, nine pitches of 5.712 um, so
+# that every column meets the straps alike, and the offset centres each
+# pin edge's gap: 2.29 um from either pin edge of a column to the nearest
+# strap.
+set strap_pitch 5.712
+set strap_offset 1.154
 set strap_pin_clearance 2.0
 
 # scan
