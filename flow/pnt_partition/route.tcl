@@ -24,12 +24,6 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# Keep-outs along the SRAMs' pin and bottom edges, for the detailed router
-# only: the global route has placed its guides, and the eco's and the
-# cleanup's routes find them in the database.
-source flow/pnt_partition/keepouts.tcl
-sram_edge_keepouts $block $sram_master $reports/keepouts.txt
-
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $detailed_route_passes -verbose 1
