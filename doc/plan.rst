@@ -298,15 +298,18 @@ below outputs, and the clock tap alone sits at mid-height.
 The lane band then holds the whole logic at about 54% of its area.
 
 The SRAM's obstruction covers the macro on M1 to M4, and wide M4 needs
-72 nm to any other metal, so a wire of another net that ends beside the
-macro breaks the rule however short it is.
-The detailed router left such wires at the bottom corners of the pin edges,
-where the lane band meets a channel (run records "Release 6" and "Top on
-release-6's partition").
-Before detailed routing the flow therefore lays routing keep-outs 0.1 um
-wide along each SRAM's pin edge and bottom edge: on M4 with an opening on
-each connected pin's track that keeps 72 nm to the pin's wire, and on M2
-whole.
+72 nm to any other metal, so the SRAM pins' wires leave the pin edges in a
+crowd at each column's bottom corner, where the lane band meets the
+channel.
+Each column is a whole number of sites and of M5 pitches wide (51.408 um),
+so that every SRAM pin edge stands alike to the M5 tracks: with columns a
+whole number of sites only, pipes 0 and 3 had an M5 track over their pins
+and pipes 1 and 2 none, and the router's last violations stood at the
+bottom corners of pipes 1 and 2 (run records "Release 6" and "Release 7").
+Routing keep-outs along the SRAM edges were tried and dropped: the router's
+last violations stood against them (run record "Release 8").
+The M5 straps, nine to a column at a pitch of 5.712 um, stand 2.29 um from
+either pin edge of a column.
 
 Top
 ~~~

@@ -246,7 +246,10 @@ proc eco_round {round hold_margin whole} {
   # The hold buffers of a first round can overflow the global route for a
   # while. The detailed router, which routes the whole block in that round,
   # then clears it rather than the stage stopping (GRT-0232 on one rebuild).
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
+  # The incremental route writes no congestion report: writing one stopped
+  # the third round of run release-8b with ODB-0269 (a net's name taken for
+  # the markers' file).
+  global_route -end_incremental -allow_congestion -verbose
 
   set fill_cells {}
   foreach vt {L R SL} {
