@@ -2,10 +2,13 @@
 
 # The router can stop on a pin without access point (DRT-1231) of a routed
 # net that it rips up near the new wires. That net loses its wires and the
-# router runs again, and a second stop takes out every wire. Returns the
-# number of attempts; the caller's variable rerouted counts the nets whose
-# wires were taken out. The router's report goes to drc, by default the
-# eco's own report.
+# router runs again, up to four times, each time on the pins that its last
+# stop named; a fifth stop takes out every wire. Taking out every wire at
+# the second stop left 37 violations after 20 passes in the cleanup of run
+# release-8b, where the two stops had named one scan enable pin each.
+# Returns the number of attempts; the caller's variable rerouted counts the
+# nets whose wires were taken out. The router's report goes to drc, by
+# default the eco's own report.
 proc route_in_detail {log {drc ""}} {
   global reports rerouted
   if {$drc eq ""} { set drc $reports/eco_drc.rpt }
@@ -16,7 +19,7 @@ proc route_in_detail {log {drc ""}} {
     set channel [open $log]
     set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
-    if {$pins eq "" || $attempt == 3} { error $message }
+    if {$pins eq "" || $attempt == 6} { error $message }
     foreach {-> pin} $pins {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -27,7 +30,7 @@ proc route_in_detail {log {drc ""}} {
         incr rerouted
       }
     }
-    if {$attempt == 2} {
+    if {$attempt == 5} {
       foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
