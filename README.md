@@ -15,27 +15,26 @@ eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 **Status: one build of the partition is signed off (eco-f49e549); the top
 is not, and the committed flow does not yet rebuild a partition that
 passes.**
-The clock buffers of both levels are now SLVT, and the top pads its spine
-registers to the partition's mean register clock.
-With those, the top built on the partition of the last clean make (run
-release-6, taken after its eco) meets the clock targets flat for the first
-time (run flat-6): insertion delay 540.1 ps against 595, skew over every
-flop and SRAM 97.6 ps against 100, tap spread 11.8 ps against 15; the flat
-timing meets hold everywhere and fails setup at SS only on the scan inputs
-(-128.3 ps, the func budget that misstates the requirements) and by up to
-38.2 ps on the spine's state and sample data into partitions 3 and 4,
-which the top alone met on the partition's views (run top-8099c87).
-That partition is not clean: the make from a fresh clone (release-6)
-stopped in the partition's cleanup with 4 router violations at two even
-SRAMs' pin-edge corners, where the SRAM's M4 obstruction needs 72 nm to any
-other metal; the cleanup now keeps its best round and sizes up the drivers
-of nets over their slew limit, which left one violation and no slew miss
-on the same eco (run cleanup-6).
-`signoff run` on that partition was not run, since the routing check
-fails on any violation; on the top of top-8099c87 (signoff-top-9) every
-check but drc, which had not ended when these records were written,
-passed but slack: the scan inputs, and a hold miss of 1.7 ps at FF on one
-input (`in_data[325]`).
+The committed flow now routes the partition clean from an empty build
+folder for the first time since release-4 (run release-8b: no router
+violation after detailed routing, and none after the eco's second round,
+with setup +13.2 ps and hold +8.3 ps at FF on the extraction), since the
+SRAM columns stand on a common M5 offset; the eco's third round stopped
+on a tool error, which df7b9e1 avoids, and release-9 runs the eco and what
+follows again on that route.
+Release-8b's cleanup, run on the eco's second round, sized one driver for
+slew and then failed with 37 router violations after the router had
+stopped on two pins without access point (run record "Release 8").
+The partition's views now keep the block's own derates, which the top had
+left out at the partition's inputs (38.2 ps of flat setup in flat-6), and
+the partition's spine inputs take a hold budget of 20 ps, which on the
+same clock tree took the hold buffers after global route from 3,624 to
+3,290 and ended the overflow at the port strip's bottom corner, where 532
+of them had stood (run record "Release 7").
+The clock figures met flat in flat-6 (insertion 540.1 ps against 595,
+skew 97.6 ps against 100, tap spread 11.8 ps against 15), on release-6's
+partition after its eco and the top of top-8099c87; no top has been built
+on a partition of this session's flow yet.
 The top's last sign-off run on a layout that the records call clean stays
 signoff-top-8 on top-full-4 (`SIGNOFF OPEN kagera_pnt`: 27 checks pass,
 and the two that fail are on the pending list).
@@ -103,6 +102,16 @@ has their records.
   scripts on that partition and top-8099c87 (run record "Top on release-6's
   partition").
 
+- release-7: `make kagera_pnt` from a fresh clone at 5c69b14, with
+  7015905, 1c3f50c and 90d6cfd pulled before the stages that they change;
+  top-abstract-7015905: the top to global route on abstract views of
+  release-7's partition after its clock tree; ci-90d6cfd: `.ci/run` from a
+  fresh clone at 90d6cfd (run record "Release 7").
+- release-8 and release-8b: `make kagera_pnt` from fresh clones at
+  dcf8ea6, with the routing keep-outs and without them (the content of
+  d6ab2fd); release-9: the eco and later stages again at df7b9e1 and
+  c315e8a on release-8b's route (run record "Release 8").
+
 Every SRAM figure rests on a typical-only model and is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -118,6 +127,7 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | clk_core setup at SS, partition | WNS 0 | +45.5 ps (eco-7aaf260: +81.8 ps) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | hold at SS and FF, partition | met | met, +2.5 ps (eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320; release-6's eco three pins up to 386 ps, none left after the cleanup's driver sizing in cleanup-6) | signoff-part-f49e549, signoff-part-eco-7aaf260, release-6, cleanup-6 |
+| router violations, partition, clean make | none | release-8b: none after detailed routing and after the eco's second round, 37 after the cleanup's slew repair; release-8: 6 (keep-outs); release-6: 2 after routing, 4 after the cleanup | release-8b, release-8, release-6 |
 | clk_core setup at SS, top | WNS 0 | top-8099c87: +0.1 ps without the scan inputs, which miss by 109.0 ps in func (a limit that misstates the requirements); top-full-4: +1.8 ps without the scan ports (up to -241.6 ps) | top-8099c87, top-full-4, signoff-top-8 |
 | hold at SS and FF, top | met | top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`, both modes), +3.0 ps at FF in the flow's report; top-full-4 +1.8 ps worst in the sign-off | signoff-top-9, top-8099c87, signoff-top-8 |
 | router violations, top | none | top-8099c87 none; top-full-4 none; top-full-5 12, at the foot of the spine | top-8099c87, signoff-top-8, top-full-5 |
@@ -242,22 +252,23 @@ Open:
   (11.4% in release-4 and release-5), with the chains stitched by place and
   clock arrival, but no block built that way is signed off yet;
 - a clean `make` from an empty build folder (run records "Clean rebuilds
-  of the partition", "Partition clock balance and chains stitched again"
-  and "Release 6"): release-6 (SLVT trees) routed the partition with 2
-  violations, its eco met setup (+79.5 ps) and hold (+9.7 ps at FF) with
-  three pins over their slew limit, and the cleanup left 4 violations, all
-  at the bottom corners of pipe 1's and pipe 2's even SRAM pin edges, so the
-  make stopped there; the cleanup of 372ef0e keeps its best round (1 left on
-  the same eco) and mends the slew by sizing drivers (none left), but one
-  violation stays: a lane-band net that climbs into the channel beside the
-  SRAM's edge, within the 72 nm that the SRAM's M4 obstruction needs from
-  any other metal; the SRAMs' pin edges also stand at different offsets to
-  the M5 tracks (even edges at 28, 40, 4 and 16 nm modulo 48 nm for pipes
-  0 to 3), and pipe 0's is the only one never named in a violation
-  (noticed, not tested); a keep-out along the SRAM edges or columns on a common M5 offset
-  are the next things to try, both a full rebuild; a wider port strip fence
-  (13 um) was tried and dropped (strip-13: 46 overflow at the input pins
-  after repair);
+  of the partition", "Partition clock balance and chains stitched again",
+  "Release 6", "Release 7" and "Release 8"): release-6 stopped in the
+  partition's cleanup with 4 violations at the bottom corners of pipe 1's
+  and pipe 2's even SRAM pin edges, whose pins had no M5 track over them;
+  release-7 stopped in global route at the port strip's corner (mended by
+  the spine inputs' hold budget) and then in detailed route at pipe 2's
+  corner under 0.1 um routing keep-outs; release-8 (48 nm keep-outs) stopped
+  at 6 violations, all against the keep-outs, which the flow no longer lays
+  (`flow/pnt_partition/keepouts.tcl` stays in the tree, called by no stage);
+  release-8b (columns on a common M5 offset, no keep-outs) routed clean and
+  its eco's first two rounds routed clean, but the third stopped with
+  ODB-0269 (the global router naming a net as its markers' file), and the
+  cleanup, which sizes up the drivers of nets over their slew limit,
+  routed one long net (`engine_wdata[46]`) and a scan enable net again
+  without a new global route and left 37 violations; release-9 runs the
+  eco of df7b9e1 and the cleanup of c315e8a on release-8b's route, and its
+  outcome is not yet recorded;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
