@@ -113,9 +113,13 @@ for {set step 1} {$step <= 3} {incr step} {
     lappend changed [sta::sta_to_db_inst $cell]
     lappend resized "[get_full_name $cell] $master"
   }
+  # The nets taken out get new global routes, as in the eco's rounds: in
+  # run release-8b the sized driver's net (engine_wdata[46]) and a scan
+  # enable net, routed again on their old guides alone, shorted to their
+  # neighbours in 37 places.
   remove_fillers
+  global_route -start_incremental
   set moved [legalize_near $changed 3.0]
-  place_fill
   foreach inst $moved {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -125,6 +129,8 @@ for {set step 1} {$step <= 3} {incr step} {
       }
     }
   }
+  global_route -end_incremental -allow_congestion -verbose
+  place_fill
   set report $reports/cleanup_drc.rpt
   route_in_detail $build/logs/cleanup_slew_$step.log $report
   set violations [drt::detailed_route_num_drvs]
