@@ -30,10 +30,15 @@ set rounds 0
 # rest of the stage runs on the best one.
 set best $before
 write_db $build/cleanup.odb
+source flow/pnt_partition/patches.tcl
+set patches 0
 file copy -force $report $reports/cleanup_drc.rpt
 foreach reach {1.0 1.0 2.0} {
   if {$best == 0} break
   incr rounds
+  # An M2 wire that the router leaves too near an SRAM gets a thin keep-out
+  # beside it before its net is routed again.
+  incr patches [sram_m2_patches $block $report $sram_keepout_m2_width $reach]
   set nets [dict create]
   foreach net [concat [reported_nets $report] [nets_near $report $reach]] {
     dict set nets [$net getName] $net
@@ -55,6 +60,6 @@ foreach reach {1.0 1.0 2.0} {
 
 # the slew left by the eco and the final files, in a session of their own
 # on the best database
-set line "router violations          $before after the eco, $best after $rounds rounds (the best kept), $rerouted nets routed again"
+set line "router violations          $before after the eco, $best after $rounds rounds (the best kept), $rerouted nets routed again, $patches M2 keep-outs beside SRAMs"
 exec env CLEANUP_VIOLATIONS=$best CLEANUP_ROUNDS=$line openroad -exit -no_init -threads [ord::thread_count] \
   flow/pnt_partition/cleanup_final.tcl >& $build/logs/cleanup_final.log
