@@ -20,11 +20,13 @@ folder for the first time since release-4 (run release-8b: no router
 violation after detailed routing, and none after the eco's second round,
 with setup +13.2 ps and hold +8.3 ps at FF on the extraction), since the
 SRAM columns stand on a common M5 offset; the eco's third round stopped
-on a tool error, which df7b9e1 avoids, and release-9 runs the eco and what
-follows again on that route.
-Release-8b's cleanup, run on the eco's second round, sized one driver for
-slew and then failed with 37 router violations after the router had
-stopped on two pins without access point (run record "Release 8").
+on a tool error, which df7b9e1 avoids.
+Run on that route again, the eco of release-9 met setup (+8.0 ps), hold
+(+7.2 ps at FF) and every slew limit, but left 2 router violations at pipe
+3's even SRAM pin edge (an M2 wire 15 nm from the macro, an M4 wire 57 nm
+from it), and the cleanup's rounds, with a thin M2 keep-out laid beside
+each such violation (f31581a), left 2, so the make stops in the cleanup
+again (run record "Release 8").
 The partition's views now keep the block's own derates, which the top had
 left out at the partition's inputs (38.2 ps of flat setup in flat-6), and
 the partition's spine inputs take a hold budget of 20 ps, which on the
@@ -109,8 +111,8 @@ has their records.
   fresh clone at 90d6cfd (run record "Release 7").
 - release-8 and release-8b: `make kagera_pnt` from fresh clones at
   dcf8ea6, with the routing keep-outs and without them (the content of
-  d6ab2fd); release-9: the eco and later stages again at df7b9e1 and
-  c315e8a on release-8b's route (run record "Release 8").
+  d6ab2fd); release-9: the eco and later stages again at df7b9e1, and the
+  cleanup at f31581a, on release-8b's route (run record "Release 8").
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
@@ -127,7 +129,7 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | clk_core setup at SS, partition | WNS 0 | +45.5 ps (eco-7aaf260: +81.8 ps) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | hold at SS and FF, partition | met | met, +2.5 ps (eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320; release-6's eco three pins up to 386 ps, none left after the cleanup's driver sizing in cleanup-6) | signoff-part-f49e549, signoff-part-eco-7aaf260, release-6, cleanup-6 |
-| router violations, partition, clean make | none | release-8b: none after detailed routing and after the eco's second round, 37 after the cleanup's slew repair; release-8: 6 (keep-outs); release-6: 2 after routing, 4 after the cleanup | release-8b, release-8, release-6 |
+| router violations, partition, clean make | none | release-9: 2 after the eco, 2 after the cleanup's rounds; release-8b: none after detailed routing and after the eco's second round, 37 after the cleanup's slew repair; release-8: 6 (keep-outs); release-6: 2 after routing, 4 after the cleanup | release-9, release-8b, release-8, release-6 |
 | clk_core setup at SS, top | WNS 0 | top-8099c87: +0.1 ps without the scan inputs, which miss by 109.0 ps in func (a limit that misstates the requirements); top-full-4: +1.8 ps without the scan ports (up to -241.6 ps) | top-8099c87, top-full-4, signoff-top-8 |
 | hold at SS and FF, top | met | top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`, both modes), +3.0 ps at FF in the flow's report; top-full-4 +1.8 ps worst in the sign-off | signoff-top-9, top-8099c87, signoff-top-8 |
 | router violations, top | none | top-8099c87 none; top-full-4 none; top-full-5 12, at the foot of the spine | top-8099c87, signoff-top-8, top-full-5 |
@@ -266,9 +268,13 @@ Open:
   ODB-0269 (the global router naming a net as its markers' file), and the
   cleanup, which sizes up the drivers of nets over their slew limit,
   routed one long net (`engine_wdata[46]`) and a scan enable net again
-  without a new global route and left 37 violations; release-9 runs the
-  eco of df7b9e1 and the cleanup of c315e8a on release-8b's route, and its
-  outcome is not yet recorded;
+  and left 37 violations, with and without a new global route for them;
+  release-9 (the eco of df7b9e1 on release-8b's route) met timing and slew
+  and left 2 violations at pipe 3's even SRAM edge, which the cleanup,
+  with thin M2 keep-outs beside M2 violations (f31581a), did not clear;
+  thin M2 keep-outs along every pin edge from the route stage on, and a
+  wide M4 one on the first track outside each edge, are the next things
+  to try, each a new detailed route;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
