@@ -306,8 +306,15 @@ so that every SRAM pin edge stands alike to the M5 tracks: with columns a
 whole number of sites only, pipes 0 and 3 had an M5 track over their pins
 and pipes 1 and 2 none, and the router's last violations stood at the
 bottom corners of pipes 1 and 2 (run records "Release 6" and "Release 7").
-Routing keep-outs along the SRAM edges were tried and dropped: the router's
-last violations stood against them (run record "Release 8").
+Routing keep-outs on M4 and M2 along the SRAM edges were tried and
+dropped: the router's last violations stood against them (run record
+"Release 8").
+The M3 tracks nearest a pin edge run 27 to 29 nm and 63 to 65 nm outside
+it, and a via on either leaves its M2 pad within 18 nm of the macro or its
+M4 pad within 72 nm of it (run record "Release 8", release-9).
+The route stage lays an M3 keep-out along each pin edge, 0.1 um past the
+macro's top and bottom, that stops 20 nm short of the first track at least
+92 nm out (VIA34's M4 pad reaches 20 nm from its track): 70 to 72 nm wide.
 The M5 straps, nine to a column at a pitch of 5.712 um, stand 2.29 um from
 either pin edge of a column.
 

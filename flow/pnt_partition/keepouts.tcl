@@ -1,104 +1,85 @@
-# Routing keep-outs along the SRAMs' pin edges and bottom edges.
+# pnt_partition: M3 keep-outs beside the SRAMs' pin edges, laid before
+# detailed routing.
 #
-# The SRAM's obstruction covers the whole macro on M1 to M4. On M4 any
+# The SRAM's obstruction covers the whole macro on M1 to M4, and on M4 any
 # shape wider than 25 nm needs 72 nm to any other metal (the technology's
-# spacing table), so no wire of another net may end within 72 nm of the
-# macro. The detailed router left such wires at the bottom corners of the
-# pin edges, where the lane band meets a channel, on the tracks of unused
-# SRAM pins and between pins (runs release-6 and cleanup-6), and an M2 wire
-# 15 nm from the macro. The M4 keep-outs are wide themselves, so the router
-# holds every other wire 72 nm off them: they cover the pin edge and the
-# bottom edge, with an opening on each connected pin's track that keeps
-# 72 nm to the pin's wire. On M2, where 18 nm is the spacing, thin ones
-# cover both edges whole, since the SRAM has no pin there.
+# spacing table). A net that runs up a pin edge on the M3 track nearest the
+# macro and drops or climbs by a via there leaves the via's M2 or M4 pad
+# too near the macro: at pipe 3's even SRAM, whose nearest M3 track runs
+# 29 nm outside the edge, a VIA23's M2 pad stood 15 nm from it (18 needed)
+# and an M4 wire ended 57 nm from it (72 needed), and neither the eco's
+# route nor the cleanup's rounds moved them (run release-9). Keep-outs on M4
+# and M2 themselves drew the router's last violations (runs release-7 and
+# release-8), so the tracks are taken away on M3, where a keep-out is a
+# plain wire to the router: no width rule widens its spacing. A via on any
+# track left open keeps both pads clear of the macro.
 
-proc keepout_intervals {lo hi openings} {
-  # [lo, hi] less the openings, as a list of {from to}
-  set pieces {}
-  set from $lo
-  foreach opening [lsort -integer -index 0 $openings] {
-    lassign $opening open_lo open_hi
-    if {$open_hi <= $from || $open_lo >= $hi} continue
-    if {$open_lo > $from} { lappend pieces [list $from $open_lo] }
-    set from [expr {max($from, $open_hi)}]
+proc via_reach {via_name layer_name} {
+  # how far the via's pad on the layer reaches from its centre in x
+  set via [[ord::get_db_tech] findVia $via_name]
+  if {$via eq "NULL"} { error "the technology has no via $via_name" }
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+      return [expr {max(-[$box xMin], [$box xMax])}]
+    }
   }
-  if {$from < $hi} { lappend pieces [list $from $hi] }
-  return $pieces
+  error "via $via_name has no pad on $layer_name"
 }
 
-proc sram_edge_keepouts {block master_name report_file} {
-  global sram_keepout_width sram_keepout_m2_width sram_keepout_clearance sram_keepout_corner
+proc sram_m3_keepouts {block master_name report_file} {
   set tech [ord::get_db_tech]
-  set m2 [$tech findLayer M2]
-  set m4 [$tech findLayer M4]
-  set width [ord::microns_to_dbu $sram_keepout_width]
-  set m2_width [ord::microns_to_dbu $sram_keepout_m2_width]
-  set clearance [ord::microns_to_dbu $sram_keepout_clearance]
-  set corner [ord::microns_to_dbu $sram_keepout_corner]
+  set m3 [$tech findLayer M3]
+  set grid [$block findTrackGrid $m3]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1} {
+    error "M3 needs one pattern of vertical tracks"
+  }
+  lassign [$grid getGridPatternX 0] origin count step
+  set m3_half [expr {[$m3 getWidth] / 2}]
+  # The spacing to the macro that each pad needs: 72 nm for M4 beside a
+  # wide shape, 18 nm for M2 (the technology's M4 spacing table and M2
+  # spacing). The first open track lies beyond both reaches.
+  set m4_wide_spacing [ord::microns_to_dbu 0.072]
+  set m2_spacing [ord::microns_to_dbu 0.018]
+  set safe [expr {max($m4_wide_spacing + [via_reach VIA34 M4], $m2_spacing + [via_reach VIA23 M2])}]
+  # The keep-out stops a corner spacing (20 nm on M3) short of the first
+  # open track's wire, and so covers or crowds every track nearer the edge.
+  set corner_spacing [ord::microns_to_dbu 0.020]
+  # It reaches 0.1 um past the macro's top and bottom, where the nets turn
+  # into the channel.
+  set overhang [ord::microns_to_dbu 0.1]
   set report [open $report_file w]
-  set total 0
+  puts $report [format "%-44s %-3s %10s %12s %10s" sram orient edge first_track keepout]
   set srams 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue
     incr srams
     set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
     # The pins stand on the macro's left edge, which MY mirrors to the right.
     switch [$inst getOrient] {
-      R0 {
-        set out_lo [expr {$x0 - $width}]
-        set out_hi $x0
-        set near_lo $x0
-        set near_hi [expr {$x0 + $corner}]
-        set far_lo [expr {$x0 + $corner}]
-        set far_hi $x1
-      }
-      MY {
-        set out_lo $x1
-        set out_hi [expr {$x1 + $width}]
-        set near_lo [expr {$x1 - $corner}]
-        set near_hi $x1
-        set far_lo $x0
-        set far_hi [expr {$x1 - $corner}]
-      }
+      R0 { set edge [$box xMin]; set out -1 }
+      MY { set edge [$box xMax]; set out 1 }
       default { error "SRAM [$inst getName] stands in [$inst getOrient], not R0 or MY" }
     }
-    set openings {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set pin [$iterm getBBox]
-      lappend openings [list [expr {[$pin yMin] - $clearance}] [expr {[$pin yMax] + $clearance}]]
-    }
-    set shapes {}
-    foreach piece [keepout_intervals [expr {$y0 - $width}] $y1 $openings] {
-      lappend shapes [list $m4 $out_lo [lindex $piece 0] $out_hi [lindex $piece 1]]
-    }
-    foreach piece [keepout_intervals [expr {$y0 - $width}] $y0 $openings] {
-      lappend shapes [list $m4 $near_lo [lindex $piece 0] $near_hi [lindex $piece 1]]
-    }
-    lappend shapes [list $m4 $far_lo [expr {$y0 - $width}] $far_hi $y0]
-    if {[$inst getOrient] eq "R0"} {
-      set m2_lo [expr {$x0 - $m2_width}]
-      set m2_hi $x0
+    # the nearest track at least $safe outside the edge
+    if {$out > 0} {
+      set index [expr {int(ceil(double($edge + $safe - $origin) / $step))}]
     } else {
-      set m2_lo $x1
-      set m2_hi [expr {$x1 + $m2_width}]
+      set index [expr {int(floor(double($edge - $safe - $origin) / $step))}]
     }
-    lappend shapes [list $m2 $m2_lo [expr {$y0 - $m2_width}] $m2_hi $y1]
-    lappend shapes [list $m2 [expr {min($x0, $m2_lo)}] [expr {$y0 - $m2_width}] [expr {max($x1, $m2_hi)}] $y0]
-    foreach shape $shapes {
-      lassign $shape layer xa ya xb yb
-      odb::dbObstruction_create $block $layer $xa $ya $xb $yb
+    set track [expr {$origin + $index * $step}]
+    set distance [expr {abs($track - $edge)}]
+    set width [expr {$distance - $m3_half - $corner_spacing}]
+    if {$width <= 0 || $distance < $safe || $distance >= $safe + $step} {
+      error "M3 track at $track beside [$inst getName]'s edge $edge breaks the keep-out's arithmetic"
     }
-    puts $report [format "%-44s %-3s %3d connected pins, %3d keep-outs" [$inst getName] [$inst getOrient] \
-      [llength $openings] [llength $shapes]]
-    incr total [llength $shapes]
+    set x_a [expr {min($edge, $edge + $out * $width)}]
+    set x_b [expr {max($edge, $edge + $out * $width)}]
+    odb::dbObstruction_create $block $m3 $x_a [expr {[$box yMin] - $overhang}] $x_b [expr {[$box yMax] + $overhang}]
+    puts $report [format "%-44s %-3s %10.3f %12.3f %10.3f" [$inst getName] [$inst getOrient] \
+      [ord::dbu_to_microns $edge] [ord::dbu_to_microns $track] [ord::dbu_to_microns $width]]
   }
   if {$srams == 0} { error "no $master_name in the block" }
-  puts $report "keep-outs                                    $total"
+  puts $report "keep-outs [format %d $srams], first open track at least [ord::dbu_to_microns $safe] um from the edge"
   close $report
 }

@@ -24,6 +24,10 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# M3 keep-outs beside the SRAMs' pin edges (flow/pnt_partition/keepouts.tcl)
+source flow/pnt_partition/keepouts.tcl
+sram_m3_keepouts $block $sram_master $reports/route_keepouts.txt
+
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $detailed_route_passes -verbose 1

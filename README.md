@@ -260,9 +260,9 @@ Open:
   and pipe 2's even SRAM pin edges, whose pins had no M5 track over them;
   release-7 stopped in global route at the port strip's corner (mended by
   the spine inputs' hold budget) and then in detailed route at pipe 2's
-  corner under 0.1 um routing keep-outs; release-8 (48 nm keep-outs) stopped
-  at 6 violations, all against the keep-outs, which the flow no longer lays
-  (`flow/pnt_partition/keepouts.tcl` stays in the tree, called by no stage);
+  corner under 0.1 um routing keep-outs; release-8 (48 nm keep-outs on M4
+  and M2) stopped at 6 violations, all against the keep-outs, which the
+  flow no longer lays;
   release-8b (columns on a common M5 offset, no keep-outs) routed clean and
   its eco's first two rounds routed clean, but the third stopped with
   ODB-0269 (the global router naming a net as its markers' file), and the
@@ -272,9 +272,9 @@ Open:
   release-9 (the eco of df7b9e1 on release-8b's route) met timing and slew
   and left 2 violations at pipe 3's even SRAM edge, which the cleanup,
   with thin M2 keep-outs beside M2 violations (f31581a), did not clear;
-  thin M2 keep-outs along every pin edge from the route stage on, and a
-  wide M4 one on the first track outside each edge, are the next things
-  to try, each a new detailed route;
+  the route stage now lays an M3 keep-out beside each pin edge instead,
+  which takes away the two M3 tracks whose vias reach too near the macro
+  (`flow/pnt_partition/keepouts.tcl`); no run has measured it yet;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
