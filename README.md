@@ -12,31 +12,22 @@ eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 
 ![Routed top, run top-full-4](runs/pictures/kagera_pnt_route.png)
 
-**Status: one build of the partition is signed off (eco-f49e549); the top
-is not, and the committed flow does not yet rebuild a partition that
-passes.**
-The committed flow now routes the partition clean from an empty build
-folder for the first time since release-4 (run release-8b: no router
-violation after detailed routing, and none after the eco's second round,
-with setup +13.2 ps and hold +8.3 ps at FF on the extraction), since the
-SRAM columns stand on a common M5 offset; the eco's third round stopped
-on a tool error, which df7b9e1 avoids.
-Run on that route again, the eco of release-9 met setup (+8.0 ps), hold
-(+7.2 ps at FF) and every slew limit, but left 2 router violations at pipe
-3's even SRAM pin edge (an M2 wire 15 nm from the macro, an M4 wire 57 nm
-from it), and the cleanup's rounds, with a thin M2 keep-out laid beside
-each such violation (f31581a), left 2, so the make stops in the cleanup
-again (run record "Release 8").
-The partition's views now keep the block's own derates, which the top had
-left out at the partition's inputs (38.2 ps of flat setup in flat-6), and
-the partition's spine inputs take a hold budget of 20 ps, which on the
-same clock tree took the hold buffers after global route from 3,624 to
-3,290 and ended the overflow at the port strip's bottom corner, where 532
-of them had stood (run record "Release 7").
+**Status: the partition that the committed flow builds from an empty
+build folder is signed off (run release-10 at b218902: `SIGNOFF PASS
+pnt_partition`, 27 checks); the top built on it is not yet signed off.**
+The route stage now lays an M3 keep-out beside each SRAM pin edge, which
+takes away the two M3 tracks whose vias reached too near the macro (the
+last two violations of release-9).
+With it, release-10 routed the partition clean after 14 passes, its eco's
+two rounds routed clean and met setup (+37.9 ps), hold (+7.8 ps at FF) and
+every slew limit, and the cleanup had nothing left to do (run record
+"Release 10").
+The partition's views keep the block's own derates, and its spine inputs
+take a hold budget of 20 ps (run record "Release 7").
 The clock figures met flat in flat-6 (insertion 540.1 ps against 595,
 skew 97.6 ps against 100, tap spread 11.8 ps against 15), on release-6's
-partition after its eco and the top of top-8099c87; no top has been built
-on a partition of this session's flow yet.
+partition and the top of top-8099c87; the top on release-10's partition
+was still being built when these records were written.
 The top's last sign-off run on a layout that the records call clean stays
 signoff-top-8 on top-full-4 (`SIGNOFF OPEN kagera_pnt`: 27 checks pass,
 and the two that fail are on the pending list).
@@ -113,6 +104,12 @@ has their records.
   dcf8ea6, with the routing keep-outs and without them (the content of
   d6ab2fd); release-9: the eco and later stages again at df7b9e1, and the
   cleanup at f31581a, on release-8b's route (run record "Release 8").
+- release-10: `make kagera_pnt` from a fresh clone at b218902 (the M3
+  keep-outs beside the SRAM pin edges) holding release-9's build, whose
+  stages matched through global route, so that the partition's detailed
+  route and every later stage ran; signoff-part-release-10: `signoff run
+  signoff/pnt_partition.toml --record -j 6` on it; ci-b218902: `.ci/run`
+  from a fresh clone at b218902 (run record "Release 10").
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
@@ -126,10 +123,10 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | mutants-7a671c7, signoff-part-7a671c7 |
 | partition starting utilization, aspect | 53%, 1.6 | 52.9%, 1.594 | flat-3, check-final-floorplan |
 | channels between partitions | at most 10 um | 5.04 um | trial-ae22e42 |
-| clk_core setup at SS, partition | WNS 0 | +45.5 ps (eco-7aaf260: +81.8 ps) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
-| hold at SS and FF, partition | met | met, +2.5 ps (eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-f49e549, signoff-part-eco-7aaf260 |
-| slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320; release-6's eco three pins up to 386 ps, none left after the cleanup's driver sizing in cleanup-6) | signoff-part-f49e549, signoff-part-eco-7aaf260, release-6, cleanup-6 |
-| router violations, partition, clean make | none | release-9: 2 after the eco, 2 after the cleanup's rounds; release-8b: none after detailed routing and after the eco's second round, 37 after the cleanup's slew repair; release-8: 6 (keep-outs); release-6: 2 after routing, 4 after the cleanup | release-9, release-8b, release-8, release-6 |
+| clk_core setup at SS, partition | WNS 0 | +37.9 ps (eco-f49e549: +45.5 ps) | signoff-part-release-10, signoff-part-f49e549 |
+| hold at SS and FF, partition | met | met, +7.8 ps at FF (eco-f49e549: +2.5 ps; eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-release-10, signoff-part-f49e549, signoff-part-eco-7aaf260 |
+| slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320) | signoff-part-release-10, signoff-part-eco-7aaf260 |
+| router violations, partition, clean make | none | release-10: none after detailed routing (14 passes), after each of the eco's two rounds and in the sign-off's drc; release-9: 2 after the eco, 2 after the cleanup's rounds; release-8: 6 (keep-outs on M4 and M2); release-6: 2 after routing, 4 after the cleanup | release-10, signoff-part-release-10, release-9, release-8, release-6 |
 | clk_core setup at SS, top | WNS 0 | top-8099c87: +0.1 ps without the scan inputs, which miss by 109.0 ps in func (a limit that misstates the requirements); top-full-4: +1.8 ps without the scan ports (up to -241.6 ps) | top-8099c87, top-full-4, signoff-top-8 |
 | hold at SS and FF, top | met | top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`, both modes), +3.0 ps at FF in the flow's report; top-full-4 +1.8 ps worst in the sign-off | signoff-top-9, top-8099c87, signoff-top-8 |
 | router violations, top | none | top-8099c87 none; top-full-4 none; top-full-5 12, at the foot of the spine | top-8099c87, signoff-top-8, top-full-5 |
@@ -141,12 +138,12 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | H-tree tap spread, extracted | at most 15 ps | 11.8 ps flat (11.4 ps in the top's own report; 12.6 ps in flat-4) | flat-6, top-8099c87 |
 | clock port to partition tap, before derate | budget 260 ps | 219.2 ps (258.0 ps with LVT buffers, flat-4) | flat-6 |
 | partition tap to any flop or SRAM, before derate | budget 280 ps | 295.1 ps (317.9 ps with LVT buffers, flat-5); the total meets the cap | flat-6 |
-| hold buffer area | at most 10% of cell area | partition 6.2% (6.4% in flat-5, 9.96% in eco-f49e549, 11.4% in release-4 and release-5); top 8.0% (7.7% in flat-3) | flat-6, flat-5, flat-3 |
-| SLVT share of cells | at most 25% | 13.9% partition, 14.5% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | flat-6, flat-5, flat-3 |
-| static IR drop | 1% partition, 2% top | 0.39% partition (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.67% and 0.62% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.0% and 4.3% at the partitions, with version 1.6d too: a `tool:` row) | signoff-part-f49e549, ir-d4d29e2, signoff-top-8, ir-retry-1.6d |
-| DRC and LVS | no error beyond a stock block's | partition passed; top DRC passed (on the windows that the sign-off draws), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-f49e549, signoff-top-8 |
+| hold buffer area | at most 10% of cell area | partition 6.7% in release-10's cleanup report, 6.2% in flat-6 (6.4% in flat-5, 9.96% in eco-f49e549, 11.4% in release-4 and release-5); top 8.0% (7.7% in flat-3) | release-10, flat-6, flat-5, flat-3 |
+| SLVT share of cells | at most 25% | 13.3% partition in release-10's cleanup report (13.9% in flat-6), 14.5% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | release-10, flat-6, flat-5, flat-3 |
+| static IR drop | 1% partition, 2% top | partition 0.40% VDD, 0.50% VSS (its own supply pins ideal; 0.39% in signoff-part-f49e549); top 0.35% VDD and 0.34% VSS at the partitions, 0.67% and 0.62% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.0% and 4.3% at the partitions, with version 1.6d too: a `tool:` row) | signoff-part-release-10, signoff-part-f49e549, ir-d4d29e2, signoff-top-8, ir-retry-1.6d |
+| DRC and LVS | no error beyond a stock block's | partition passed (release-10, on the 62 of 308 windows that the sign-off draws); top DRC passed (on the windows that the sign-off draws), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-release-10, signoff-part-f49e549, signoff-top-8 |
 | scan shift through every chain | every bit | 18 chains, no wrong bit | flat-3, flat-4, flat-5 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on eco-f49e549, FAIL (24 passed; slack, electrical, record) on eco-7aaf260; top OPEN (27 passed; slack and ir open on the pending list, ir as a `tool:` row) on top-full-4; on top-8099c87 every check but drc had ended when these records were written, all passed but slack (the scan inputs, and 1.7 ps of hold at FF on `in_data[325]`, which the tool filed under the scan ports' pending row) | signoff-part-7a671c7, signoff-part-eco-7aaf260, signoff-top-8, signoff-top-9 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on release-10, the committed flow's clean build, and on eco-f49e549; FAIL (24 passed; slack, electrical, record) on eco-7aaf260; top OPEN (27 passed; slack and ir open on the pending list, ir as a `tool:` row) on top-full-4; on top-8099c87 every check but drc had ended when these records were written, all passed but slack (the scan inputs, and 1.7 ps of hold at FF on `in_data[325]`, which the tool filed under the scan ports' pending row) | signoff-part-release-10, signoff-part-7a671c7, signoff-part-eco-7aaf260, signoff-top-8, signoff-top-9 |
 
 The misses stand in [signoff/pending](signoff/pending), a row each with its
 figure: the sign-off's under their check's key, and the project's own
@@ -167,12 +164,14 @@ Closed:
   timing report or a finding (design plan, RTL freeze): the clock gate's
   model, and the read return from the partitions registered beside each
   row and again beside `read_data`;
-- the partition of eco-f49e549, signed off: netlist to GDS and views with
-  scan chains by location, clock tree, routing on M1 to M5 with no overflow
-  and no router violation, and a repair of slew, clock slew and hold on the
-  extracted route (`flow/pnt_partition/eco.tcl`), views written one corner
-  a session; `signoff run` passes all its 27 checks; the flow as committed
-  builds a different block, which does not yet pass (see Open);
+- the partition as the committed flow builds it from an empty build folder
+  (release-10 at b218902), signed off: netlist to GDS and views with scan
+  chains by location, clock tree, M3 keep-outs beside the SRAM pin edges,
+  routing on M1 to M5 with no overflow and no router violation, a repair of
+  slew, clock slew and hold on the extracted route
+  (`flow/pnt_partition/eco.tcl`), views written one corner a session;
+  `signoff run` passes all its 27 checks (signoff-part-release-10, as
+  eco-f49e549's build did before);
 - the top's fourth pass from netlist to GDS: the scripted H-tree
   (`flow/kagera_pnt/htree.tcl`), spine trees by stretch, repeated spine
   nets, scan, repairs at global route with margins, routing on M1 to M7
@@ -250,31 +249,12 @@ Open:
   violations, so it is a measurement, not a result that the flow rebuilds;
   top-full-5, the fifth pass, had left 12 router violations at the foot of
   the spine;
-- the partition's hold buffers are 6.1% of its cell area in release-6
-  (11.4% in release-4 and release-5), with the chains stitched by place and
-  clock arrival, but no block built that way is signed off yet;
-- a clean `make` from an empty build folder (run records "Clean rebuilds
-  of the partition", "Partition clock balance and chains stitched again",
-  "Release 6", "Release 7" and "Release 8"): release-6 stopped in the
-  partition's cleanup with 4 violations at the bottom corners of pipe 1's
-  and pipe 2's even SRAM pin edges, whose pins had no M5 track over them;
-  release-7 stopped in global route at the port strip's corner (mended by
-  the spine inputs' hold budget) and then in detailed route at pipe 2's
-  corner under 0.1 um routing keep-outs; release-8 (48 nm keep-outs on M4
-  and M2) stopped at 6 violations, all against the keep-outs, which the
-  flow no longer lays;
-  release-8b (columns on a common M5 offset, no keep-outs) routed clean and
-  its eco's first two rounds routed clean, but the third stopped with
-  ODB-0269 (the global router naming a net as its markers' file), and the
-  cleanup, which sizes up the drivers of nets over their slew limit,
-  routed one long net (`engine_wdata[46]`) and a scan enable net again
-  and left 37 violations, with and without a new global route for them;
-  release-9 (the eco of df7b9e1 on release-8b's route) met timing and slew
-  and left 2 violations at pipe 3's even SRAM edge, which the cleanup,
-  with thin M2 keep-outs beside M2 violations (f31581a), did not clear;
-  the route stage now lays an M3 keep-out beside each pin edge instead,
-  which takes away the two M3 tracks whose vias reach too near the macro
-  (`flow/pnt_partition/keepouts.tcl`); no run has measured it yet;
+- a clean `make` from an empty build folder: the partition now goes
+  through (release-10; the stages up to global route were taken from
+  release-9's build, whose inputs matched), after release-6 to release-9
+  stopped in its detailed route or cleanup (run records "Release 6" to
+  "Release 8"); the top and the project's own scripts on it had not ended
+  when these records were written;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
@@ -350,10 +330,10 @@ tap spread, hold buffer area, SLVT share, utilization, the scan shift
 simulation, the clock gating run and the top's drop with each partition's
 current drawn along its supply straps; `make check-cases` shows each of them
 rejecting its bad input.
-A clean `make` has not yet run through (see above: release-6, like
-release-5, stopped in the partition's cleanup stage).
-It takes hours: the partition to its cleanup took 2 h 38 min at eight
-threads in release-6, and the top's stages, run one by one, 66 minutes in
-top-8099c87.
+A clean `make` has gone through the partition (release-10) but not yet
+through the top and the own scripts (see above).
+It takes hours: the partition from its detailed route to its views took
+1 h 34 min at eight threads in release-10, its stages before that some 40
+minutes, and the top's stages, run one by one, 66 minutes in top-8099c87.
 Stages rebuild when the content of their inputs changes, so `build/` may be
 a link to a cache that outlives the checkout.
