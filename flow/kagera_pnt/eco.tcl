@@ -73,6 +73,10 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_$port_buffers
   incr port_buffers
 }
+# Clock loads that stand beyond the leaf reach of their driver take a
+# buffer beside them (flow/kagera_pnt/leaves.tcl).
+source flow/kagera_pnt/leaves.tcl
+set clock_leaves [buffer_far_clock_loads $block $clock_leaf_reach $clock_leaf_buffer clock_leaf_eco]
 # repair
 # The scan enable is released so that the shift paths into SI get hold
 # repair too. Its own setup is left out, since it is static in both modes.
@@ -200,6 +204,7 @@ puts $summary [format "before, extracted: setup WNS slow %.1f, hold WNS fast %.1
 puts $summary "cells added or resized         [llength $changed]"
 puts $summary "cells swapped in voltage only  $swapped"
 puts $summary "port buffers added             $port_buffers"
+puts $summary "clock leaf buffers added       $clock_leaves"
 puts $summary "cells beside them              [dict size $beside]"
 puts $summary "nets routed again              $rerouted"
 puts $summary "detailed route attempts        $attempt"
