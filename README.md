@@ -10,27 +10,31 @@ It is built as two levels: the top `kagera_pnt` with the spine logic, and
 eight copies of the hardened partition `pnt_partition` (four sample pipes and
 eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 
-![Routed top, run top-full-4](runs/pictures/kagera_pnt_route.png)
+![Routed top, run release-10](runs/pictures/kagera_pnt_release-10.png)
 
 **Status: the partition that the committed flow builds from an empty
 build folder is signed off (run release-10 at b218902: `SIGNOFF PASS
-pnt_partition`, 27 checks); the top built on it is not yet signed off.**
+pnt_partition`, 27 checks); the top built on it is not signed off: its
+sign-off fails only on pending rows (the scan ports' func budget, and the
+drop analysis as a `tool:` row), and the project's flat timing misses by
+42.2 ps on the spine's state data into two partitions.**
 The route stage now lays an M3 keep-out beside each SRAM pin edge, which
-takes away the two M3 tracks whose vias reached too near the macro (the
-last two violations of release-9).
-With it, release-10 routed the partition clean after 14 passes, its eco's
-two rounds routed clean and met setup (+37.9 ps), hold (+7.8 ps at FF) and
-every slew limit, and the cleanup had nothing left to do (run record
-"Release 10").
-The partition's views keep the block's own derates, and its spine inputs
-take a hold budget of 20 ps (run record "Release 7").
-The clock figures met flat in flat-6 (insertion 540.1 ps against 595,
-skew 97.6 ps against 100, tap spread 11.8 ps against 15), on release-6's
-partition and the top of top-8099c87; the top on release-10's partition
-was still being built when these records were written.
-The top's last sign-off run on a layout that the records call clean stays
-signoff-top-8 on top-full-4 (`SIGNOFF OPEN kagera_pnt`: 27 checks pass,
-and the two that fail are on the pending list).
+takes away the two M3 tracks whose vias reached too near the macro; with
+it, release-10 routed the partition clean after 14 passes, its eco's two
+rounds routed clean and met setup (+37.9 ps), hold (+7.8 ps at FF) and
+every slew limit (run record "Release 10").
+The top on that partition routed clean after its eco, met setup at every
+interface but the scan ports (+0.4 ps) and hold (+8.7 ps at FF), and its
+clock figures met flat: insertion 510.6 ps against 595, skew 88.5 ps
+against 100, tap spread 3.4 ps against 15 (run record "Top on
+release-10's partition").
+Its first sign-off run failed the clock slew of nine clk_cfg pins (116 ps
+at TT against 60), whose leaf buffer the clock tree stage had moved into
+the spine; the eco now buffers such far leaves (9b81094), and the clocks
+check then passed.
+Flat timing still misses where the top met on the partition's views: the
+views' setup arcs take no account of the slew that the top's long wires
+bring to the partition's pins (see Open).
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
@@ -110,6 +114,13 @@ has their records.
   route and every later stage ran; signoff-part-release-10: `signoff run
   signoff/pnt_partition.toml --record -j 6` on it; ci-b218902: `.ci/run`
   from a fresh clone at b218902 (run record "Release 10").
+- release-10 (top): the top stages of the same `make kagera_pnt` on
+  release-10's partition views, then its eco and final stages again at
+  9b81094 (the eco buffers far clock leaves); signoff-top-10: `signoff run
+  signoff/kagera_pnt.toml --record -j 8` on it, with the partition's
+  sign-off report in the tree; flat-10: the project's own scripts on
+  release-10's partition and top (run record "Top on release-10's
+  partition").
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
@@ -127,23 +138,23 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | hold at SS and FF, partition | met | met, +7.8 ps at FF (eco-f49e549: +2.5 ps; eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-release-10, signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320) | signoff-part-release-10, signoff-part-eco-7aaf260 |
 | router violations, partition, clean make | none | release-10: none after detailed routing (14 passes), after each of the eco's two rounds and in the sign-off's drc; release-9: 2 after the eco, 2 after the cleanup's rounds; release-8: 6 (keep-outs on M4 and M2); release-6: 2 after routing, 4 after the cleanup | release-10, signoff-part-release-10, release-9, release-8, release-6 |
-| clk_core setup at SS, top | WNS 0 | top-8099c87: +0.1 ps without the scan inputs, which miss by 109.0 ps in func (a limit that misstates the requirements); top-full-4: +1.8 ps without the scan ports (up to -241.6 ps) | top-8099c87, top-full-4, signoff-top-8 |
-| hold at SS and FF, top | met | top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`, both modes), +3.0 ps at FF in the flow's report; top-full-4 +1.8 ps worst in the sign-off | signoff-top-9, top-8099c87, signoff-top-8 |
-| router violations, top | none | top-8099c87 none; top-full-4 none; top-full-5 12, at the foot of the spine | top-8099c87, signoff-top-8, top-full-5 |
-| slew, capacitance, clock slew and port register skew, top | met | met | signoff-top-8 |
-| flat timing, both levels, SS, TT, FF, func and shift | met | flat-6: func setup at SS -128.3 ps on the scan inputs (`scan_in[13]`), and -38.2 ps without them on the spine's state data into partitions 3 and 4 (`load_data[100]` to `access_wdata[100]`), which the top met on the partition views (+0.1 ps); func at TT -6.0 ps (`scan_in[13]` only); func at FF met (hold +2.5 ps); shift met at SS, TT and FF; earlier: func setup -111.3 ps on `in_data[507]` and hold at FF -8.8 ps on the output ports (flat-5) | flat-6, flat-5 |
-| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run (flat-6: +163.7 ps and +46.9 ps at SS) | flat-6, flat-3 |
-| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 540.1 ps with SLVT clock buffers at both levels (604.7 ps with LVT in flat-5) | flat-6, flat-5 |
-| skew over every flop and SRAM, flat | at most 100 ps | 97.6 ps (442.4 to 540.1 ps; 109.8 ps in flat-5, 180.9 ps in flat-4) | flat-6, flat-5 |
-| H-tree tap spread, extracted | at most 15 ps | 11.8 ps flat (11.4 ps in the top's own report; 12.6 ps in flat-4) | flat-6, top-8099c87 |
-| clock port to partition tap, before derate | budget 260 ps | 219.2 ps (258.0 ps with LVT buffers, flat-4) | flat-6 |
-| partition tap to any flop or SRAM, before derate | budget 280 ps | 295.1 ps (317.9 ps with LVT buffers, flat-5); the total meets the cap | flat-6 |
-| hold buffer area | at most 10% of cell area | partition 6.7% in release-10's cleanup report, 6.2% in flat-6 (6.4% in flat-5, 9.96% in eco-f49e549, 11.4% in release-4 and release-5); top 8.0% (7.7% in flat-3) | release-10, flat-6, flat-5, flat-3 |
-| SLVT share of cells | at most 25% | 13.3% partition in release-10's cleanup report (13.9% in flat-6), 14.5% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | release-10, flat-6, flat-5, flat-3 |
-| static IR drop | 1% partition, 2% top | partition 0.40% VDD, 0.50% VSS (its own supply pins ideal; 0.39% in signoff-part-f49e549); top 0.35% VDD and 0.34% VSS at the partitions, 0.67% and 0.62% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.0% and 4.3% at the partitions, with version 1.6d too: a `tool:` row) | signoff-part-release-10, signoff-part-f49e549, ir-d4d29e2, signoff-top-8, ir-retry-1.6d |
-| DRC and LVS | no error beyond a stock block's | partition passed (release-10, on the 62 of 308 windows that the sign-off draws); top DRC passed (on the windows that the sign-off draws), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-release-10, signoff-part-f49e549, signoff-top-8 |
-| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-3, flat-4, flat-5 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on release-10, the committed flow's clean build, and on eco-f49e549; FAIL (24 passed; slack, electrical, record) on eco-7aaf260; top OPEN (27 passed; slack and ir open on the pending list, ir as a `tool:` row) on top-full-4; on top-8099c87 every check but drc had ended when these records were written, all passed but slack (the scan inputs, and 1.7 ps of hold at FF on `in_data[325]`, which the tool filed under the scan ports' pending row) | signoff-part-release-10, signoff-part-7a671c7, signoff-part-eco-7aaf260, signoff-top-8, signoff-top-9 |
+| clk_core setup at SS, top | WNS 0 | release-10: +0.4 ps on the partition views without the scan ports, which miss by up to 154.0 ps in func (a limit that misstates the requirements); top-8099c87: +0.1 ps without the scan inputs | release-10, signoff-top-10, top-8099c87 |
+| hold at SS and FF, top | met | release-10: +8.7 ps at FF in the flow's report, met in the sign-off; top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`) | release-10, signoff-top-10, signoff-top-9 |
+| router violations, top | none | release-10: 2 after detailed routing at the foot of the spine, none after the eco; top-8099c87 none; top-full-5 12, at the foot of the spine | release-10, top-8099c87, top-full-5 |
+| slew, capacitance, clock slew and port register skew, top | met | met after the eco of 9b81094; before it, nine clk_cfg clock pins read 116 ps of slew at TT against 60 (a leaf buffer moved into the spine) | signoff-top-10 |
+| flat timing, both levels, SS, TT, FF, func and shift | met | flat-10: func setup at SS -189.7 ps on the scan inputs (`scan_in[13]`), and -42.2 ps without them on the spine's state data into partitions 3 and 4 (`load_data[98]` to `access_wdata[98]`), which the top met on the partition views (+0.4 ps), because the views' setup arcs ignore the 105 ps of slew that the top brings to those pins; func at TT -47.4 ps (scan ports only); func at FF met (setup +34.1 ps, hold +7.4 ps); shift met at SS, TT and FF; flat-6: -128.3 ps and -38.2 ps | flat-10, flat-6 |
+| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run (flat-10: +126.2 ps and +62.3 ps at SS) | flat-10, flat-6 |
+| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 510.6 ps (540.1 ps in flat-6, 604.7 ps with LVT clock buffers in flat-5) | flat-10, flat-6, flat-5 |
+| skew over every flop and SRAM, flat | at most 100 ps | 88.5 ps (422.1 to 510.6 ps; 97.6 ps in flat-6, 109.8 ps in flat-5) | flat-10, flat-6, flat-5 |
+| H-tree tap spread, extracted | at most 15 ps | 3.4 ps flat (3.3 ps in the top's own report; 11.8 ps in flat-6) | flat-10, release-10, flat-6 |
+| clock port to partition tap, before derate | budget 260 ps | 205.3 ps (219.2 ps in flat-6, 258.0 ps with LVT buffers in flat-4) | flat-10, flat-6 |
+| partition tap to any flop or SRAM, before derate | budget 280 ps | 280.3 to 281.0 ps (295.1 ps in flat-6); the total meets the cap | flat-10, flat-6 |
+| hold buffer area | at most 10% of cell area | partition 6.8%, top 8.4% (flat-6: 6.2% and 8.0%; 9.96% in eco-f49e549, 11.4% in release-4 and release-5) | flat-10, flat-6 |
+| SLVT share of cells | at most 25% | 13.7% partition, 14.2% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | flat-10, flat-5 |
+| static IR drop | 1% partition, 2% top | partition 0.40% VDD, 0.50% VSS (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.81% and 0.71% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.1% and 4.4% at the partitions, retried with version 1.6d on this top: a `tool:` row) | signoff-part-release-10, flat-10, signoff-top-10 |
+| DRC and LVS | no error beyond a stock block's | partition passed (release-10, on the 62 of 308 windows that the sign-off draws); top passed (on 576 of 2,880 windows), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-release-10, signoff-top-10 |
+| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-10, flat-5 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on release-10, the committed flow's clean build (and on eco-f49e549 before); top OPEN on release-10 (27 passed; slack and ir open on the pending list, ir as a `tool:` row; hold slack +7.4 ps, levels passed on the partition's PASS) | signoff-part-release-10, signoff-top-10 |
 
 The misses stand in [signoff/pending](signoff/pending), a row each with its
 figure: the sign-off's under their check's key, and the project's own
@@ -172,21 +183,24 @@ Closed:
   (`flow/pnt_partition/eco.tcl`), views written one corner a session;
   `signoff run` passes all its 27 checks (signoff-part-release-10, as
   eco-f49e549's build did before);
-- the top's fourth pass from netlist to GDS: the scripted H-tree
+- the top as the committed flow builds it on release-10's partition
+  (release-10, with the eco of 9b81094): the scripted H-tree
   (`flow/kagera_pnt/htree.tcl`), spine trees by stretch, repeated spine
   nets, scan, repairs at global route with margins, routing on M1 to M7
-  with no overflow and no router violation, a repair on the extracted route
-  (`flow/kagera_pnt/eco.tcl`, which routes any leftover violations again in
-  a session of its own), the M8 and M9 mesh on bumps at a 30 um pitch, and
-  GDS with the partitions merged; setup is met at every interface but the
-  scan ports, hold at SS and FF, and no pin breaks its slew or capacitance
-  limit; the sign-off's clocks, electrical, routing and LVS checks pass
-  (top-full-4, built by the stage scripts of commit 1d797ae; the fifth
-  pass with the committed scripts is not clean, see Open);
+  with no overflow, a repair on the extracted route that also buffers far
+  clock leaves and routes any leftover violations again
+  (`flow/kagera_pnt/eco.tcl`), the M8 and M9 mesh on bumps at a 30 um
+  pitch, and GDS with the partitions merged; no router violation after the
+  eco, setup met at every interface but the scan ports (+0.4 ps worst),
+  hold met at SS and FF (+8.7 ps in the flow's report); the sign-off's
+  clocks, electrical, routing, LVS and slack checks pass but for the scan
+  ports' pending row (signoff-top-10); the clock figures meet their caps
+  flat: insertion 510.6 ps against 595, skew 88.5 ps against 100, tap
+  spread 3.4 ps against 15 (flat-10);
 - the top's static drop with the partitions' current drawn along their
   supply straps: 0.35% on VDD and 0.34% on VSS at the partitions and at most
-  0.67% at the top's own cells, against 2% (run ir-d4d29e2), standing in
-  for the sign-off's ir item, which is a `tool:` row;
+  0.81% at the top's own cells, against 2% (flat-10), standing in for the
+  sign-off's ir item, which is a `tool:` row;
 - the project's own scripts run by `make signoff`: flat timing across both
   levels at SS, TT and FF in both modes with spine-to-partition hold, clock
   insertion, skew and tap spread, hold buffer area, SLVT share, utilization
@@ -201,60 +215,51 @@ Closed:
 
 Open:
 
-- a hold miss at FF of 1.7 ps on one input (`in_data[325]` to
-  `u_input/smp_data[325]`) in the sign-off of top-8099c87 (signoff-top-9),
-  where the flow's own report read +3.0 ps; the sign-off filed it under the
-  scan ports' pending row of the slack check, whose reason does not cover
-  it, so it is listed here as a miss of its own;
 - the func-mode budget of the scan ports: the locked limits time them at 40%
   of the 888.8 ps core period, which leaves the far partitions' chain links
-  too little time (`scan_out[13]` -239.6 ps, `scan_in[12]` -56.5 ps at SS in
-  top-full-4), while the requirements shift scan at 100 MHz; listed under
-  `kagera_pnt:slack` in signoff/pending, and the only part of the top's
-  slack check that fails;
+  too little time (`scan_in[13]` -154.0 ps, `scan_out[12]` -134.3 ps at SS
+  in signoff-top-10; `scan_out[13]` -239.6 ps in top-full-4), while the
+  requirements shift scan at 100 MHz; listed under `kagera_pnt:slack` in
+  signoff/pending, and the only part of the top's slack check that fails;
 - the top's static IR drop in the sign-off (`kagera_pnt:ir`, a `tool:`
   row): its analysis draws each partition's current at one point of each
-  0.12 um M5 supply strap, at the partition's mid-height, and reads 4.0% on
-  VDD and 4.3% on VSS at the partitions against 2%; with the straps cut into
-  1.08 um pieces, so that the current is drawn along them as the partition
-  draws it, the same analysis reads 0.35% and 0.34% (run ir-d4d29e2, run
-  record "Top IR drop at the partitions"); the project's check
-  `scripts/ir_drop.tcl` stands in for the sign-off's item, and `make
-  signoff` fails if it reads over 2%;
-  the sign-off run on top-8099c87 (signoff-top-9) passed the item at
-  0.65%, but only because no partition sign-off report stood in that tree,
-  so the partitions drew no current (its power check notes that a
-  partition's power is only what its views state); that is no retry of
-  the tool row, which stays;
-- flat timing, which times the port budgets against the mean clock arrival
-  over every register, the partitions' included: the top now pads its spine
-  registers to the partition's own mean, so the top alone and the flat
-  design read the port budgets alike (flat-6: the input and output ports
-  and hold met flat at every corner), but the spine's state and sample data
-  into partitions 3 and 4 miss setup flat at SS by up to 38.2 ps, where the
-  top met them on the partition's views (+0.1 ps): the views carry no
-  derate, and flat timing derates the partition's own clock paths, early at
-  capture, by some 10% of their 290 ps; the views or the top's margin on
-  those interfaces must take that in (not done);
-- clock insertion and flat skew are met in flat-6 (540.1 ps against 595,
-  97.6 ps against 100, tap spread 11.8 ps), with SLVT clock buffers at both
-  levels, but on a partition that is not clean (see the next items) and
-  with 2.4 ps of skew to spare; the partition's tap to its latest flop takes
-  295 ps against its planned share of 280, the top's port to tap 219 ps
-  against 260;
-- the top built on release-6's partition (top-8099c87) has no router
-  violation and meets setup at every interface but the scan inputs on the
-  partition's views, and hold (+3.0 ps at FF); it was built by the stage
-  scripts one by one, not by a clean make, on a partition with router
-  violations, so it is a measurement, not a result that the flow rebuilds;
-  top-full-5, the fifth pass, had left 12 router violations at the foot of
-  the spine;
-- a clean `make` from an empty build folder: the partition now goes
-  through (release-10; the stages up to global route were taken from
-  release-9's build, whose inputs matched), after release-6 to release-9
-  stopped in its detailed route or cleanup (run records "Release 6" to
-  "Release 8"); the top and the project's own scripts on it had not ended
-  when these records were written;
+  0.12 um M5 supply strap, at the partition's mid-height, and reads 4.1% on
+  VDD and 4.4% on VSS at the partitions against 2% (signoff-top-10, retried
+  with version 1.6d and the partition's own sign-off report in the tree;
+  4.0% and 4.3% in signoff-top-8); with the straps cut into 1.08 um pieces,
+  so that the current is drawn along them as the partition draws it, the
+  project's check reads 0.35% and 0.34% (flat-10; run record "Top IR drop
+  at the partitions"); `scripts/ir_drop.tcl` stands in for the sign-off's
+  item, and `make signoff` fails if it reads over 2%;
+- flat timing (`flat_timing` in signoff/pending): besides the scan ports,
+  the spine's state data into partitions 3 and 4 miss setup flat at SS by
+  up to 42.2 ps (`load_data[98]` to `u_lanes/access_wdata[98]`, flat-10;
+  38.2 ps in flat-6), where the top met them on the partition's views
+  (+0.4 ps): the views' setup arcs are scalars written at the slew of the
+  partition's own input driving cell, while the top's long spine wires
+  bring up to 105 ps of slew to those pins, which slows the first hold
+  buffer inside (a BUFx2, 59.6 ps); the views' derates (7015905) did not
+  close it; the views must be written at the slew that the top may bring,
+  and the top's wires to the partitions held to it (not done: both need
+  the top rebuilt);
+- the partition's tap to its latest flop takes 280.3 to 281.0 ps before
+  derate against its planned share of 280 ps (flat-10), which the top's
+  port to tap (205.3 ps against 260) more than makes up: the insertion cap
+  is met;
+- the top's clock tree stage checks each leaf's reach before it moves the
+  cells between the partitions' rows into the spine, so a leaf buffer
+  moved that way is left far from its loads (release-10: nine clk_cfg
+  clock pins at 116 ps of slew at TT); the eco now buffers such leaves
+  (9b81094), and the clock tree stage itself is unchanged, so its own
+  check repeats the eco's procedure (`flow/kagera_pnt/leaves.tcl`) line for
+  line until that stage is next changed and calls it after the move;
+- a clean `make` from an empty build folder: release-10 went through both
+  levels to GDS (the partition's stages up to global route were taken from
+  release-9's build, whose inputs matched, and the top's eco and final
+  stages ran again at 9b81094), the sign-off of both levels and every
+  project script ran on it, and `make signoff` fails as it should on the
+  flat timing above; release-6 to release-9 had stopped in the partition's
+  detailed route or cleanup (run records "Release 6" to "Release 8");
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
@@ -330,10 +335,11 @@ tap spread, hold buffer area, SLVT share, utilization, the scan shift
 simulation, the clock gating run and the top's drop with each partition's
 current drawn along its supply straps; `make check-cases` shows each of them
 rejecting its bad input.
-A clean `make` has gone through the partition (release-10) but not yet
-through the top and the own scripts (see above).
-It takes hours: the partition from its detailed route to its views took
-1 h 34 min at eight threads in release-10, its stages before that some 40
-minutes, and the top's stages, run one by one, 66 minutes in top-8099c87.
+A clean `make` has gone through both levels (release-10); it fails, as it
+should, on the flat timing that is still open (see above).
+It takes hours at eight threads: in release-10 the partition from its
+detailed route to its views took 1 h 34 min (its stages before that some
+40 minutes), the top 1 h 39 min, the partition's sign-off 21 minutes and
+the top's about an hour, most of it in DRC.
 Stages rebuild when the content of their inputs changes, so `build/` may be
 a link to a cache that outlives the checkout.
