@@ -260,6 +260,19 @@ Open:
   project script ran on it, and `make signoff` fails as it should on the
   flat timing above; release-6 to release-9 had stopped in the partition's
   detailed route or cleanup (run records "Release 6" to "Release 8");
+- the partition's cleanup stage, which sizes up the driver of a net over
+  its slew limit and routes its nets again, failed on release-8b's eco
+  (37 router violations after the router stopped twice on scan enable pins
+  without access point, DRT-1231); more targeted retries (c315e8a) and new
+  global routes for the nets taken out (f379e39) did not cure it on that
+  database; in release-10 the eco left no slew to repair, so the step was
+  not exercised (run record "Release 8");
+- `flow/pnt_partition/settings.tcl` still holds the widths and clearances
+  of the M4 and M2 routing keep-outs that the route stage no longer lays
+  (`sram_keepout_width`, `sram_keepout_clearance`, `sram_keepout_corner`);
+  only the M2 width is used, by the cleanup's patches; they stay until the
+  partition is next rebuilt, since the file is an input of every partition
+  stage;
 - `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
   against the planned 24,000, and to about 22,300 with three (run
   pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
