@@ -529,6 +529,15 @@ Measured flat on the rebuilt partition and top (run flat-6), the port reaches
 the taps in 219 ps and the partition's tap its latest sink in 295 ps before
 derate, 15 ps over the partition's share, and the insertion delay reads
 540.1 ps against the cap, with a skew of 97.6 ps over every flop and SRAM.
+On release-10's partition and top (run flat-10) the port reaches the taps
+in 205 ps and each partition's tap its latest sink in 280 to 281 ps, and
+the insertion delay reads 510.6 ps with a skew of 88.5 ps.
+At the top, a clock leaf whose loads stand over 50 um from its driver gets
+a buffer beside them, at the clock tree stage and again in the eco on the
+routed block, since the clock tree stage moves the cells left between the
+partitions' rows into the spine after its own check: one clk_cfg leaf
+buffer moved that way left nine clock pins at 116 ps of slew at TT
+(release-10, before the eco of 9b81094).
 The SRAM buffers are balanced to 40 ps before the registers' target, but
 their clock wire up the pin edge does not get faster with the buffers: at
 that stage the SRAMs came at 218 to 259 ps, so the latest leads the latest
