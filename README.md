@@ -119,8 +119,8 @@ has their records.
   9b81094 (the eco buffers far clock leaves); signoff-top-10: `signoff run
   signoff/kagera_pnt.toml --record -j 8` on it, with the partition's
   sign-off report in the tree; flat-10: the project's own scripts on
-  release-10's partition and top (run record "Top on release-10's
-  partition").
+  release-10's partition and top; ci-ed78fac: `.ci/run` from a fresh
+  clone at ed78fac (run record "Top on release-10's partition").
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
