@@ -10,21 +10,22 @@ source flow/kagera_pnt/views.tcl
 # The SRAM has one typical view, which stands in at every corner.
 read_liberty $lib_dir/fakeram_256x128.lib
 
-# write_timing_model counts the clock port's driving cell into every arc,
-# so the partition's SDC is read with its clock ports left undriven.
-rename set_driving_cell set_driving_cell_all
-proc set_driving_cell {args} {
-  set clock_ports {}
+# The SDC's driving cell serves the early paths alone, and the clock ports
+# get none; the late paths take the models' fixed input slew
+# (flow/scripts/model_slew.tcl).
+source flow/scripts/model_slew.tcl
+proc clock_ports {} {
+  set ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend clock_ports [get_name $source]
+      lappend ports [get_name $source]
     }
   }
-  set ports [lmap port [get_ports [lindex $args end]] {
-    if {[get_name $port] in $clock_ports} continue
-    set port
-  }]
-  set_driving_cell_all {*}[lrange $args 0 end-1] $ports
+  return $ports
+}
+rename set_driving_cell set_driving_cell_all
+proc set_driving_cell {args} {
+  model_driving_cell [clock_ports] $args
 }
 # A database with a built tree is timed with its clock propagated, so that
 # the model carries the tree's insertion delay and the clock pin's load is
@@ -35,6 +36,7 @@ foreach iterm [$clock_net getITerms] {
   if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { set ::clock_tree_built 0 }
 }
 read_sdc $::env(PARTITION_SDC)
+model_late_slew [clock_ports]
 
 # The model keeps the block's derates, as the routed views do (see the
 # partition's views stage): the top derates no setup or hold arc of a model.
@@ -46,6 +48,7 @@ set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 5 > $views/${partition_master}_$corner.checks.txt
 write_timing_model -library_name ${partition_master}_$corner -cell_name $partition_master \
   $views/${partition_master}_$corner.lib
+limit_model_pins $views/${partition_master}_$corner.lib [clock_ports]
 source flow/scripts/clock_mean.tcl
 write_clock_mean $views/${partition_master}_${corner}_clock.txt fakeram_256x128
 

@@ -20,17 +20,18 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/$sram_master.lib
 read_db $build/final.odb
 
-# write_timing_model counts the clock port's driving cell into every arc,
-# so the SDC is read with the clock port left undriven.
+# The SDC's driving cell serves the early paths alone, and the clock port
+# gets none; the late paths take the models' fixed input slew
+# (flow/scripts/model_slew.tcl).
+source flow/scripts/model_slew.tcl
+set clock_ports {clk_core}
 rename set_driving_cell set_driving_cell_all
 proc set_driving_cell {args} {
-  set ports [lmap port [get_ports [lindex $args end]] {
-    expr {[get_full_name $port] eq "clk_core" ? [continue] : $port}
-  }]
-  set_driving_cell_all {*}[lrange $args 0 end-1] $ports
+  model_driving_cell $::clock_ports $args
 }
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
+set data_inputs [model_late_slew $clock_ports]
 
 # The model keeps the scan ports' arcs for the shift mode.
 unset_case_analysis [get_ports scan_en]
@@ -52,6 +53,10 @@ set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 5 > $build/reports/views_${corner}_checks.txt
 report_clock_latency -digits 1 >> $build/reports/views_${corner}_checks.txt
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set limited [limit_model_pins $views/${design}_$corner.lib $clock_ports]
+set report [open $build/reports/views_${corner}_checks.txt a]
+puts $report "data inputs at a late slew of $model_input_slew ps: $data_inputs; pins limited to it: $limited"
+close $report
 source flow/scripts/clock_mean.tcl
 write_clock_mean $views/${design}_${corner}_clock.txt $sram_master
 
