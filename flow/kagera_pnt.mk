@@ -152,7 +152,7 @@ kagera_pnt: kagera_pnt-gds $(kagera_pnt_build)/reports/route.png
 
 $(eval $(call kagera_pnt_stage,chains,place,$(kagera_pnt_back_end),$(kagera_pnt_build)/place.odb))
 $(eval $(call kagera_pnt_stage,htree,chains,$(kagera_pnt_back_end),$(kagera_pnt_build)/chains.odb))
-$(eval $(call kagera_pnt_stage,cts,htree,$(kagera_pnt_back_end),$(kagera_pnt_build)/htree.odb))
+$(eval $(call kagera_pnt_stage,cts,htree,$(kagera_pnt_back_end) flow/kagera_pnt/leaves.tcl,$(kagera_pnt_build)/htree.odb))
 $(eval $(call kagera_pnt_stage,grt,cts,$(kagera_pnt_back_end),$(kagera_pnt_build)/cts.odb))
 $(eval $(call kagera_pnt_stage,route,grt,$(kagera_pnt_back_end) flow/scripts/finish.tcl,$(kagera_pnt_build)/grt.odb))
 $(eval $(call kagera_pnt_stage,eco,route,$(kagera_pnt_back_end) flow/scripts/finish.tcl flow/scripts/eco_route.tcl flow/kagera_pnt/eco_cleanup.tcl flow/kagera_pnt/leaves.tcl,$(kagera_pnt_build)/route.odb))

@@ -5,6 +5,7 @@ source flow/kagera_pnt/corners.tcl
 source flow/kagera_pnt/bands.tcl
 source flow/kagera_pnt/paths.tcl
 source flow/kagera_pnt/reports.tcl
+source flow/kagera_pnt/leaves.tcl
 read_db $build/htree.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -152,34 +153,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers 
 
 # The tree builder leaves a few nets across a group's whole stretch of the
 # spine (up to 146 um, and 209 ps of clock slew at TT at the far flops), so
-# the far loads of each net that it built take a buffer beside them.
-set reach [ord::microns_to_dbu $clock_leaf_reach]
-set leaf_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] ok x0 y0
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] ok x y
-    if {abs($x - $x0) + abs($y - $y0) > $reach} { lappend far [list $iterm $x $y] }
-  }
-  if {![llength $far]} continue
-  set x [expr {round([mean [lmap entry $far {lindex $entry 1}]])}]
-  set y [expr {round([mean [lmap entry $far {lindex $entry 2}]])}]
-  set buffer [new_buffer clock_leaf_$leaf_buffers $clock_leaf_buffer $x $y]
-  set output [odb::dbNet_create $block clock_leaf_${leaf_buffers}_net]
-  $output setSigType CLOCK
-  foreach entry $far {
-    [lindex $entry 0] disconnect
-    [lindex $entry 0] connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  incr leaf_buffers
-}
+# the far loads of each net that it built take a buffer beside them. They
+# are measured once the cells left between the partitions' rows have gone
+# into the spine: measured before, a clk_cfg leaf buffer that then moved
+# 110 um from its loads left them at 116 ps of slew at TT (release-10).
+into_spine
+join_bands
+detailed_placement -max_displacement $legalizer_displacement
+set leaf_buffers [buffer_far_clock_loads $block $clock_leaf_reach $clock_leaf_buffer clock_leaf]
 
 into_spine
 join_bands

@@ -1,13 +1,10 @@
-# kagera_pnt: a buffer beside the far loads of each clock net, for the eco
+# kagera_pnt: a buffer beside the far loads of each clock net
 #
-# The clock tree stage gives the far loads of each net that the tree
-# builder made a buffer beside them (flow/kagera_pnt/cts.tcl), but it
-# measures before it moves into the spine every cell left between the
-# partitions' rows. A leaf buffer of the clk_cfg tree that stood in that
-# zone went to the spine's edge, 110 um from its nine loads in the bottom
-# band, and their clock pins read 116 ps of slew at TT against 60 in the
-# sign-off (run release-10). The eco measures again on the routed block,
-# counting only the leaves: registers, clock gates and macros.
+# Loads that stand beyond the reach of their net's driver take a buffer at
+# their centre, counting only the leaves: registers, clock gates and
+# macros. The clock tree stage calls it once the cells between the
+# partitions' rows have gone into the spine, and the eco again on the
+# routed block, after the later moves into the spine.
 # Returns the number of buffers added.
 proc buffer_far_clock_loads {block reach_um master_name prefix} {
   set master [[ord::get_db] findMaster $master_name]
