@@ -53,7 +53,7 @@ kagera_pnt-place: $(kagera_pnt_build)/place.odb $(kagera_pnt_build)/reports/plac
 $(kagera_pnt_stamps)/abstract: kagera_pnt-always $(KAGERA_PNT_PARTITION_STAMP)
 	@sh flow/scripts/stamp.sh $@ "$$(openroad -version) $(KAGERA_PNT_PARTITION_ODB)" \
 	  $(KAGERA_PNT_PARTITION_STAMP) $(KAGERA_PNT_PARTITION_SDC) $(kagera_pnt_common) \
-	  flow/kagera_pnt/abstract.tcl flow/scripts/clock_mean.tcl flow/scripts/model_slew.tcl
+	  flow/kagera_pnt/abstract.tcl flow/scripts/clock_mean.tcl flow/scripts/model_arcs.tcl
 
 $(kagera_pnt_abstracts) &: $(kagera_pnt_stamps)/abstract $(KAGERA_PNT_PARTITION_ODB)
 	mkdir -p $(kagera_pnt_build)/views $(kagera_pnt_build)/logs

@@ -119,7 +119,7 @@ pnt_partition_views := $(addprefix $(pnt_partition_build)/views/pnt_partition,.l
 $(pnt_partition_stamps)/views: $(pnt_partition_stamps)/cleanup pnt_partition-always
 	@sh flow/scripts/stamp.sh $@ "$$(openroad -version)" $(pnt_partition_stamps)/cleanup \
 	  flow/pnt_partition/settings.tcl flow/pnt_partition/views.tcl constraints/pnt_partition.func.sdc \
-	  flow/scripts/clock_mean.tcl flow/scripts/model_slew.tcl
+	  flow/scripts/clock_mean.tcl flow/scripts/model_arcs.tcl
 
 $(pnt_partition_views) &: $(pnt_partition_stamps)/views $(pnt_partition_build)/cleanup.odb
 	mkdir -p $(pnt_partition_build)/views

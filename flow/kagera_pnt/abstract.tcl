@@ -12,8 +12,8 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 # The SDC's driving cell serves the early paths alone, and the clock ports
 # get none; the late paths take the models' fixed input slew
-# (flow/scripts/model_slew.tcl).
-source flow/scripts/model_slew.tcl
+# (flow/scripts/model_arcs.tcl).
+source flow/scripts/model_arcs.tcl
 proc clock_ports {} {
   set ports {}
   foreach clock [all_clocks] {
@@ -38,8 +38,9 @@ foreach iterm [$clock_net getITerms] {
 read_sdc $::env(PARTITION_SDC)
 model_late_slew [clock_ports]
 
-# The model keeps the block's derates, as the routed views do (see the
-# partition's views stage): the top derates no setup or hold arc of a model.
+# write_timing_model leaves the block's derates out of every arc: the top
+# derates the delay arcs, and the check arcs are raised to the block's
+# derated figures at the end (flow/scripts/model_arcs.tcl).
 
 source $platform/setRC.tcl
 estimate_parasitics -placement
@@ -48,10 +49,14 @@ set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 5 > $views/${partition_master}_$corner.checks.txt
 write_timing_model -library_name ${partition_master}_$corner -cell_name $partition_master \
   $views/${partition_master}_$corner.lib
-limit_model_pins $views/${partition_master}_$corner.lib [clock_ports]
 source flow/scripts/clock_mean.tcl
 write_clock_mean $views/${partition_master}_${corner}_clock.txt fakeram_256x128
 
 if {$process eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$partition_master.lef
 }
+
+# last, since it changes the session's constraints
+lassign [finish_model $views/${partition_master}_$corner.lib [clock_ports]] limited raised largest
+puts [format "%d data pins limited, %d check arcs raised to the derated paths, by up to %.1f ps" \
+  $limited $raised $largest]

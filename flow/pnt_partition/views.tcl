@@ -22,8 +22,8 @@ read_db $build/final.odb
 
 # The SDC's driving cell serves the early paths alone, and the clock port
 # gets none; the late paths take the models' fixed input slew
-# (flow/scripts/model_slew.tcl).
-source flow/scripts/model_slew.tcl
+# (flow/scripts/model_arcs.tcl).
+source flow/scripts/model_arcs.tcl
 set clock_ports {clk_core}
 rename set_driving_cell set_driving_cell_all
 proc set_driving_cell {args} {
@@ -35,13 +35,10 @@ set data_inputs [model_late_slew $clock_ports]
 
 # The model keeps the scan ports' arcs for the shift mode.
 unset_case_analysis [get_ports scan_en]
-# The model keeps the block's own derates. The top derates only delay arcs,
-# never a model's setup and hold arcs, so a model written without them
-# left out the block's clock paths, early at the capturing register: the
-# flat timing read the spine's data into the far partitions up to 38 ps
-# worse than the top had on the views (run flat-6). With them, the model's
-# clock-to-output arcs are derated once here and again at the top, which
-# is on the safe side.
+# write_timing_model leaves the block's derates out of every arc. The top
+# derates the model's delay arcs as it derates any cell's, and the setup
+# and hold arcs are raised to the block's derated figures once the model
+# is written (flow/scripts/model_arcs.tcl).
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -53,13 +50,16 @@ set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 5 > $build/reports/views_${corner}_checks.txt
 report_clock_latency -digits 1 >> $build/reports/views_${corner}_checks.txt
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-set limited [limit_model_pins $views/${design}_$corner.lib $clock_ports]
-set report [open $build/reports/views_${corner}_checks.txt a]
-puts $report "data inputs at a late slew of $model_input_slew ps: $data_inputs; pins limited to it: $limited"
-close $report
 source flow/scripts/clock_mean.tcl
 write_clock_mean $views/${design}_${corner}_clock.txt $sram_master
 
 if {$process eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
+
+# last, since it changes the session's constraints
+lassign [finish_model $views/${design}_$corner.lib $clock_ports] limited raised largest
+set report [open $build/reports/views_${corner}_checks.txt a]
+puts $report "data inputs at a late slew of $model_input_slew ps: $data_inputs; pins limited to it: $limited"
+puts $report [format "check arcs raised to the derated paths: %d, by up to %.1f ps" $raised $largest]
+close $report
