@@ -153,13 +153,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers 
 
 # The tree builder leaves a few nets across a group's whole stretch of the
 # spine (up to 146 um, and 209 ps of clock slew at TT at the far flops), so
-# the far loads of each net that it built take a buffer beside them. They
-# are measured once the cells left between the partitions' rows have gone
-# into the spine: measured before, a clk_cfg leaf buffer that then moved
-# 110 um from its loads left them at 116 ps of slew at TT (release-10).
+# the far loads of each net that it built move to a nearer leaf net of
+# their branch, or take a buffer beside them (flow/kagera_pnt/leaves.tcl).
+# They are measured once the cells left between the partitions' rows have
+# gone into the spine: measured before, a clk_cfg leaf buffer that then
+# moved 110 um from its loads left them at 116 ps of slew at TT
+# (release-10).
 into_spine
 join_bands
 detailed_placement -max_displacement $legalizer_displacement
+set regrouped [regroup_far_clock_loads $block $clock_leaf_reach]
 set leaf_buffers [buffer_far_clock_loads $block $clock_leaf_reach $clock_leaf_buffer clock_leaf]
 
 into_spine
@@ -242,6 +245,7 @@ puts $report [format "partition register mean, SS (ps)          %.1f" $partition
 puts $report [format "aligned with the partitions (ps)          %.1f, SS late" $aligned]
 puts $report [format "spine register target, SS late (ps)       %.1f, insertion cap %.0f less %.0f" $target \
   $insertion_cap $spine_cap_margin]
+puts $report "far loads moved to a nearer leaf net      $regrouped"
 puts $report "far-load buffers on the built trees       $leaf_buffers"
 puts $report ""
 puts $report [format "%-4s %-46s %-20s %6s %4s %8s %8s %8s" row group root sinks pads min mean max]
