@@ -120,6 +120,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Repair puts a buffer on an input port's net at the port, below the
+# core's lowest row and so outside the bottom band's fence, which
+# join_bands tests by the cell's origin. The legalizer then took 288 such
+# hold buffers on in_data nets to the foot of the spine, up to 120 um from
+# their pins, and the eco's detailed route of release-12 stalled at some
+# 7,300 violations. New and resized cells outside the core move onto its
+# edge first.
+set core [$block getCoreArea]
+set onto_core 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$box getDX])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    $inst setLocation $x $y
+    incr onto_core
+  }
+}
 into_spine
 join_bands
 detailed_placement -max_displacement $legalizer_displacement
@@ -203,6 +221,7 @@ puts $summary [format "before, extracted: setup WNS slow %.1f, hold WNS fast %.1
   $setup_before $hold_before $hold_before_slow]
 puts $summary "cells added or resized         [llength $changed]"
 puts $summary "cells swapped in voltage only  $swapped"
+puts $summary "cells moved onto the core      $onto_core"
 puts $summary "port buffers added             $port_buffers"
 puts $summary "clock leaf buffers added       $clock_leaves"
 puts $summary "cells beside them              [dict size $beside]"
