@@ -385,14 +385,27 @@ the global route after them overflowed there (run record "Release 7").
 
 The top times the partitions on their timing views, written one corner a
 session from the routed block.
-The views keep the block's own 5% derates (10% on the SRAM): the top
-derates a model's delay arcs but never its setup and hold arcs, so views
-written without derates left out the early derate of the block's clock
-path at the capturing register, and flat timing read the spine's data into
-the far partitions up to 38 ps worse than the top had (run record "Top on
-release-6's partition").
-The clock-to-output arcs are then derated in the view and again at the top,
-which errs on the safe side.
+OpenROAD's model writer leaves the block's derates out of every arc (a
+model written with them set to 1 comes out the same to the last digit),
+and gives each input's setup and hold arcs as scalars at one input slew,
+that of the partition's own input driving cell (some 20 ps at SS).
+The top's spine wires brought up to 279 ps of slew to the partitions' data
+pins, and flat timing read the spine's state data into the far partitions
+42.2 ps worse than the top had on such views: the first hold buffer inside
+took 59.6 ps at 105 ps of slew, and the arcs lacked the 5% derates (run
+record "Top on release-10's partition").
+So the views stage takes each model's late arcs at an input slew of 100 ps
+and its early arcs at the driving cell's slew, which gives the larger hold
+requirement; gives each data pin of the model a 100 ps slew limit, which
+the top's repairs and its sign-off then hold the top's wires to; and
+raises every setup and hold arc to the block's derated figure, measured in
+the same session with the inputs launched at the clock port's edge and no
+clock uncertainty, which the top adds itself.
+On release-10's partition the setup arcs at SS rose by a median of 25 ps
+for the slew and by up to 28.6 ps more for the derates, and release-10's
+top read -45.2 ps on those views where flat timing read -42.2 ps.
+The top derates the views' delay arcs, the clock-to-output among them, as
+it derates any cell's.
 Scan ports, and every port in shift, take 40% of their clock's period as the
 top does.
 
@@ -532,12 +545,18 @@ derate, 15 ps over the partition's share, and the insertion delay reads
 On release-10's partition and top (run flat-10) the port reaches the taps
 in 205 ps and each partition's tap its latest sink in 280 to 281 ps, and
 the insertion delay reads 510.6 ps with a skew of 88.5 ps.
-At the top, a clock leaf whose loads stand over 50 um from its driver gets
-a buffer beside them, at the clock tree stage and again in the eco on the
-routed block, since the clock tree stage moves the cells left between the
-partitions' rows into the spine after its own check: one clk_cfg leaf
-buffer moved that way left nine clock pins at 116 ps of slew at TT
-(release-10, before the eco of 9b81094).
+At the top, a clock load that stands over 50 um from its net's driver is
+far.
+The clock tree stage, once it has moved the cells left between the
+partitions' rows into the spine, moves each far load to the nearest leaf
+net of its branch (group root, clock gate or clock port) whose driver
+stands within 50 um, and gives the rest a buffer beside them; the eco
+buffers the far loads again on the routed block, after the later moves.
+Measured before the move into the spine, one clk_cfg leaf buffer moved that
+way left nine clock pins at 116 ps of slew at TT (release-10, before the
+eco of 9b81094); a flop buffered on its own was clocked 46 ps after its
+group's mean (release-11), where moved to a nearer leaf net it is clocked
+with its group (release-12).
 The SRAM buffers are balanced to 40 ps before the registers' target, but
 their clock wire up the pin edge does not get faster with the buffers: at
 that stage the SRAMs came at 218 to 259 ps, so the latest leads the latest
