@@ -83,17 +83,31 @@ set clock_leaves [buffer_far_clock_loads $block $clock_leaf_reach $clock_leaf_bu
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+# The setup repairs leave out the scan ports, whose func budget misstates
+# the requirements (signoff/pending) and which no repair meets: with them
+# in, the sizing pass below resized one cell and left 25 partition pins up
+# to 8.4 ps short at SS (release-12), and without them, on the same
+# database, it resized 20 and met them all. The hold repair keeps them, so
+# that it does not lengthen their paths unseen.
+proc scan_ports_setup {action} {
+  $action -setup -from [get_ports scan_in*]
+  $action -setup -to [get_ports scan_out*]
+}
 # Setup first by threshold voltage swaps, which keep a cell's outline and
 # pins, so that its wires stand.
+scan_ports_setup set_false_path
 repair_timing -setup -sequence vt_swap -skip_last_gasp -verbose
+scan_ports_setup unset_path_exceptions
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 # A hold buffer that drives a long wire can leave its path short of setup:
 # in run top-full-5 a BUFx2 on 27.9 fF after in_data[507] left it 56.5 ps
 # short at SS. Sizing recovers such paths, and the cells that it resizes
 # are routed again below. Pin swaps keep the outline but not the wires, so
 # they are left out.
+scan_ports_setup set_false_path
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_last_gasp \
   -verbose
+scan_ports_setup unset_path_exceptions
 set_case_analysis 0 [get_ports scan_en]
 
 # A cell counts as changed if it is new or its outline changed; a cell that
