@@ -244,9 +244,11 @@ Open:
   while the top brings 47.2 ps to the worst one and flat timing meets the
   path with +9.8 ps (flat-12); the pending row of the slack check says so,
   but its reason (the scan ports) does not cover these pins; the eco's
-  sizing did not close them; views at a lower slew with a lower pin limit,
-  or an eco that sizes the eleven buffers of these spine runs, are the
-  ways left;
+  sizing pass, which the scan ports' paths had stalled, met them all on
+  release-12's final database once those ports were left out (20 cells
+  resized, +0.3 ps, in a session of its own); commit b6af877 makes the
+  eco leave the scan ports out of its setup repairs, and the top's eco has
+  not yet been rebuilt and signed off with it;
 - the top's static IR drop in the sign-off (`kagera_pnt:ir`, a `tool:`
   row): its analysis draws each partition's current at one point of each
   0.12 um M5 supply strap, at the partition's mid-height, and reads 4.1% on
