@@ -132,7 +132,8 @@ has their records.
   --record -j 8` on it, with release-10's partition sign-off report in the
   tree; flat-12: the project's own scripts on release-10's partition and
   release-12's top (run record "Views at the top's slew and the block's
-  derates").
+  derates"); release-12b: the eco and later stages again at b6af877 on
+  release-12's route.
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
@@ -247,8 +248,12 @@ Open:
   sizing pass, which the scan ports' paths had stalled, met them all on
   release-12's final database once those ports were left out (20 cells
   resized, +0.3 ps, in a session of its own); commit b6af877 makes the
-  eco leave the scan ports out of its setup repairs, and the top's eco has
-  not yet been rebuilt and signed off with it;
+  eco leave the scan ports out of its setup repairs, and release-12's eco
+  run again with it (release-12b) met the pins on the eco's own
+  extraction, but the final extraction after the eco's reroute read
+  -8.4 ps again: the eco repairs against the route's parasitics from
+  before its own reroute; a second round on the final database's
+  parasitics is the next step, and release-12b was not signed off;
 - the top's static IR drop in the sign-off (`kagera_pnt:ir`, a `tool:`
   row): its analysis draws each partition's current at one point of each
   0.12 um M5 supply strap, at the partition's mid-height, and reads 4.1% on
