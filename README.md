@@ -121,7 +121,8 @@ has their records.
   release-10's partition and top; ci-ed78fac: `.ci/run` from a fresh
   clone at ed78fac (run record "Top on release-10's partition").
 - ir-retry-11: the sign-off's drop item again (`--only ir`) on release-10's
-  top; ci-3f90636: `.ci/run` from a fresh clone at 3f90636.
+  top; ci-3f90636, ci-c228053, ci-f148f5f: `.ci/run` from fresh clones at
+  those commits, each passed.
 - release-11: `make kagera_pnt` in a fresh clone holding release-10's
   build, at 3f90636 and again at 7254eaf (the partition's views stage,
   and the top from its floorplan on), stopped in the top's route and eco.
