@@ -137,7 +137,8 @@ $(kagera_pnt_build)/reports/place.png: $(kagera_pnt_stamps)/image $(kagera_pnt_b
 kagera_pnt_back_end := flow/kagera_pnt/corners.tcl flow/kagera_pnt/bands.tcl flow/kagera_pnt/paths.tcl \
   flow/kagera_pnt/reports.tcl $(KAGERA_PNT_SDC) $(kagera_pnt_views)
 
-.PHONY: kagera_pnt-chains kagera_pnt-htree kagera_pnt-cts kagera_pnt-grt kagera_pnt-route kagera_pnt-eco kagera_pnt-final
+.PHONY: kagera_pnt-chains kagera_pnt-htree kagera_pnt-cts kagera_pnt-grt kagera_pnt-route kagera_pnt-eco kagera_pnt-resize
+.PHONY: kagera_pnt-final
 .PHONY: kagera_pnt-gds
 .PHONY: kagera_pnt
 kagera_pnt-chains: $(kagera_pnt_build)/chains.odb
@@ -146,6 +147,7 @@ kagera_pnt-cts: $(kagera_pnt_build)/cts.odb
 kagera_pnt-grt: $(kagera_pnt_build)/grt.odb
 kagera_pnt-route: $(kagera_pnt_build)/route.odb
 kagera_pnt-eco: $(kagera_pnt_build)/eco.odb
+kagera_pnt-resize: $(kagera_pnt_build)/resize.odb
 kagera_pnt-final: $(kagera_pnt_build)/final.odb
 kagera_pnt-gds: $(kagera_pnt_build)/final.gds
 kagera_pnt: kagera_pnt-gds $(kagera_pnt_build)/reports/route.png
@@ -155,8 +157,11 @@ $(eval $(call kagera_pnt_stage,htree,chains,$(kagera_pnt_back_end),$(kagera_pnt_
 $(eval $(call kagera_pnt_stage,cts,htree,$(kagera_pnt_back_end) flow/kagera_pnt/leaves.tcl,$(kagera_pnt_build)/htree.odb))
 $(eval $(call kagera_pnt_stage,grt,cts,$(kagera_pnt_back_end),$(kagera_pnt_build)/cts.odb))
 $(eval $(call kagera_pnt_stage,route,grt,$(kagera_pnt_back_end) flow/scripts/finish.tcl,$(kagera_pnt_build)/grt.odb))
-$(eval $(call kagera_pnt_stage,eco,route,$(kagera_pnt_back_end) flow/scripts/finish.tcl flow/scripts/eco_route.tcl flow/kagera_pnt/eco_cleanup.tcl flow/kagera_pnt/leaves.tcl,$(kagera_pnt_build)/route.odb))
-$(eval $(call kagera_pnt_stage,final,eco,$(kagera_pnt_back_end) flow/scripts/finish.tcl,$(kagera_pnt_build)/eco.odb))
+kagera_pnt_repairs := flow/scripts/finish.tcl flow/scripts/eco_route.tcl flow/kagera_pnt/eco_steps.tcl \
+  flow/kagera_pnt/eco_cleanup.tcl
+$(eval $(call kagera_pnt_stage,eco,route,$(kagera_pnt_back_end) $(kagera_pnt_repairs) flow/kagera_pnt/leaves.tcl,$(kagera_pnt_build)/route.odb))
+$(eval $(call kagera_pnt_stage,resize,eco,$(kagera_pnt_back_end) $(kagera_pnt_repairs),$(kagera_pnt_build)/eco.odb))
+$(eval $(call kagera_pnt_stage,final,resize,$(kagera_pnt_back_end) flow/scripts/finish.tcl,$(kagera_pnt_build)/resize.odb))
 
 # picture of the routed die
 $(kagera_pnt_build)/reports/route.png: $(kagera_pnt_build)/final.odb flow/scripts/picture.tcl

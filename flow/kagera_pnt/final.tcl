@@ -4,7 +4,7 @@ source flow/kagera_pnt/settings.tcl
 source flow/kagera_pnt/corners.tcl
 source flow/kagera_pnt/reports.tcl
 source flow/scripts/finish.tcl
-read_db $build/eco.odb
+read_db $build/resize.odb
 set block [ord::get_db_block]
 set reports $build/reports
 set ::clock_tree_built 1
