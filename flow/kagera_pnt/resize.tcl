@@ -7,9 +7,9 @@
 # SS, from two of the path's nets that came back 2 fF longer. This stage
 # extracts the eco's route and repairs setup on it, by threshold voltage
 # swaps first, which keep the wires, and by sizing where they fall short.
-# Only cells that change outline are legalized and routed again; with
-# swaps alone, nothing is routed. The steps
-# are those of the eco (flow/kagera_pnt/eco_steps.tcl).
+# Only cells that change outline are legalized, and only their nets, those
+# of the cells beside them and those of swapped cells are routed again.
+# The steps are those of the eco (flow/kagera_pnt/eco_steps.tcl).
 
 source flow/kagera_pnt/settings.tcl
 source flow/kagera_pnt/corners.tcl
@@ -28,65 +28,42 @@ set setup_before [worst_slack -corner slow -max]
 set hold_before [worst_slack -corner fast -min]
 set placed_before [eco_snapshot $block]
 
-# Signal nets with two or more pins and no wire.
-proc unrouted_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend nets [$net getName]
-  }
-  return $nets
-}
-set unrouted_before [llength [unrouted_nets $block]]
-
-# Threshold voltage swaps keep every cell's outline, pins and wires, so they
-# run on the routed database as it stands. With the incremental global
-# route open, its end took the wires off each net of a swapped cell (8 nets
-# of 4 cells in release-13, before this order), and only a detailed route
-# would give them back.
+remove_fillers
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $resize_setup_margin -skip_last_gasp -verbose
 set setup_swapped [worst_slack -corner slow -max]
 set sized no
-set hold_repaired no
-set beside 0
-set attempt 0
-set cleanup_summary "none needed"
-set rerouted 0
-if {$setup_swapped < 0 || [worst_slack -corner fast -min] < $resize_hold_margin} {
-  remove_fillers
-  global_route -start_incremental
-  if {$setup_swapped < 0} {
-    # Pin swaps keep the outline but not the wires, so they are left out.
-    repair_timing -setup -setup_margin $resize_setup_margin -skip_buffering -skip_gate_cloning \
-      -skip_buffer_removal -skip_pin_swap -skip_last_gasp -verbose
-    set sized yes
-  }
-  set setup_after [worst_slack -corner slow -max]
-  scan_ports_setup unset_path_exceptions
-  if {[worst_slack -corner fast -min] < $resize_hold_margin} {
-    repair_timing -hold -hold_margin $resize_hold_margin -setup_margin $eco_setup_margin -verbose
-    set hold_repaired yes
-  }
-  set hold_after [worst_slack -corner fast -min]
-  set_case_analysis 0 [get_ports scan_en]
-  lassign [eco_legalize $block $placed_before] changed swapped onto_core
-  set beside [eco_reroute $block $placed_before $reports/resize_congestion.rpt]
-  lassign [eco_route_and_write resize] attempt cleanup_summary violations
-} else {
-  set setup_after $setup_swapped
-  set hold_after [worst_slack -corner fast -min]
-  scan_ports_setup unset_path_exceptions
-  set_case_analysis 0 [get_ports scan_en]
-  lassign [eco_legalize $block $placed_before] changed swapped onto_core
-  # The route stands as the eco left it, so no net may have lost its wires.
-  set unrouted [unrouted_nets $block]
-  if {[llength $unrouted]} {
-    error "resize: [llength $unrouted] nets without wires, $unrouted_before before the swaps: [lrange $unrouted 0 9]"
-  }
-  write_db $build/resize.odb
-  set violations "none routed"
+if {$setup_swapped < 0} {
+  # Pin swaps keep the outline but not the wires, so they are left out.
+  repair_timing -setup -setup_margin $resize_setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -skip_last_gasp -verbose
+  set sized yes
 }
+set setup_after [worst_slack -corner slow -max]
+scan_ports_setup unset_path_exceptions
+set hold_repaired no
+if {[worst_slack -corner fast -min] < $resize_hold_margin} {
+  repair_timing -hold -hold_margin $resize_hold_margin -setup_margin $eco_setup_margin -verbose
+  set hold_repaired yes
+}
+set hold_after [worst_slack -corner fast -min]
+set_case_analysis 0 [get_ports scan_en]
+
+# A threshold voltage swap keeps the cell's outline and pins, but the end
+# of the incremental global route takes the wires off each net of a
+# swapped cell (8 nets of 4 cells in release-13, which an earlier form of
+# this stage left unrouted), so the detailed route runs whatever the
+# repairs changed. The installed OpenROAD crashes on a swap made with the
+# incremental route closed (in GRouteDbCbk::instItermsDirty).
+lassign [eco_legalize $block $placed_before] changed swapped onto_core
+set rerouted 0
+set beside [eco_reroute $block $placed_before $reports/resize_congestion.rpt]
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unwired }
+}
+lassign [eco_route_and_write resize] attempt cleanup_summary violations
 
 set summary [open $reports/resize_summary.txt w]
 puts $summary "On the extracted eco route, scan ports left out of setup (ps):"
@@ -99,8 +76,8 @@ puts $summary "cells swapped in voltage only  $swapped"
 puts $summary "cells moved onto the core      $onto_core"
 puts $summary "cells beside them              $beside"
 puts $summary "nets routed again              $rerouted"
+puts $summary "nets without wires to route    $unwired"
 puts $summary "detailed route attempts        $attempt"
 puts $summary "leftover violations           $cleanup_summary"
 puts $summary "router violations              $violations"
-puts $summary "nets without wires, before     $unrouted_before"
 close $summary
