@@ -404,6 +404,11 @@ clock uncertainty, which the top adds itself.
 On release-10's partition the setup arcs at SS rose by a median of 25 ps
 for the slew and by up to 28.6 ps more for the derates, and release-10's
 top read -45.2 ps on those views where flat timing read -42.2 ps.
+On such views the state data into the top row's partitions are the top's
+closest paths: release-13's top, after a setup repair on the extraction of
+its own eco's route (the resize stage), reads them at +5.4 ps at SS, where
+flat timing reads every path but the scan ports' at +16.6 ps or more (run
+record "Setup sizing on the eco's route").
 The top derates the views' delay arcs, the clock-to-output among them, as
 it derates any cell's.
 Scan ports, and every port in shift, take 40% of their clock's period as the

@@ -8,14 +8,14 @@ kagera_pnt,core_area_um2,284324
 kagera_pnt,die_area_um2,285353
 kagera_pnt,excepted_endpoints,348
 kagera_pnt,exceptions,18
-kagera_pnt,hold_slack_ns,0.009249
+kagera_pnt,hold_slack_ns,0.009489
 kagera_pnt,max_delays_ns,10.8888
 kagera_pnt,period_ns,0.8888
-kagera_pnt,power_mw,774.278
-kagera_pnt,setup_slack_ns,-0.176354
+kagera_pnt,power_mw,774.284
+kagera_pnt,setup_slack_ns,-0.176682
 kagera_pnt,synth_cells,8721
 kagera_pnt,timed_endpoints,14984
-kagera_pnt,wire_length_um,743502
+kagera_pnt,wire_length_um,743572
 pnt_partition,bench_burst_cycles,512
 pnt_partition,bench_latency_cycles,11
 pnt_partition,bench_traffic_end_ns,4100

@@ -10,30 +10,29 @@ It is built as two levels: the top `kagera_pnt` with the spine logic, and
 eight copies of the hardened partition `pnt_partition` (four sample pipes and
 eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 
-![Routed top, run release-12](runs/pictures/kagera_pnt_release-12.png)
+![Routed top, run release-13](runs/pictures/kagera_pnt_release-13.png)
 
 **Status: the partition that the committed flow builds from an empty
 build folder is signed off (run release-10 at b218902: `SIGNOFF PASS
 pnt_partition`, 27 checks); the top built on it by the current flow
-(release-12) is not signed off: it routes clean and its flat timing across
-both levels is met everywhere but on the scan ports, but its sign-off
-misses setup by up to 8.4 ps at SS on 25 partition pins, timed on the
-partition's views, besides the pending rows (the scan ports' func budget,
-and the drop analysis as a `tool:` row).**
-The partition's views now take their late arcs at 100 ps of pin slew, limit
+(release-13) is not signed off, but its sign-off (signoff-top-13) is open
+only on its two pending rows: the scan ports' func budget, a limit that
+misstates the requirements, and the drop analysis, a `tool:` row.
+Every other endpoint of the top meets setup on the partition's views
+(+5.4 ps worst at SS) and hold (+9.5 ps at FF), it routes clean, and 27
+of the sign-off's checks pass.**
+The top's new resize stage extracts the eco's route and repairs setup on
+it (run record "Setup sizing on the eco's route"): the eco had repaired
+against the parasitics from before its own reroute, which lengthened nets
+beside its new cells and left 25 partition pins up to 8.4 ps short in
+release-12.
+The partition's views take their late arcs at 100 ps of pin slew, limit
 each data pin to it, and carry the block's derates in their setup and hold
 arcs, which OpenROAD's model writer had left out (run record "Views at the
-top's slew and the block's derates"): release-10's views had read the
-spine's state data into partitions 3 and 4 42.2 ps better than flat timing
-did; on the new views the top reads those paths at -8.4 ps where flat
-timing reads +9.8 ps, so the views now err on the safe side.
-Flat timing without the scan ports is met at SS (+3.9 ps worst, flat-12),
-and the clock figures meet their caps flat: insertion 504.5 ps against 595,
-skew 90.7 ps against 100, tap spread 5.1 ps against 15.
-The top's clock tree stage now moves a far clock load to a nearer leaf net
-before it buffers one, and the eco moves new cells that repair put below
-the core onto it before legalizing; without those, a flop was clocked 46 ps
-late (release-11) and the eco's route stalled at some 7,300 violations.
+top's slew and the block's derates"), so they err on the safe side: flat
+timing without the scan ports is met at SS with +16.6 ps (flat-13).
+The clock figures meet their caps flat: insertion 504.1 ps against 595,
+skew 90.7 ps against 100, tap spread 5.1 ps against 15 (flat-13).
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
@@ -135,6 +134,13 @@ has their records.
   release-12's top (run record "Views at the top's slew and the block's
   derates"); release-12b: the eco and later stages again at b6af877 on
   release-12's route.
+- release-13: `make kagera_pnt` in a fresh clone holding release-12's
+  build, its eco, resize, final and GDS stages at 3fb3f50 and the resize
+  and later stages again at bc124c5; signoff-top-13: `signoff run
+  signoff/kagera_pnt.toml --record -j 8` on it, with release-10's
+  partition sign-off report in the tree; flat-13: the project's own
+  scripts on release-10's partition and release-13's top (run record
+  "Setup sizing on the eco's route").
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
@@ -152,23 +158,23 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | hold at SS and FF, partition | met | met, +7.8 ps at FF (eco-f49e549: +2.5 ps; eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-release-10, signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320) | signoff-part-release-10, signoff-part-eco-7aaf260 |
 | router violations, partition, clean make | none | release-10: none after detailed routing (14 passes), after each of the eco's two rounds and in the sign-off's drc; release-9: 2 after the eco, 2 after the cleanup's rounds; release-8: 6 (keep-outs on M4 and M2); release-6: 2 after routing, 4 after the cleanup | release-10, signoff-part-release-10, release-9, release-8, release-6 |
-| clk_core setup at SS, top | WNS 0 | release-12: -8.4 ps on the partition views (25 pins of partitions 3 and 4, `sta_wdata[4]` worst; the views take every data pin at 100 ps of slew, and flat timing meets these paths, +9.8 ps), besides the scan ports, which miss by up to 176.4 ps in func (a limit that misstates the requirements); release-10: +0.4 ps on views that were 42.2 ps optimistic | signoff-top-12, release-12, flat-12, release-10 |
-| hold at SS and FF, top | met | release-12: +9.2 ps at FF in the flow's report and in the sign-off; release-10: +8.7 ps; top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`) | release-12, signoff-top-12, release-10, signoff-top-9 |
-| router violations, top | none | release-12: 1 after detailed routing (an M2 wire 13 nm from partition 5's edge at the foot of the spine), none after the eco (14 passes); release-10: 2 after detailed routing, none after the eco; top-full-5 12 | release-12, release-10, top-full-5 |
-| slew, capacitance, clock slew and port register skew, top | met | met, with the partition views' 100 ps limit on every data pin (signoff-top-12); before the eco of 9b81094, nine clk_cfg clock pins read 116 ps of slew at TT against 60 | signoff-top-12, signoff-top-10 |
-| flat timing, both levels, SS, TT, FF, func and shift | met | flat-12: func setup at SS -163.3 ps and at TT -19.8 ps, on the scan ports alone; without them func at SS +3.9 ps (state data into partition 3 +9.8 ps); func at FF met (setup +54.3 ps, hold +7.5 ps); shift met at SS, TT and FF; flat-10: -42.2 ps without the scan ports, on the state data into partitions 3 and 4 | flat-12, flat-10 |
-| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run (flat-12: +24.4 ps and +35.1 ps at FF, +126.8 ps and +50.5 ps at SS) | flat-12, flat-10 |
-| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 504.5 ps (510.6 ps in flat-10, 604.7 ps with LVT clock buffers in flat-5) | flat-12, flat-10, flat-5 |
-| skew over every flop and SRAM, flat | at most 100 ps | 90.7 ps (413.8 to 504.5 ps; 88.5 ps in flat-10, 109.8 ps in flat-5) | flat-12, flat-10, flat-5 |
-| H-tree tap spread, extracted | at most 15 ps | 5.1 ps flat (4.9 ps in the top's own report; 3.4 ps in flat-10, 11.8 ps in flat-6) | flat-12, release-12, flat-10, flat-6 |
-| clock port to partition tap, before derate | budget 260 ps | 199.6 ps (205.3 ps in flat-10, 258.0 ps with LVT buffers in flat-4) | flat-12, flat-10 |
-| partition tap to any flop or SRAM, before derate | budget 280 ps | 280.2 to 280.9 ps (295.1 ps in flat-6); the total meets the cap | flat-12, flat-6 |
-| hold buffer area | at most 10% of cell area | partition 6.8%, top 9.1% (flat-10: top 8.4%; 9.96% in eco-f49e549, 11.4% in release-4 and release-5) | flat-12, flat-10 |
-| SLVT share of cells | at most 25% | 13.7% partition, 15.8% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | flat-12, flat-5 |
-| static IR drop | 1% partition, 2% top | partition 0.40% VDD, 0.50% VSS (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.91% and 0.86% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.1% and 4.4% at the partitions, retried with version 1.6d: a `tool:` row) | signoff-part-release-10, flat-12, signoff-top-12, ir-retry-11 |
-| DRC and LVS | no error beyond a stock block's | partition passed (release-10, on the 62 of 308 windows that the sign-off draws); top passed (on 576 of 2,880 windows), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-release-10, signoff-top-12 |
-| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-12, flat-10 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on release-10, the committed flow's clean build (and on eco-f49e549 before); top OPEN on release-12 (27 passed; slack and ir open on the pending list, ir as a `tool:` row, and slack also on 25 partition pins by up to 8.4 ps, which the pending reason does not cover; hold slack +9.2 ps, levels passed on the partition's PASS) | signoff-part-release-10, signoff-top-12 |
+| clk_core setup at SS, top | WNS 0 | release-13: +5.4 ps on the partition views (`sta_wdata[38]` of partition 3), besides the scan ports, which miss by up to 176.7 ps in func (a limit that misstates the requirements); release-12: -8.4 ps on 25 pins of partitions 3 and 4, which the eco's reroute had left short; release-10: +0.4 ps on views that were 42.2 ps optimistic | signoff-top-13, release-13, signoff-top-12, release-10 |
+| hold at SS and FF, top | met | release-13: +9.5 ps at FF in the flow's report and in the sign-off; release-12: +9.2 ps; top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`) | release-13, signoff-top-13, release-12, signoff-top-9 |
+| router violations, top | none | release-13: none after the eco (ten passes) and after the resize stage (two passes); release-12: 1 after detailed routing (an M2 wire 13 nm from partition 5's edge at the foot of the spine), none after the eco; release-10: 2 after detailed routing, none after the eco; top-full-5 12 | release-13, release-12, release-10, top-full-5 |
+| slew, capacitance, clock slew and port register skew, top | met | met, with the partition views' 100 ps limit on every data pin (signoff-top-13, signoff-top-12); before the eco of 9b81094, nine clk_cfg clock pins read 116 ps of slew at TT against 60 | signoff-top-13, signoff-top-10 |
+| flat timing, both levels, SS, TT, FF, func and shift | met | flat-13: func setup at SS -161.8 ps and at TT -19.4 ps, on the scan ports alone; without them func at SS +16.6 ps (flat-12: +3.9 ps); func at FF met (setup +54.4 ps, hold +7.5 ps); shift met at SS, TT and FF; flat-10: -42.2 ps without the scan ports, on the state data into partitions 3 and 4 | flat-13, flat-12, flat-10 |
+| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run (flat-13: +24.4 ps and +35.1 ps at FF, +126.8 ps and +50.5 ps at SS) | flat-13, flat-10 |
+| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 504.1 ps (504.5 ps in flat-12, 604.7 ps with LVT clock buffers in flat-5) | flat-13, flat-12, flat-5 |
+| skew over every flop and SRAM, flat | at most 100 ps | 90.7 ps (413.4 to 504.1 ps; 88.5 ps in flat-10, 109.8 ps in flat-5) | flat-13, flat-10, flat-5 |
+| H-tree tap spread, extracted | at most 15 ps | 5.1 ps flat (4.9 ps in the top's own report; 3.4 ps in flat-10, 11.8 ps in flat-6) | flat-13, release-13, flat-10, flat-6 |
+| clock port to partition tap, before derate | budget 260 ps | 199.2 ps (205.3 ps in flat-10, 258.0 ps with LVT buffers in flat-4) | flat-13, flat-10 |
+| partition tap to any flop or SRAM, before derate | budget 280 ps | 280.2 to 280.9 ps (295.1 ps in flat-6); the total meets the cap | flat-13, flat-6 |
+| hold buffer area | at most 10% of cell area | partition 6.8%, top 9.1% (flat-10: top 8.4%; 9.96% in eco-f49e549, 11.4% in release-4 and release-5) | flat-13, flat-10 |
+| SLVT share of cells | at most 25% | 13.7% partition, 16.6% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | flat-13, flat-5 |
+| static IR drop | 1% partition, 2% top | partition 0.40% VDD, 0.50% VSS (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.91% and 0.86% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.1% and 4.4% at the partitions, retried with version 1.6d in signoff-top-13: a `tool:` row) | signoff-part-release-10, flat-13, signoff-top-13 |
+| DRC and LVS | no error beyond a stock block's | partition passed (release-10, on the 62 of 308 windows that the sign-off draws); top passed (on 576 of 2,880 windows), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-release-10, signoff-top-13 |
+| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-13, flat-10 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on release-10, the committed flow's clean build (and on eco-f49e549 before); top OPEN on release-13 (27 passed; open only on its pending rows: slack on the scan ports and ir as a `tool:` row; hold slack +9.5 ps, levels passed on the partition's PASS) | signoff-part-release-10, signoff-top-13 |
 
 The misses stand in [signoff/pending](signoff/pending), a row each with its
 figure: the sign-off's under their check's key, and the project's own
@@ -198,26 +204,29 @@ Closed:
   `signoff run` passes all its 27 checks (signoff-part-release-10, as
   eco-f49e549's build did before);
 - the top as the current flow builds it on release-10's partition
-  (release-12, with the eco of 9406ebd): the scripted H-tree
-  (`flow/kagera_pnt/htree.tcl`), spine trees by stretch with far clock
-  loads moved to a nearer leaf net, repeated spine nets, scan, repairs at
-  global route with margins, routing on M1 to M7 with no overflow, a
-  repair on the extracted route that also buffers far clock leaves and
-  routes any leftover violations again (`flow/kagera_pnt/eco.tcl`), the M8
-  and M9 mesh on bumps at a 30 um pitch, and GDS with the partitions
-  merged; no router violation after the eco, hold met at SS and FF
-  (+9.2 ps); the sign-off's clocks, electrical, routing, DRC, LVS and
-  levels checks pass (signoff-top-12); flat timing is met everywhere but
-  on the scan ports, and the clock figures meet their caps flat: insertion
-  504.5 ps against 595, skew 90.7 ps against 100, tap spread 5.1 ps
-  against 15 (flat-12);
+  (release-13, with the eco of 3fb3f50 and the resize stage of bc124c5):
+  the scripted H-tree (`flow/kagera_pnt/htree.tcl`), spine trees by
+  stretch with far clock loads moved to a nearer leaf net, repeated spine
+  nets, scan, repairs at global route with margins, routing on M1 to M7
+  with no overflow, a repair on the extracted route that also buffers far
+  clock leaves and routes any leftover violations again
+  (`flow/kagera_pnt/eco.tcl`), a setup repair on the extraction of the
+  eco's own route (`flow/kagera_pnt/resize.tcl`), the M8 and M9 mesh on
+  bumps at a 30 um pitch, and GDS with the partitions merged; no router
+  violation after the eco and the resize stage; setup met at SS on every
+  endpoint but the scan ports (+5.4 ps), hold met at SS and FF (+9.5 ps);
+  the sign-off's clocks, electrical, parasitics, routing, DRC, LVS and
+  levels checks pass and only its two pending rows stay open
+  (signoff-top-13); flat timing is met everywhere but on the scan ports,
+  and the clock figures meet their caps flat: insertion 504.1 ps against
+  595, skew 90.7 ps against 100, tap spread 5.1 ps against 15 (flat-13);
 - the partition's timing views: one corner a session, the late arcs at
   100 ps of input slew with that slew as each data pin's limit, and every
   setup and hold arc raised to the block's derated figure
   (`flow/scripts/model_arcs.tcl`);
 - the top's static drop with the partitions' current drawn along their
   supply straps: 0.35% on VDD and 0.34% on VSS at the partitions and at most
-  0.91% at the top's own cells, against 2% (flat-12), standing in for the
+  0.91% at the top's own cells, against 2% (flat-13), standing in for the
   sign-off's ir item, which is a `tool:` row;
 - the project's own scripts run by `make signoff`: flat timing across both
   levels at SS, TT and FF in both modes with spine-to-partition hold, clock
@@ -235,51 +244,39 @@ Open:
 
 - the func-mode budget of the scan ports: the locked limits time them at 40%
   of the 888.8 ps core period, which leaves the far partitions' chain links
-  too little time (`scan_in[13]` -176.4 ps, `scan_out[12]` -92.7 ps at SS
-  in signoff-top-12; `scan_out[13]` -239.6 ps in top-full-4), while the
+  too little time (`scan_in[13]` -176.7 ps, `scan_out[12]` -92.3 ps at SS
+  in signoff-top-13; `scan_out[13]` -239.6 ps in top-full-4), while the
   requirements shift scan at 100 MHz; listed under `kagera_pnt:slack` in
-  signoff/pending; flat timing too misses only on these ports (flat-12:
-  -163.3 ps at SS, -19.8 ps at TT; `flat_timing` in signoff/pending);
-- the top's sign-off slack on 25 pins of partitions 3 and 4 (`sta_wdata`
-  and `par_k2`): setup misses by up to 8.4 ps at SS on the partition
-  views (signoff-top-12), which take every data pin at 100 ps of slew,
-  while the top brings 47.2 ps to the worst one and flat timing meets the
-  path with +9.8 ps (flat-12); the pending row of the slack check says so,
-  but its reason (the scan ports) does not cover these pins; the eco's
-  sizing pass, which the scan ports' paths had stalled, met them all on
-  release-12's final database once those ports were left out (20 cells
-  resized, +0.3 ps, in a session of its own); commit b6af877 makes the
-  eco leave the scan ports out of its setup repairs, and release-12's eco
-  run again with it (release-12b) met the pins on the eco's own
-  extraction, but the final extraction after the eco's reroute read
-  -8.4 ps again: the eco repairs against the route's parasitics from
-  before its own reroute; a second round on the final database's
-  parasitics is the next step, and release-12b was not signed off;
+  signoff/pending; flat timing too misses only on these ports (flat-13:
+  -161.8 ps at SS, -19.4 ps at TT; `flat_timing` in signoff/pending);
 - the top's static IR drop in the sign-off (`kagera_pnt:ir`, a `tool:`
   row): its analysis draws each partition's current at one point of each
   0.12 um M5 supply strap, at the partition's mid-height, and reads 4.1% on
   VDD and 4.4% on VSS at the partitions against 2% (signoff-top-10, retried
   with version 1.6d and the partition's own sign-off report in the tree,
-  and again in ir-retry-11 and signoff-top-12; 4.0% and 4.3% in
-  signoff-top-8); with the straps cut into 1.08 um pieces, so that the
-  current is drawn along them as the partition draws it, the project's
-  check reads 0.35% and 0.34% (flat-12; run record "Top IR drop at the
+  and again in ir-retry-11, signoff-top-12 and signoff-top-13; 4.0% and
+  4.3% in signoff-top-8); with the straps cut into 1.08 um pieces, so that
+  the current is drawn along them as the partition draws it, the project's
+  check reads 0.35% and 0.34% (flat-13; run record "Top IR drop at the
   partitions"); `scripts/ir_drop.tcl` stands in for the sign-off's
   item, and `make signoff` fails if it reads over 2%;
 - the partition's tap to its latest flop takes 280.2 to 280.9 ps before
-  derate against its planned share of 280 ps (flat-12), which the top's
-  port to tap (199.6 ps against 260) more than makes up: the insertion cap
+  derate against its planned share of 280 ps (flat-13), which the top's
+  port to tap (199.2 ps against 260) more than makes up: the insertion cap
   is met;
 - `join_bands` (`flow/kagera_pnt/bands.tcl`) tests a cell's fence by its
   origin, so a buffer that repair puts at an input port, below the core,
   stays out of the bottom band's fence and is legalized above it; the eco
   now moves such cells onto the core first (9406ebd), but the clock tree
   stage's last legalization still moved 4,999 um of cells, up to 87.8 um
-  (release-12), whether for this reason was not examined; the file is an
+  (release-12); in its log that legalization follows a hold repair of
+  2,877 buffers whose worst endpoint at each logged step was a
+  `u_input/smp_data` flop, which the `in_data` ports feed, so the same
+  cause is likely, but the moved cells were not listed; the file is an
   input of every stage from the chains on;
 - the top's eco inserted 288 hold buffers for 277 endpoints under its
-  10 ps margin at FF, most on `in_data` nets (release-12); hold buffers are
-  9.1% of the top's cell area against the 10% cap;
+  10 ps margin at FF, most on `in_data` nets (release-12 and release-13);
+  hold buffers are 9.1% of the top's cell area against the 10% cap;
 - the partition views' 100 ps limit on each data pin made the top's
   placement buffer the spine more (18,258 spine cells in release-11
   against 17,515 in release-10); a lower limit would make the views less
@@ -288,8 +285,9 @@ Open:
   partition's stages from detailed route to GDS last ran in release-10
   (b218902), the earlier ones in release-9's build, whose inputs matched,
   and its views stage again in release-11; the top's from its floorplan to
-  the H-tree in release-11 and from its clock tree on in release-12, each
-  in a fresh clone holding the build before it; `make signoff` fails as it
+  the H-tree in release-11, from its clock tree to its detailed route in
+  release-12, and its eco and later stages in release-13, each in a fresh
+  clone holding the build before it; `make signoff` fails as it
   should on the flat timing of the scan ports;
 - the partition's cleanup stage, which sizes up the driver of a net over
   its slew limit and routes its nets again, failed on release-8b's eco
@@ -329,12 +327,13 @@ Open:
   buffers (the detailed router then routes them clean);
 - the input port buffer that the sign-off asks for is added by the top's eco
   stage, on the routed block, rather than before placement;
-- repeated code: the two levels' eco stages share the same steps (snapshot,
-  locked legalization, wire removal, extraction in a child session, the
-  router's retry on a pin without access point, which
-  `flow/scripts/eco_route.tcl` now holds for the top's eco and the
-  partition's cleanup stage while the partition's eco still repeats it)
-  without a common procedure, the partition's cleanup stage repeats the
+- repeated code: the top's eco and resize stages take their steps from
+  `flow/kagera_pnt/eco_steps.tcl` (opening, extraction in a child
+  session, snapshot, locked legalization, reroute, detailed route and
+  cleanup), but the partition's eco still repeats the snapshot, the
+  locked legalization, the wire removal and the extraction without a
+  common procedure (`flow/scripts/eco_route.tcl` holds the router's retry
+  on a pin without access point for both levels), the partition's cleanup stage repeats the
   loop of the top's eco cleanup (`flow/kagera_pnt/eco_cleanup.tcl`), every
   stage script opens with the same few lines, the partition's route and eco
   stages repeat the fill and final-file steps that
