@@ -2,9 +2,28 @@
 
 # Clock, scan and repair buffers join no group, and legalization pushes them
 # out of the fences. Each one that lands in a band joins that band's group
-# before it is legalized.
+# before it is legalized. Repair puts a buffer on an input port's net at
+# the port, below the core's lowest row, and so outside the bottom band by
+# its origin: the clock tree stage's hold repair left 178 such buffers, 148
+# of them on in_data nets, and the legalizer took them up to 87.8 um away
+# to the foot of the spine (release-12, 4,999 um in all), as the eco's did
+# with 288 before its route stalled. So every movable cell outside the core
+# first moves onto its edge. Returns the cells moved so and the cells that
+# joined a band.
 proc join_bands {} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$box getDX])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
   set joined 0
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
@@ -18,7 +37,7 @@ proc join_bands {} {
       }
     }
   }
-  return $joined
+  return [list $moved $joined]
 }
 
 # Repair strings buffers along the straight line between a partition pin and

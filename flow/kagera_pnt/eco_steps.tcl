@@ -102,27 +102,12 @@ proc eco_legalize {block placed_before} {
       lappend locked $inst
     }
   }
-  # Repair puts a buffer on an input port's net at the port, below the
-  # core's lowest row and so outside the bottom band's fence, which
-  # join_bands tests by the cell's origin. The legalizer then took 288 such
-  # hold buffers on in_data nets to the foot of the spine, up to 120 um
-  # from their pins, and the eco's detailed route of release-12 stalled at
-  # some 7,300 violations. New and resized cells outside the core move onto
-  # its edge first.
-  set core [$block getCoreArea]
+  # join_bands (flow/kagera_pnt/bands.tcl) first moves the new cells that
+  # repair put below the core onto its edge.
   set onto_core 0
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$box getDX])}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
-    if {$x != [$box xMin] || $y != [$box yMin]} {
-      $inst setLocation $x $y
-      incr onto_core
-    }
-  }
   if {[llength $changed]} {
     into_spine
-    join_bands
+    set onto_core [lindex [join_bands] 0]
     detailed_placement -max_displacement $legalizer_displacement
   }
   foreach inst $locked { $inst setPlacementStatus PLACED }
