@@ -10,29 +10,33 @@ It is built as two levels: the top `kagera_pnt` with the spine logic, and
 eight copies of the hardened partition `pnt_partition` (four sample pipes and
 eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
 
-![Routed top, run release-13](runs/pictures/kagera_pnt_release-13.png)
+![Routed top, run release-14](runs/pictures/kagera_pnt_release-14.png)
 
 **Status: the partition that the committed flow builds from an empty
 build folder is signed off (run release-10 at b218902: `SIGNOFF PASS
 pnt_partition`, 27 checks); the top built on it by the current flow
-(release-13) is not signed off, but its sign-off (signoff-top-13) is open
+(release-14) is not signed off, but its sign-off (signoff-top-14) is open
 only on its two pending rows: the scan ports' func budget, a limit that
 misstates the requirements, and the drop analysis, a `tool:` row.
 Every other endpoint of the top meets setup on the partition's views
-(+5.4 ps worst at SS) and hold (+9.5 ps at FF), it routes clean, and 27
+(+5.2 ps worst at SS) and hold (+10.1 ps at FF), it routes clean, and 27
 of the sign-off's checks pass.**
-The top's new resize stage extracts the eco's route and repairs setup on
-it (run record "Setup sizing on the eco's route"): the eco had repaired
+The top's resize stage extracts the eco's route and repairs setup on it
+(run record "Setup sizing on the eco's route"): the eco had repaired
 against the parasitics from before its own reroute, which lengthened nets
 beside its new cells and left 25 partition pins up to 8.4 ps short in
 release-12.
+Every legalization of the top now first moves cells that repair put below
+the core onto it, so the clock tree stage's hold buffers at the `in_data`
+ports stay in the bottom band instead of going up to 87.8 um away (run
+record "Clock tree hold buffers kept in the bottom band").
 The partition's views take their late arcs at 100 ps of pin slew, limit
 each data pin to it, and carry the block's derates in their setup and hold
 arcs, which OpenROAD's model writer had left out (run record "Views at the
 top's slew and the block's derates"), so they err on the safe side: flat
-timing without the scan ports is met at SS with +16.6 ps (flat-13).
-The clock figures meet their caps flat: insertion 504.1 ps against 595,
-skew 90.7 ps against 100, tap spread 5.1 ps against 15 (flat-13).
+timing without the scan ports is met at SS with +17.3 ps (flat-14).
+The clock figures meet their caps flat: insertion 503.7 ps against 595,
+skew 89.7 ps against 100, tap spread 4.2 ps against 15 (flat-14).
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
@@ -140,7 +144,13 @@ has their records.
   signoff/kagera_pnt.toml --record -j 8` on it, with release-10's
   partition sign-off report in the tree; flat-13: the project's own
   scripts on release-10's partition and release-13's top (run record
-  "Setup sizing on the eco's route").
+  "Setup sizing on the eco's route"); ci-9ab965b: `.ci/run` from a fresh
+  clone at 9ab965b, passed.
+- release-14: `make kagera_pnt` at accfd14 in a fresh clone holding
+  release-13's build, from the chains stage on; signoff-top-14 and
+  flat-14: the sign-off and the project's own scripts on it, as for
+  release-13 (run record "Clock tree hold buffers kept in the bottom
+  band").
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
@@ -158,23 +168,23 @@ Every SRAM figure rests on a typical-only model and is an estimate.
 | hold at SS and FF, partition | met | met, +7.8 ps at FF (eco-f49e549: +2.5 ps; eco-7aaf260: -4.0 ps at FF on 22 input endpoints) | signoff-part-release-10, signoff-part-f49e549, signoff-part-eco-7aaf260 |
 | slew, capacitance and clock slew, partition | met | met at SS, TT and FF (eco-7aaf260: two pins of one net at 397 and 392 ps against 320) | signoff-part-release-10, signoff-part-eco-7aaf260 |
 | router violations, partition, clean make | none | release-10: none after detailed routing (14 passes), after each of the eco's two rounds and in the sign-off's drc; release-9: 2 after the eco, 2 after the cleanup's rounds; release-8: 6 (keep-outs on M4 and M2); release-6: 2 after routing, 4 after the cleanup | release-10, signoff-part-release-10, release-9, release-8, release-6 |
-| clk_core setup at SS, top | WNS 0 | release-13: +5.4 ps on the partition views (`sta_wdata[38]` of partition 3), besides the scan ports, which miss by up to 176.7 ps in func (a limit that misstates the requirements); release-12: -8.4 ps on 25 pins of partitions 3 and 4, which the eco's reroute had left short; release-10: +0.4 ps on views that were 42.2 ps optimistic | signoff-top-13, release-13, signoff-top-12, release-10 |
-| hold at SS and FF, top | met | release-13: +9.5 ps at FF in the flow's report and in the sign-off; release-12: +9.2 ps; top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`) | release-13, signoff-top-13, release-12, signoff-top-9 |
-| router violations, top | none | release-13: none after the eco (ten passes) and after the resize stage (two passes); release-12: 1 after detailed routing (an M2 wire 13 nm from partition 5's edge at the foot of the spine), none after the eco; release-10: 2 after detailed routing, none after the eco; top-full-5 12 | release-13, release-12, release-10, top-full-5 |
-| slew, capacitance, clock slew and port register skew, top | met | met, with the partition views' 100 ps limit on every data pin (signoff-top-13, signoff-top-12); before the eco of 9b81094, nine clk_cfg clock pins read 116 ps of slew at TT against 60 | signoff-top-13, signoff-top-10 |
-| flat timing, both levels, SS, TT, FF, func and shift | met | flat-13: func setup at SS -161.8 ps and at TT -19.4 ps, on the scan ports alone; without them func at SS +16.6 ps (flat-12: +3.9 ps); func at FF met (setup +54.4 ps, hold +7.5 ps); shift met at SS, TT and FF; flat-10: -42.2 ps without the scan ports, on the state data into partitions 3 and 4 | flat-13, flat-12, flat-10 |
-| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run (flat-13: +24.4 ps and +35.1 ps at FF, +126.8 ps and +50.5 ps at SS) | flat-13, flat-10 |
-| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 504.1 ps (504.5 ps in flat-12, 604.7 ps with LVT clock buffers in flat-5) | flat-13, flat-12, flat-5 |
-| skew over every flop and SRAM, flat | at most 100 ps | 90.7 ps (413.4 to 504.1 ps; 88.5 ps in flat-10, 109.8 ps in flat-5) | flat-13, flat-10, flat-5 |
-| H-tree tap spread, extracted | at most 15 ps | 5.1 ps flat (4.9 ps in the top's own report; 3.4 ps in flat-10, 11.8 ps in flat-6) | flat-13, release-13, flat-10, flat-6 |
-| clock port to partition tap, before derate | budget 260 ps | 199.2 ps (205.3 ps in flat-10, 258.0 ps with LVT buffers in flat-4) | flat-13, flat-10 |
-| partition tap to any flop or SRAM, before derate | budget 280 ps | 280.2 to 280.9 ps (295.1 ps in flat-6); the total meets the cap | flat-13, flat-6 |
-| hold buffer area | at most 10% of cell area | partition 6.8%, top 9.1% (flat-10: top 8.4%; 9.96% in eco-f49e549, 11.4% in release-4 and release-5) | flat-13, flat-10 |
-| SLVT share of cells | at most 25% | 13.7% partition, 16.6% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | flat-13, flat-5 |
-| static IR drop | 1% partition, 2% top | partition 0.40% VDD, 0.50% VSS (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.91% and 0.86% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.1% and 4.4% at the partitions, retried with version 1.6d in signoff-top-13: a `tool:` row) | signoff-part-release-10, flat-13, signoff-top-13 |
-| DRC and LVS | no error beyond a stock block's | partition passed (release-10, on the 62 of 308 windows that the sign-off draws); top passed (on 576 of 2,880 windows), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-release-10, signoff-top-13 |
-| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-13, flat-10 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on release-10, the committed flow's clean build (and on eco-f49e549 before); top OPEN on release-13 (27 passed; open only on its pending rows: slack on the scan ports and ir as a `tool:` row; hold slack +9.5 ps, levels passed on the partition's PASS) | signoff-part-release-10, signoff-top-13 |
+| clk_core setup at SS, top | WNS 0 | release-14: +5.2 ps on the partition views (`sta_wdata[35]` of partition 3; release-13: +5.4 ps), besides the scan ports, which miss by up to 184.0 ps in func (a limit that misstates the requirements); release-12: -8.4 ps on 25 pins of partitions 3 and 4, which the eco's reroute had left short; release-10: +0.4 ps on views that were 42.2 ps optimistic | signoff-top-14, release-14, signoff-top-13, signoff-top-12, release-10 |
+| hold at SS and FF, top | met | release-14: +10.1 ps at FF in the flow's report and in the sign-off; release-13: +9.5 ps; top-8099c87: -1.7 ps at FF in the sign-off on one endpoint (`in_data[325]`) | release-14, signoff-top-14, signoff-top-13, signoff-top-9 |
+| router violations, top | none | release-14: none after detailed routing (nine passes), after the eco (six) and after the resize stage (two); release-13: none after the eco and the resize stage; release-12: 1 after detailed routing (an M2 wire 13 nm from partition 5's edge at the foot of the spine), none after the eco; top-full-5 12 | release-14, release-13, release-12, top-full-5 |
+| slew, capacitance, clock slew and port register skew, top | met | met, with the partition views' 100 ps limit on every data pin (signoff-top-14, signoff-top-13); before the eco of 9b81094, nine clk_cfg clock pins read 116 ps of slew at TT against 60 | signoff-top-14, signoff-top-10 |
+| flat timing, both levels, SS, TT, FF, func and shift | met | flat-14: func setup at SS -169.7 ps and at TT -27.2 ps, on the scan ports alone; without them func at SS +17.3 ps (flat-13: +16.6 ps, flat-12: +3.9 ps); func at FF met (setup +53.3 ps, hold +7.6 ps); shift met at SS, TT and FF; flat-10: -42.2 ps without the scan ports, on the state data into partitions 3 and 4 | flat-14, flat-13, flat-12, flat-10 |
+| spine-to-partition and partition-to-spine hold, flat | met | met in every corner and mode run (flat-14: +24.3 ps and +34.8 ps at FF, +127.0 ps and +49.9 ps at SS) | flat-14, flat-10 |
+| insertion delay, clock port to any flop or SRAM, SS derated | at most 595 ps | 503.7 ps (504.1 ps in flat-13, 604.7 ps with LVT clock buffers in flat-5) | flat-14, flat-13, flat-5 |
+| skew over every flop and SRAM, flat | at most 100 ps | 89.7 ps (414.0 to 503.7 ps; 90.7 ps in flat-13, 109.8 ps in flat-5) | flat-14, flat-13, flat-5 |
+| H-tree tap spread, extracted | at most 15 ps | 4.2 ps flat (4.0 ps in the top's own report; 5.1 ps in flat-13, 11.8 ps in flat-6) | flat-14, release-14, flat-13, flat-6 |
+| clock port to partition tap, before derate | budget 260 ps | 198.9 ps (205.3 ps in flat-10, 258.0 ps with LVT buffers in flat-4) | flat-14, flat-10 |
+| partition tap to any flop or SRAM, before derate | budget 280 ps | 280.2 to 280.8 ps (295.1 ps in flat-6); the total meets the cap | flat-14, flat-6 |
+| hold buffer area | at most 10% of cell area | partition 6.8%, top 9.4% (9.1% in flat-13; 9.96% in eco-f49e549, 11.4% in release-4 and release-5) | flat-14, flat-13 |
+| SLVT share of cells | at most 25% | 13.7% partition, 16.6% top, with SLVT clock buffers (12.3% and 11.9% with LVT) | flat-14, flat-5 |
+| static IR drop | 1% partition, 2% top | partition 0.40% VDD, 0.50% VSS (its own supply pins ideal); top 0.35% VDD and 0.34% VSS at the partitions, 0.89% and 0.84% at its own cells, with each partition's current drawn along its supply straps (the sign-off, which draws it at one point of each strap, reads 4.1% and 4.4% at the partitions, retried with version 1.6d in signoff-top-14: a `tool:` row) | signoff-part-release-10, flat-14, signoff-top-14 |
+| DRC and LVS | no error beyond a stock block's | partition passed (release-10, on the 62 of 308 windows that the sign-off draws); top passed (on 576 of 2,880 windows), LVS passed (LVS traces metal to the cells' pins: the kit has no LVS deck) | signoff-part-release-10, signoff-top-14 |
+| scan shift through every chain | every bit | 18 chains, no wrong bit | flat-14, flat-10 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (27 passed) on release-10, the committed flow's clean build (and on eco-f49e549 before); top OPEN on release-14 (27 passed; open only on its pending rows: slack on the scan ports and ir as a `tool:` row; hold slack +10.1 ps, levels passed on the partition's PASS), as on release-13 | signoff-part-release-10, signoff-top-14, signoff-top-13 |
 
 The misses stand in [signoff/pending](signoff/pending), a row each with its
 figure: the sign-off's under their check's key, and the project's own
@@ -204,29 +214,31 @@ Closed:
   `signoff run` passes all its 27 checks (signoff-part-release-10, as
   eco-f49e549's build did before);
 - the top as the current flow builds it on release-10's partition
-  (release-13, with the eco of 3fb3f50 and the resize stage of bc124c5):
-  the scripted H-tree (`flow/kagera_pnt/htree.tcl`), spine trees by
-  stretch with far clock loads moved to a nearer leaf net, repeated spine
-  nets, scan, repairs at global route with margins, routing on M1 to M7
-  with no overflow, a repair on the extracted route that also buffers far
-  clock leaves and routes any leftover violations again
-  (`flow/kagera_pnt/eco.tcl`), a setup repair on the extraction of the
-  eco's own route (`flow/kagera_pnt/resize.tcl`), the M8 and M9 mesh on
-  bumps at a 30 um pitch, and GDS with the partitions merged; no router
-  violation after the eco and the resize stage; setup met at SS on every
-  endpoint but the scan ports (+5.4 ps), hold met at SS and FF (+9.5 ps);
-  the sign-off's clocks, electrical, parasitics, routing, DRC, LVS and
-  levels checks pass and only its two pending rows stay open
-  (signoff-top-13); flat timing is met everywhere but on the scan ports,
-  and the clock figures meet their caps flat: insertion 504.1 ps against
-  595, skew 90.7 ps against 100, tap spread 5.1 ps against 15 (flat-13);
+  (release-14, at accfd14 from the chains stage on): the scripted H-tree
+  (`flow/kagera_pnt/htree.tcl`), spine trees by stretch with far clock
+  loads moved to a nearer leaf net, repeated spine nets, scan, repairs at
+  global route with margins, every legalization with the cells that repair
+  put below the core moved onto it first (`flow/kagera_pnt/bands.tcl`),
+  routing on M1 to M7 with no overflow, a repair on the extracted route
+  that also buffers far clock leaves and routes any leftover violations
+  again (`flow/kagera_pnt/eco.tcl`), a setup repair on the extraction of
+  the eco's own route (`flow/kagera_pnt/resize.tcl`), the M8 and M9 mesh
+  on bumps at a 30 um pitch, and GDS with the partitions merged; no router
+  violation after detailed route, the eco and the resize stage; setup met
+  at SS on every endpoint but the scan ports (+5.2 ps), hold met at SS and
+  FF (+10.1 ps); the sign-off's clocks, electrical, parasitics, routing,
+  DRC, LVS and levels checks pass and only its two pending rows stay open
+  (signoff-top-14, as signoff-top-13 on release-13); flat timing is met
+  everywhere but on the scan ports, and the clock figures meet their caps
+  flat: insertion 503.7 ps against 595, skew 89.7 ps against 100, tap
+  spread 4.2 ps against 15 (flat-14);
 - the partition's timing views: one corner a session, the late arcs at
   100 ps of input slew with that slew as each data pin's limit, and every
   setup and hold arc raised to the block's derated figure
   (`flow/scripts/model_arcs.tcl`);
 - the top's static drop with the partitions' current drawn along their
   supply straps: 0.35% on VDD and 0.34% on VSS at the partitions and at most
-  0.91% at the top's own cells, against 2% (flat-13), standing in for the
+  0.89% at the top's own cells, against 2% (flat-14), standing in for the
   sign-off's ir item, which is a `tool:` row;
 - the project's own scripts run by `make signoff`: flat timing across both
   levels at SS, TT and FF in both modes with spine-to-partition hold, clock
@@ -244,39 +256,31 @@ Open:
 
 - the func-mode budget of the scan ports: the locked limits time them at 40%
   of the 888.8 ps core period, which leaves the far partitions' chain links
-  too little time (`scan_in[13]` -176.7 ps, `scan_out[12]` -92.3 ps at SS
-  in signoff-top-13; `scan_out[13]` -239.6 ps in top-full-4), while the
+  too little time (`scan_in[13]` -184.0 ps, `scan_out[14]` -73.8 ps at SS
+  in signoff-top-14; `scan_out[13]` -239.6 ps in top-full-4), while the
   requirements shift scan at 100 MHz; listed under `kagera_pnt:slack` in
-  signoff/pending; flat timing too misses only on these ports (flat-13:
-  -161.8 ps at SS, -19.4 ps at TT; `flat_timing` in signoff/pending);
+  signoff/pending; flat timing too misses only on these ports (flat-14:
+  -169.7 ps at SS, -27.2 ps at TT; `flat_timing` in signoff/pending);
 - the top's static IR drop in the sign-off (`kagera_pnt:ir`, a `tool:`
   row): its analysis draws each partition's current at one point of each
   0.12 um M5 supply strap, at the partition's mid-height, and reads 4.1% on
   VDD and 4.4% on VSS at the partitions against 2% (signoff-top-10, retried
   with version 1.6d and the partition's own sign-off report in the tree,
-  and again in ir-retry-11, signoff-top-12 and signoff-top-13; 4.0% and
-  4.3% in signoff-top-8); with the straps cut into 1.08 um pieces, so that
+  and again in ir-retry-11, signoff-top-12, signoff-top-13 and
+  signoff-top-14; 4.0% and 4.3% in signoff-top-8); with the straps cut into 1.08 um pieces, so that
   the current is drawn along them as the partition draws it, the project's
-  check reads 0.35% and 0.34% (flat-13; run record "Top IR drop at the
+  check reads 0.35% and 0.34% (flat-14; run record "Top IR drop at the
   partitions"); `scripts/ir_drop.tcl` stands in for the sign-off's
   item, and `make signoff` fails if it reads over 2%;
-- the partition's tap to its latest flop takes 280.2 to 280.9 ps before
-  derate against its planned share of 280 ps (flat-13), which the top's
-  port to tap (199.2 ps against 260) more than makes up: the insertion cap
+- the partition's tap to its latest flop takes 280.2 to 280.8 ps before
+  derate against its planned share of 280 ps (flat-14), which the top's
+  port to tap (198.9 ps against 260) more than makes up: the insertion cap
   is met;
-- `join_bands` (`flow/kagera_pnt/bands.tcl`) tests a cell's fence by its
-  origin, so a buffer that repair puts at an input port, below the core,
-  stays out of the bottom band's fence and is legalized above it; the eco
-  now moves such cells onto the core first (9406ebd), but the clock tree
-  stage's last legalization still moved 4,999 um of cells, up to 87.8 um
-  (release-12); in its log that legalization follows a hold repair of
-  2,877 buffers whose worst endpoint at each logged step was a
-  `u_input/smp_data` flop, which the `in_data` ports feed, so the same
-  cause is likely, but the moved cells were not listed; the file is an
-  input of every stage from the chains on;
-- the top's eco inserted 288 hold buffers for 277 endpoints under its
-  10 ps margin at FF, most on `in_data` nets (release-12 and release-13);
-  hold buffers are 9.1% of the top's cell area against the 10% cap;
+- the top's eco inserted 279 hold buffers under its 10 ps margin at FF,
+  most on `in_data` nets (release-14; 288 in release-12 and release-13);
+  hold buffers are 9.4% of the top's cell area against the 10% cap (9.1%
+  in release-13, before the clock tree stage's hold buffers stayed in the
+  bottom band);
 - the partition views' 100 ps limit on each data pin made the top's
   placement buffer the spine more (18,258 spine cells in release-11
   against 17,515 in release-10); a lower limit would make the views less
@@ -285,9 +289,8 @@ Open:
   partition's stages from detailed route to GDS last ran in release-10
   (b218902), the earlier ones in release-9's build, whose inputs matched,
   and its views stage again in release-11; the top's from its floorplan to
-  the H-tree in release-11, from its clock tree to its detailed route in
-  release-12, and its eco and later stages in release-13, each in a fresh
-  clone holding the build before it; `make signoff` fails as it
+  the placement in release-11 and from its chains on in release-14, in
+  fresh clones holding the build before them; `make signoff` fails as it
   should on the flat timing of the scan ports;
 - the partition's cleanup stage, which sizes up the driver of a net over
   its slew limit and routes its nets again, failed on release-8b's eco
