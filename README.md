@@ -150,7 +150,7 @@ has their records.
   release-13's build, from the chains stage on; signoff-top-14 and
   flat-14: the sign-off and the project's own scripts on it, as for
   release-13 (run record "Clock tree hold buffers kept in the bottom
-  band").
+  band"); ci-48118ad: `.ci/run` from a fresh clone at 48118ad, passed.
 
 Every SRAM figure rests on a typical-only model and is an estimate.
 
@@ -267,9 +267,9 @@ Open:
   VDD and 4.4% on VSS at the partitions against 2% (signoff-top-10, retried
   with version 1.6d and the partition's own sign-off report in the tree,
   and again in ir-retry-11, signoff-top-12, signoff-top-13 and
-  signoff-top-14; 4.0% and 4.3% in signoff-top-8); with the straps cut into 1.08 um pieces, so that
-  the current is drawn along them as the partition draws it, the project's
-  check reads 0.35% and 0.34% (flat-14; run record "Top IR drop at the
+  signoff-top-14; 4.0% and 4.3% in signoff-top-8); with the straps cut
+  into 1.08 um pieces, so that the current is drawn along them as the
+  partition draws it, the project's check reads 0.35% and 0.34% (flat-14; run record "Top IR drop at the
   partitions"); `scripts/ir_drop.tcl` stands in for the sign-off's
   item, and `make signoff` fails if it reads over 2%;
 - the partition's tap to its latest flop takes 280.2 to 280.8 ps before
@@ -336,12 +336,13 @@ Open:
   cleanup), but the partition's eco still repeats the snapshot, the
   locked legalization, the wire removal and the extraction without a
   common procedure (`flow/scripts/eco_route.tcl` holds the router's retry
-  on a pin without access point for both levels), the partition's cleanup stage repeats the
-  loop of the top's eco cleanup (`flow/kagera_pnt/eco_cleanup.tcl`), every
-  stage script opens with the same few lines, the partition's route and eco
-  stages repeat the fill and final-file steps that
-  `flow/scripts/finish.tcl` holds for the top, and the top's scan enable
-  tree repeats the partition's fanout tree procedure.
+  on a pin without access point for both levels); the partition's cleanup
+  stage repeats the loop of the top's cleanup
+  (`flow/kagera_pnt/eco_cleanup.tcl`); every stage script opens with the
+  same few lines (the eco and resize stages with the same eight); the
+  partition's route and eco stages repeat the fill and final-file steps
+  that `flow/scripts/finish.tcl` holds for the top; and the top's scan
+  enable tree repeats the partition's fanout tree procedure.
 
 ## Documents
 
