@@ -1,7 +1,7 @@
 // Kagera-PNT top: spine logic and the eight partitions
 
 module kagera_pnt #(
-  localparam int PIPES = 4
+  localparam int PIPES = 3
 ) (
   input  logic                 clk_core,
   input  logic                 rst_core_n,

@@ -8,7 +8,7 @@
 // mid-frame.
 
 module pnt_input #(
-  parameter int PIPES = 4
+  parameter int PIPES = 3
 ) (
   input  logic                 clk_core,
   input  logic                 core_reset_n,

@@ -7,7 +7,7 @@
 // edge after the pipe's read register.
 
 module pnt_lanes #(
-  parameter int PIPES = 4
+  parameter int PIPES = 3
 ) (
   input  logic                  clk_core,
   input  logic                  rst_core_n,

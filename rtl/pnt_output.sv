@@ -1,7 +1,7 @@
 // Output register, one clock gate per partition's lanes
 
 module pnt_output #(
-  parameter int PIPES = 4
+  parameter int PIPES = 3
 ) (
   input  logic                 clk_core,
   input  logic                 core_reset_n,

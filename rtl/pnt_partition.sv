@@ -1,7 +1,7 @@
 // Hardened partition: boundary registers and PIPES sample pipes
 
 module pnt_partition #(
-  parameter int PIPES = 4
+  parameter int PIPES = 3
 ) (
   input  logic                clk_core,
   input  logic                rst_core_n,

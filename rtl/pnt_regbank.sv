@@ -1,7 +1,7 @@
 // Register map
 
 module pnt_regbank #(
-  parameter int PIPES = 4
+  parameter int PIPES = 3
 ) (
   input  logic             clk_core,
   input  logic             core_reset_n,

@@ -6,7 +6,7 @@
 // counters trail the result stream by two cycles.
 
 module pnt_reject_count #(
-  parameter int PIPES = 4
+  parameter int PIPES = 3
 ) (
   input  logic                clk_core,
   input  logic                core_reset_n,

@@ -8,7 +8,7 @@
 // a write-back of the stream.
 
 module pnt_state_engine #(
-  parameter int PIPES = 4
+  parameter int PIPES = 3
 ) (
   input  logic          clk_core,
   input  logic          core_reset_n,
