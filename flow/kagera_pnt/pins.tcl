@@ -51,15 +51,17 @@ proc bus {name first last} {
 
 # Bottom edge: the clock at the centre, the samples on either side in lane
 # order, and the frame signals beside the clock.
+set in_half [expr {[llength [get_ports {in_data[*]}]] / 2}]
 place_edge_pins {clk_core} $centre 1 0
-place_edge_pins [bus in_data 255 0] [expr {$centre - $clock_gap}] -1 0
-place_edge_pins [concat rst_core_n in_valid [bus in_cell 0 3] in_dark [bus in_data 256 511]] \
+place_edge_pins [bus in_data [expr {$in_half - 1}] 0] [expr {$centre - $clock_gap}] -1 0
+place_edge_pins [concat rst_core_n in_valid [bus in_cell 0 3] in_dark [bus in_data $in_half [expr {2 * $in_half - 1}]]] \
   [expr {$centre + $clock_gap}] 1 0
 
 # top edge: results in lane order
+set out_half [expr {[llength [get_ports {out_data[*]}]] / 2}]
 place_edge_pins {out_valid} $centre 1 $height
-place_edge_pins [bus out_data 287 0] [expr {$centre - $clock_gap}] -1 $height
-place_edge_pins [bus out_data 288 575] [expr {$centre + $clock_gap}] 1 $height
+place_edge_pins [bus out_data [expr {$out_half - 1}] 0] [expr {$centre - $clock_gap}] -1 $height
+place_edge_pins [bus out_data $out_half [expr {2 * $out_half - 1}]] [expr {$centre + $clock_gap}] 1 $height
 
 # The left edge is taken by partitions above the bottom band and below the
 # top band, and their obstructions reach M5, so the left pins sit in the

@@ -41,11 +41,15 @@ set clock_y [expr {$track_offset + round(($height / 2 - $track_offset) / $track_
 place_pin -pin_name clk_core -layer $pin_layer -location "[expr {$pin_length / 2}] $clock_y" \
   -pin_size "$pin_length $pin_width" -force_to_die_boundary
 
-# The lane band's stretch of the edge is filled evenly, inputs first.
+# The lane band's stretch of the edge is filled evenly, inputs first. At
+# three pipes the outline leaves 33.5 um for 419 pins, so pins stand 1.5 to
+# 2 tracks apart, and neighbours may take adjacent tracks.
 set lane_top [ord::dbu_to_microns [lindex [lsort -integer -decreasing [lmap row [$block getRows] {[$row getBBox] yMax}]] 0]]
 set names [concat [dict get $ports input] [dict get $ports output]]
 set step [expr {$lane_top / [llength $names]}]
-if {$step < 2 * $track_pitch} { error "[llength $names] pins do not fit the lane band's [format %.1f $lane_top] um at two tracks a pin" }
+if {$step < $pin_min_tracks * $track_pitch} {
+  error "[llength $names] pins do not fit the lane band's [format %.1f $lane_top] um at $pin_min_tracks tracks a pin"
+}
 if {$clock_y - $clock_clearance < $lane_top} { error "the clock pin stands inside the lane band's stretch of the edge" }
 set index 0
 foreach direction {input output} {

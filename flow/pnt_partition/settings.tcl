@@ -15,26 +15,21 @@ set height_step 2.16
 set core_margin_x 0.216
 set core_margin_y 0.27
 set port_strip_width 10.0
-set lane_band_height 45.0
+# The lane band below the SRAMs holds all of the logic. At three pipes a
+# band of 45 um set the height alone (1.45 : 1 at 48%), so its floor is
+# lowered until the outline follows the utilization and aspect ratio.
+set lane_band_height 34.0
 set channel_width 16.0
 
 # macros
 set macro_halo 1.0
-# routing keep-outs beside each SRAM's pin edge and bottom edge: their
-# width on M4 (wide, at 48 nm, so that other wires keep 72 nm off them)
-# and on M2, the clearance of their openings to a connected pin's track
-# (the technology's 72 nm for wide M4), and how far under the macro the
-# bottom keep-out keeps those openings. At 0.1 um on both layers, the
-# router's violations gathered just below them at pipe 2's corner (run
-# release-7).
-set sram_keepout_width 0.048
+# width of the cleanup's M2 patches beside an SRAM's pin edge
 set sram_keepout_m2_width 0.024
-set sram_keepout_clearance 0.072
-set sram_keepout_corner 0.3
 
 # pins
 set pin_layer M4
 set pin_length 0.192
+set pin_min_tracks 1.5
 set clock_clearance 1.0
 
 # power grid
@@ -51,12 +46,13 @@ set strap_spacing 0.072
 # largest split the first pair between two routing cells at the pin edge,
 # where the port nets leave their pins: with both straps in one cell, five
 # edges there overflowed after the repairs (run release-4).
-# The SRAM columns are now 51.408 um wide, nine pitches of 5.712 um, so
-# that every column meets the straps alike, and the offset centres each
-# pin edge's gap: 2.29 um from either pin edge of a column to the nearest
-# strap.
-set strap_pitch 5.712
-set strap_offset 1.154
+# With three pipes the SRAM columns are 59.184 um wide, nine pitches of
+# 6.576 um, so that every column meets the straps alike, and the offset
+# centres each pin edge's gap: 2.9 um from either pin edge of a column to
+# the nearest strap. Four pipes had columns of 51.408 um and nine pitches
+# of 5.712 um.
+set strap_pitch 6.576
+set strap_offset 3.146
 set strap_pin_clearance 2.0
 
 # scan
