@@ -27,8 +27,10 @@ set_dont_use $dont_use
 # the strip's bottom corner beside the input pins, two cells there were
 # one track short with 20%, and 90 with 15%, which lets the first route
 # fill the corner (run release-7); the spine inputs' hold budget now asks
-# for fewer of those buffers.
-foreach {layer adjustment} {M2 0.20 M3 0.10 M4 0.20 M5 0.10} {
+# for fewer of those buffers. At three pipes the pins stand 1.5 to 2
+# tracks apart instead of 2.3, and with 20% on M4 the first route left 6
+# overflows there, so M4 keeps 15%.
+foreach {layer adjustment} {M2 0.20 M3 0.10 M4 0.15 M5 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
