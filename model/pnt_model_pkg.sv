@@ -1,8 +1,16 @@
 // Reference model of Kagera-PNT at the ports of kagera_pnt, bit-exact and cycle-true
 package pnt_model_pkg;
 
-  localparam int LANES = 32;
+  // tile size
+  localparam int PIPES = 3;
+  localparam int PARTITIONS = 8;
+  localparam int WORDS = 32;
+  localparam int LANES = PARTITIONS * PIPES;
+  localparam int PIXELS = WORDS * LANES;
   localparam int MEMORIES = 2 * LANES;
+  localparam int IN_WIDTH = 16 * LANES;
+  localparam int OUT_WIDTH = 18 * LANES;
+
   localparam int MEMORY_ROWS = 256;
   localparam int RING = 32;
   localparam int HISTORY = 1024;
@@ -35,7 +43,7 @@ package pnt_model_pkg;
   localparam bit [15:0] ADDR_STA_WDATA0 = 16'h0014;
   localparam bit [15:0] ADDR_STA_RDATA0 = 16'h0018;
 
-  localparam bit [31:0] ID_VALUE = 32'h504E5404;
+  localparam bit [31:0] ID_VALUE = {24'h504E54, 8'(PIPES)};
   localparam bit [7:0] K2_RESET = 8'h90;
   localparam bit [11:0] SHIFT_RESET = 12'h444;
   localparam bit [31:0] PIXEL_MASK = 32'h000F03FF;
@@ -136,7 +144,7 @@ package pnt_model_pkg;
   endfunction
 
   function automatic bit [31:0] lfsr_seed(int lane);
-    return 32'd1 << (8 * (lane % 4));
+    return 32'd1 << (8 * (lane % PIPES));
   endfunction
 
   // Row fields
@@ -166,15 +174,17 @@ package pnt_model_pkg;
   endfunction
 
   // Memory and address of a pixel's row
+  // STA_PIXEL holds ten bits, so a pixel beyond the tile gives a word index
+  // past 31; like the address, the bank and row keep its five low bits.
   function automatic int pixel_memory(int pixel);
-    int lane = pixel & 31;
-    int word = pixel >> 5;
-    return 2 * lane + (word & 1);
+    int lane = pixel % LANES;
+    bit [4:0] word = 5'(pixel / LANES);
+    return 2 * lane + int'(word[0]);
   endfunction
 
   function automatic int pixel_address(int pixel, int storage_cell);
-    int word = pixel >> 5;
-    return (storage_cell << 4) | (word >> 1);
+    bit [4:0] word = 5'(pixel / LANES);
+    return int'({4'(storage_cell), word[4:1]});
   endfunction
 
   // One sample against its row
@@ -720,12 +730,12 @@ package pnt_model_pkg;
     function bit frame_starts(bit rst_low, bit valid);
       if (rst_low || in_reset) return 0;
       if (last_cycle + 1 < release_cycle + LEAVE_CYCLES) return 0;
-      return valid && armed && (!prev_valid || prev_word == 31);
+      return valid && armed && (!prev_valid || prev_word == WORDS - 1);
     endfunction
 
     // One cycle of the core. The bench calls it for every cycle, in order,
     // after the cycle has ended.
-    function void step(int c, bit rst_low, bit valid, bit [3:0] in_cell, bit dark, bit [511:0] data);
+    function void step(int c, bit rst_low, bit valid, bit [3:0] in_cell, bit dark, bit [IN_WIDTH-1:0] data);
       while (events.size() > 0 && (events[0].cycle < c || (events[0].kind == EV_OPEN && events[0].cycle == c)))
         next_event(c);
 
@@ -741,7 +751,7 @@ package pnt_model_pkg;
       step_body(c, rst_low, valid, in_cell, dark, data);
     endfunction
 
-    function void step_body(int c, bit rst_low, bit valid, bit [3:0] in_cell, bit dark, bit [511:0] data);
+    function void step_body(int c, bit rst_low, bit valid, bit [3:0] in_cell, bit dark, bit [IN_WIDTH-1:0] data);
       input_stage(c, rst_low, valid, in_cell, dark, data);
       write_entry(c - WRITE_OFFSET);
       engine_slot(c);
@@ -760,7 +770,7 @@ package pnt_model_pkg;
     endfunction
 
     // Stream input
-    function void input_stage(int c, bit rst_low, bit valid, bit [3:0] in_cell, bit dark, bit [511:0] data);
+    function void input_stage(int c, bit rst_low, bit valid, bit [3:0] in_cell, bit dark, bit [IN_WIDTH-1:0] data);
       int s = slot(c);
       int word;
 
@@ -797,7 +807,7 @@ package pnt_model_pkg;
       end
 
       if (!valid) begin
-        if (prev_valid && prev_word != 31) status_set(FRAME_SHORT, c, c + STATUS_SLACK);
+        if (prev_valid && prev_word != WORDS - 1) status_set(FRAME_SHORT, c, c + STATUS_SLACK);
         armed = 1;
         prev_valid = 0;
         gap_length++;
@@ -810,7 +820,7 @@ package pnt_model_pkg;
       end
 
       if (gap_checked && gap_length % 2 == 1) status_set(GAP_ODD, c, c + STATUS_SLACK);
-      word = (!prev_valid || prev_word == 31) ? 0 : prev_word + 1;
+      word = (!prev_valid || prev_word == WORDS - 1) ? 0 : prev_word + 1;
       gap_length = 0;
       gap_checked = 1;
       if (word == 0) begin
@@ -1355,7 +1365,7 @@ package pnt_model_pkg;
     endfunction
 
     // Result check, lane by lane, for the output of cycle c
-    function void check_output(int c, bit out_valid, bit [575:0] out_data);
+    function void check_output(int c, bit out_valid, bit [OUT_WIDTH-1:0] out_data);
       int e = c - LATENCY;
       int s = slot(e);
       int due = 0;

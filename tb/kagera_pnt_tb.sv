@@ -10,9 +10,9 @@ module kagera_pnt_tb;
   logic in_valid = 1'b0;
   logic [3:0] in_cell = '0;
   logic in_dark = 1'b0;
-  logic [511:0] in_data = '0;
+  logic [IN_WIDTH-1:0] in_data = '0;
   logic out_valid;
-  logic [575:0] out_data;
+  logic [OUT_WIDTH-1:0] out_data;
   logic clk_cfg = 1'b0;
   logic rst_cfg_n = 1'b0;
   logic cfg_req = 1'b0;
@@ -194,14 +194,14 @@ module kagera_pnt_tb;
     bit valid;
     bit [3:0] storage;
     bit dark;
-    bit [511:0] data;
+    bit [IN_WIDTH-1:0] data;
     int tag;
   } word_t;
 
   // Frames are built in a class so that the code is elaborated once
   class sample_source;
     word_t words[$];
-    bit [15:0] samples[1024];
+    bit [15:0] samples[PIXELS];
     bit [31:0] state;
 
     function new(bit [31:0] seed);
@@ -220,17 +220,17 @@ module kagera_pnt_tb;
       word_t w = '0;
       w.storage = 4'(next());
       w.dark = next() & 1;
-      for (int i = 0; i < 16; i++) w.data[32*i +: 32] = next();
+      for (int i = 0; i < IN_WIDTH / 32; i++) w.data[32*i +: 32] = next();
       return w;
     endfunction
 
-    function void push_frame(int storage, bit dark, int tag = 0, int count = 32);
+    function void push_frame(int storage, bit dark, int tag = 0, int count = WORDS);
       for (int w = 0; w < count; w++) begin
         word_t word = '0;
         word.valid = 1;
         word.storage = (w == 0) ? 4'(storage) : 4'(next());
         word.dark = (w == 0) ? dark : bit'(next() & 1);
-        for (int lane = 0; lane < LANES; lane++) word.data[16*lane +: 16] = samples[32*w + lane];
+        for (int lane = 0; lane < LANES; lane++) word.data[16*lane +: 16] = samples[LANES*w + lane];
         word.tag = (w == 0) ? tag : 0;
         words.push_back(word);
       end
@@ -254,7 +254,7 @@ module kagera_pnt_tb;
   int figure_count = 0;
 
   // results and inputs, once per core cycle
-  logic [575:0] last_out = '0;
+  logic [OUT_WIDTH-1:0] last_out = '0;
   int results_seen = 0;
   int forks = 0;
   int hold_from = 1 << 30;
@@ -269,7 +269,7 @@ module kagera_pnt_tb;
   function automatic void core_outputs(int c);
     if (c >= trace_from && c <= trace_to)
       $display("trace %0d: rst_core_n %0d in_valid %0d out_valid %0d out_data %h..%h", c, rst_core_n, in_valid, out_valid,
-               out_data[575:560], out_data[15:0]);
+               out_data[OUT_WIDTH-1 -: 16], out_data[15:0]);
     if (c >= 3) begin
       if (!out_valid && have_last_out && out_data != last_out)
         fail("out_data changed while out_valid is low");
@@ -620,6 +620,10 @@ module kagera_pnt_tb;
     return (32'(storage) << 16) | 32'(pixel);
   endfunction
 
+  function automatic int pixel_at(int word, int lane);
+    return LANES * word + lane;
+  endfunction
+
   task automatic fill_rows(row_t row);
     set_wdata(row);
     reg_write(ADDR_STA_CTRL, 32'h2);
@@ -688,7 +692,7 @@ module kagera_pnt_tb;
   endfunction
 
   function automatic void flat_frame(int adc, int gain = 0);
-    for (int x = 0; x < 1024; x++) source.samples[x] = sample(gain, adc + noise());
+    for (int x = 0; x < PIXELS; x++) source.samples[x] = sample(gain, adc + noise());
   endfunction
 
   task automatic prologue(row_t row);
@@ -711,7 +715,7 @@ module kagera_pnt_tb;
   // workload: gapless 16-frame bursts of dark and light frames
   //--------------------------------------------------------------------------
   function automatic void workload_frame(int storage, bit dark);
-    for (int x = 0; x < 1024; x++) begin
+    for (int x = 0; x < PIXELS; x++) begin
       int mean = 990 + ((x * 37 + storage * 11) % 29);
       int gain = (x % 97 == 5) ? 1 : ((x % 89 == 7) ? 2 : 0);
       int adc = mean + noise();
@@ -769,7 +773,7 @@ module kagera_pnt_tb;
   function automatic void gap_pair(int gap, int cell_a, bit dark_a, int cell_b, bit dark_b);
     flat_frame(1008);
     if (dark_a)
-      for (int w = 26; w < 32; w++) source.samples[32*w + 5] = sample(3, 1008);
+      for (int w = WORDS - 6; w < WORDS; w++) source.samples[pixel_at(w, 5)] = sample(3, 1008);
     source.push_frame(cell_a, dark_a);
     source.push_idle(gap);
     flat_frame(1008);
@@ -780,7 +784,8 @@ module kagera_pnt_tb;
   task automatic test_gaps();
     row_t row;
     bit [31:0] status;
-    int pixels[10] = '{0, 191, 69, 192, 992, 103, 135, 44, 76, 0};
+    int pixels[10] = '{pixel_at(0, 0), pixel_at(5, LANES - 1), pixel_at(2, 5), pixel_at(6, 0), pixel_at(WORDS - 1, 0),
+                       pixel_at(3, 7), pixel_at(4, 7), pixel_at(1, 12), pixel_at(2, 12), pixel_at(0, 0)};
     int cells[10] = '{5, 5, 5, 5, 3, 7, 7, 9, 9, 11};
 
     reg_write(ADDR_SHIFT, 32'h222);
@@ -809,7 +814,7 @@ module kagera_pnt_tb;
   // settings: changes between gapless frames and while a frame is in flight
   //--------------------------------------------------------------------------
   function automatic void settings_frame(int frame);
-    for (int x = 0; x < 1024; x++) begin
+    for (int x = 0; x < PIXELS; x++) begin
       int spread = ((x * 7 + frame * 13) % 81) - 40;
       source.samples[x] = sample(x % 3, 1000 + spread + ((frame % 4 == 1) ? 20 : 0));
     end
@@ -819,7 +824,7 @@ module kagera_pnt_tb;
     bit [15:0] targets[8] = '{ADDR_K2, ADDR_SHIFT, ADDR_K2, ADDR_SHIFT, ADDR_K2, ADDR_SHIFT, ADDR_K2, ADDR_SHIFT};
     bit [31:0] values[8] = '{32'h40, 32'h445, 32'hC0, 32'h475, 32'h90, 32'h175, 32'h20, 32'h4F1};
     int offsets[8] = '{-8, -3, 0, 2, 5, 8, 11, -12};
-    int pixels[4] = '{5, 300, 700, 1000};
+    int pixels[4] = '{pixel_at(0, 5), pixel_at(9, 12), pixel_at(21, LANES - 4), pixel_at(WORDS - 1, 8)};
     int start = 0;
     row_t row;
     bit [31:0] value;
@@ -837,7 +842,7 @@ module kagera_pnt_tb;
     wait_tag(1, start);
     for (int i = 0; i < 8; i++) begin
       int frame = 4 + 5 * i;
-      real land = edge_times[start % 64] + (32 * frame + offsets[i]) * core_period;
+      real land = edge_times[start % 64] + (WORDS * frame + offsets[i]) * core_period;
       real raise_edge = land - 3.0 * core_period - CFG_PERIOD;
       while (cfg_edge_time + 2.0 * CFG_PERIOD <= raise_edge) @(posedge clk_cfg);
       #(CFG_SAMPLE);
@@ -861,7 +866,7 @@ module kagera_pnt_tb;
     bit [31:0] value;
     int start = 0;
     row_t loaded[3];
-    int pixels[3] = '{0, 33, 1023};
+    int pixels[3] = '{0, pixel_at(1, 1), PIXELS - 1};
     int cells[3] = '{0, 5, 15};
 
     // loads and readback
@@ -873,6 +878,13 @@ module kagera_pnt_tb;
       read_row(pixels[i], cells[i], row);
       if (row != loaded[i]) fail($sformatf("row of pixel %0d cell %0d does not read back as loaded", pixels[i], cells[i]));
     end
+
+    // STA_PIXEL has room for pixels past the tile. Their word index keeps its
+    // five low bits, so each one reads the row of the pixel PIXELS below it.
+    if (PIXELS + pixels[1] < 1024) begin
+      read_row(PIXELS + pixels[1], cells[1], row);
+      if (row != loaded[1]) fail($sformatf("pixel %0d does not read back as pixel %0d", PIXELS + pixels[1], pixels[1]));
+    end
     flat_frame(1000);
     source.push_frame(5, 0);
     source.push_frame(15, 1);
@@ -880,19 +892,19 @@ module kagera_pnt_tb;
 
     // fill
     fill_rows(uniform_row(16 * 1010, 1600));
-    read_row(513, 9, row);
+    read_row(pixel_at(16, 1), 9, row);
     if (row != uniform_row(16 * 1010, 1600)) fail("a row does not read back as filled");
 
     // writes while an access waits for a burst, long enough for seven transfers
-    reg_write(ADDR_STA_PIXEL, pixel_word(64, 2));
-    for (int frame = 0; frame < 16 || frame * 32 * core_period < 450.0; frame++) begin
+    reg_write(ADDR_STA_PIXEL, pixel_word(pixel_at(2, 0), 2));
+    for (int frame = 0; frame < 16 || frame * WORDS * core_period < 450.0; frame++) begin
       flat_frame(1004);
       source.push_frame(frame % 16, 1, (frame == 0) ? 2 : 0);
     end
     source.push_idle(20);
     wait_tag(2, start);
     reg_write(ADDR_STA_CTRL, 32'h0);
-    reg_write(ADDR_STA_PIXEL, pixel_word(65, 3));
+    reg_write(ADDR_STA_PIXEL, pixel_word(pixel_at(2, 1), 3));
     reg_write(ADDR_STA_WDATA0, 32'h12345678);
     reg_write(ADDR_STA_CTRL, 32'h1);
     reg_read(ADDR_STATUS, value);
@@ -910,11 +922,11 @@ module kagera_pnt_tb;
     // early meets the last write-back and one issued late meets the first read.
     for (int k = 0; k < 12; k++) begin
       int storage = k % 16;
-      int pixel = 32 * ((k >> 1) & 1) + (k * 5) % 32;
+      int pixel = pixel_at((k >> 1) & 1, (k * 5) % LANES);
       bit write_access = (k % 2) == 0;
       if (write_access) set_wdata(uniform_row(16 * 500 + k, 1600));
       reg_write(ADDR_STA_PIXEL, pixel_word(pixel, storage));
-      for (int f = 0; f < 3 || f * 32 * core_period < 100.0; f++) begin
+      for (int f = 0; f < 3 || f * WORDS * core_period < 100.0; f++) begin
         flat_frame(1002);
         source.push_frame((storage + 5 + f) % 16, 1, (f == 0) ? 10 + k : 0);
       end
@@ -947,7 +959,7 @@ module kagera_pnt_tb;
     wait_engine();
     read_row(5, 1, row);
     if (row != uniform_row(16 * 1020, 1200)) fail("a row was not filled after the burst");
-    read_row(1000, 14, row);
+    read_row(pixel_at(WORDS - 1, 8), 14, row);
   endtask
 
   //--------------------------------------------------------------------------
@@ -973,14 +985,14 @@ module kagera_pnt_tb;
     skew_mode = 2;
     reg_write(ADDR_K2, 32'h90);
     reg_write(ADDR_SHIFT, 32'h345);
-    load_row(300, 4, gain_row(16 * 990, 700, 0, 16 * 1010, 800, 1, 16 * 1000, 900, 2, 0, 7'h33));
-    read_row(300, 4, row);
+    load_row(pixel_at(9, 12), 4, gain_row(16 * 990, 700, 0, 16 * 1010, 800, 1, 16 * 1000, 900, 2, 0, 7'h33));
+    read_row(pixel_at(9, 12), 4, row);
     for (int storage = 3; storage < 6; storage++) begin
       flat_frame(1000);
       source.push_frame(storage, storage != 4);
     end
     wait_stream();
-    read_row(300, 4, row);
+    read_row(pixel_at(9, 12), 4, row);
     reg_read(ADDR_STATUS, value);
     reg_write(ADDR_REJECT0, 32'h0);
     reg_read(ADDR_REJECT0, value);
@@ -1001,7 +1013,7 @@ module kagera_pnt_tb;
     reg_write(ADDR_SHIFT, 32'h111);
     reg_write(ADDR_K2, 32'h50);
     set_wdata(uniform_row(16 * 700, 900, 7, 0, 7'h3C));
-    reg_write(ADDR_STA_PIXEL, pixel_word(500, 6));
+    reg_write(ADDR_STA_PIXEL, pixel_word(pixel_at(15, 20), 6));
     for (int storage = 0; storage < 16; storage++) begin
       flat_frame(1010);
       source.push_frame(storage, 1, (storage == 0) ? 3 : 0);
@@ -1020,13 +1032,13 @@ module kagera_pnt_tb;
     core_reset_pulse(64);
     wait_stream();
     read_all_registers();
-    read_row(500, 6, row);
-    read_row(32 * 9 + 3, 6, row);
-    read_row(32 * 20 + 30, 6, row);
+    read_row(pixel_at(15, 20), 6, row);
+    read_row(pixel_at(9, 3), 6, row);
+    read_row(pixel_at(20, LANES - 2), 6, row);
 
     // in each cycle of a register transfer
     set_wdata(uniform_row(16 * 990, 1500));
-    reg_write(ADDR_STA_PIXEL, pixel_word(77, 3));
+    reg_write(ADDR_STA_PIXEL, pixel_word(pixel_at(2, 13), 3));
     for (int k = 0; k < 64; k++) begin
       bit we = (k % 4) != 1;
       bit [15:0] addr = (k % 4 == 2) ? ADDR_SHIFT : ADDR_K2;
@@ -1049,9 +1061,9 @@ module kagera_pnt_tb;
       reg_read(ADDR_SHIFT, value);
       if (addr == ADDR_STA_CTRL) begin
         wait_engine();
-        read_row(77, 3, row);
+        read_row(pixel_at(2, 13), 3, row);
         read_row(0, 0, row);
-        reg_write(ADDR_STA_PIXEL, pixel_word(77, 3));
+        reg_write(ADDR_STA_PIXEL, pixel_word(pixel_at(2, 13), 3));
         set_wdata(uniform_row(16 * 990, 1500));
       end
     end
@@ -1113,7 +1125,7 @@ module kagera_pnt_tb;
     // a STA_CTRL access pending during a burst, the port reset, then a new
     // write that the old acknowledge must not complete
     for (int phase = 0; phase < 3; phase++) begin
-      reg_write(ADDR_STA_PIXEL, pixel_word(40 + phase, 2 + phase));
+      reg_write(ADDR_STA_PIXEL, pixel_word(pixel_at(1, 8 + phase), 2 + phase));
       for (int storage = 0; storage < 8; storage++) begin
         flat_frame(1006);
         source.push_frame(storage, 1, (storage == 0) ? 20 + phase : 0);
@@ -1146,8 +1158,8 @@ module kagera_pnt_tb;
     while (left > 0) begin
       int run = 1 + rand_below(40);
       int storage = rand_below(16);
-      for (int x = 0; x < 1024; x++) source.samples[x] = 16'(rand32());
-      source.push_frame(storage, rand32() & 1, 0, (run > 32) ? 32 : run);
+      for (int x = 0; x < PIXELS; x++) source.samples[x] = 16'(rand32());
+      source.push_frame(storage, rand32() & 1, 0, (run > WORDS) ? WORDS : run);
       source.push_idle(rand_below(5));
       left -= run + 2;
     end
@@ -1250,7 +1262,7 @@ module kagera_pnt_tb;
           source.samples[1] = sample(3, 200);
         end
       endcase
-      for (int x = 32; x < 1024; x += 97) source.samples[x] = sample(3, x * 13);
+      for (int x = LANES; x < PIXELS; x += 97) source.samples[x] = sample(3, x * 13);
       source.push_frame(1, frame != 6);
       source.push_idle(64);
       wait_stream(10);
@@ -1266,6 +1278,7 @@ module kagera_pnt_tb;
     if (models[0].row_of(2, 1) != rows[2]) fail("a bad pixel's row changed");
     high_pedestals();
     threshold_sweep();
+    clip_levels();
     update_corners();
   endtask
 
@@ -1280,9 +1293,9 @@ module kagera_pnt_tb;
     reg_write(ADDR_K2, 32'h90);
     fill_rows(gain_row(16004, 65534, 0, 16004, 40000, 0, 16004, 1600, 0));
     for (int frame = 0; frame < 4; frame++) begin
-      for (int x = 0; x < 1024; x++) begin
-        int lane = x & 31;
-        int gain = (x >> 5) % 3;
+      for (int x = 0; x < PIXELS; x++) begin
+        int lane = x % LANES;
+        int gain = (x / LANES) % 3;
         if (gain == 2) source.samples[x] = sample(2, 999 + lane % 3);
         else if (frame > 0) source.samples[x] = sample(3, 1000);
         else if (gain == 0) source.samples[x] = sample(0, 1090 + 4 * (lane % 8));
@@ -1295,8 +1308,9 @@ module kagera_pnt_tb;
 
     // every pipe of partition 0, one pipe of each other partition
     for (int word = 0; word < 3; word++) begin
-      for (int lane = 0; lane < 4; lane++) read_row(32 * word + lane, 2, row);
-      for (int part = 1; part < 8; part++) read_row(32 * word + 4 * part + (part + word) % 4, 2, row);
+      for (int pipe = 0; pipe < PIPES; pipe++) read_row(pixel_at(word, pipe), 2, row);
+      for (int part = 1; part < PARTITIONS; part++)
+        read_row(pixel_at(word, PIPES * part + (part + word) % PIPES), 2, row);
     end
   endtask
 
@@ -1309,8 +1323,8 @@ module kagera_pnt_tb;
     fill_rows(gain_row(pedestal[0], variance[0], 0, pedestal[1], variance[1], 0, pedestal[2], variance[2], 0));
     foreach (k2_values[i]) begin
       reg_write(ADDR_K2, 32'(k2_values[i]));
-      for (int x = 0; x < 1024; x++) begin
-        int word = x >> 5;
+      for (int x = 0; x < PIXELS; x++) begin
+        int word = x / LANES;
         int gain = (x + word) % 3;
         int limit = int'($sqrt(real'(k2_values[i]) * variance[gain]));
         int step = ((x + 3 * word) % 7) - 3;
@@ -1323,6 +1337,59 @@ module kagera_pnt_tb;
     end
   endtask
 
+  // Each K2 write of clip_levels waits for word 0 of the frame before it,
+  // whose idle run outlasts the write (some 70 cycles), so the gaps stay even.
+  // A request raised in the cycle of word 0 may reach that frame, and the
+  // outcomes followed would then differ by one step of the clip level, which
+  // is the error that the sweep looks for.
+  localparam int CLIP_GAP = 96;
+  localparam int CLIP_TAGS = 1000;
+
+  // Light frames that put m*m within 1 ADU^2 of k2 times the variance on
+  // either side, for every |d| = m of 0 to 255 codes, in every lane. With a
+  // variance of 16 ADU^2 the clip level is 256*k2, so m is taken at the k2
+  // that holds m*m at or just under it and at the k2 below, where it hits.
+  // A pedestal fraction f gives m = f or -f modulo 16, so three fills with
+  // three fractions each reach every m. An error of one unit from bit 8 of
+  // the square up changes a hit here.
+  task automatic clip_levels();
+    int fractions[3][3] = '{'{0, 1, 2}, '{3, 4, 5}, '{6, 7, 8}};
+    int frame = 0;
+    int start = 0;
+    foreach (fractions[i]) begin
+      fill_rows(gain_row(16000 + fractions[i][0], 256, 0, 16000 + fractions[i][1], 256, 0, 16000 + fractions[i][2], 256,
+                         0));
+      for (int k2 = 0; k2 < 256; k2++) begin
+        bit [15:0] targets[$];
+        for (int m = 0; m < 256; m++) begin
+          int level = (m * m + 255) / 256;
+          if (level != k2 && level != k2 + 1) continue;
+          for (int gain = 0; gain < 3; gain++) begin
+            int pedestal = 16000 + fractions[i][gain];
+            if ((pedestal - m) % 16 == 0) begin
+              targets.push_back(sample(gain, (pedestal - m) / 16));
+              break;
+            end
+            if ((pedestal + m) % 16 == 0) begin
+              targets.push_back(sample(gain, (pedestal + m) / 16));
+              break;
+            end
+          end
+        end
+        if (targets.size() == 0) continue;
+
+        reg_write(ADDR_K2, 32'(k2));
+        for (int x = 0; x < PIXELS; x++) source.samples[x] = targets[(x / LANES + x % LANES) % targets.size()];
+        source.push_frame(frame % 16, 0, CLIP_TAGS + frame);
+        source.push_idle(CLIP_GAP);
+        wait_tag(CLIP_TAGS + frame, start);
+        wait_core(1);
+        frame++;
+      end
+      wait_stream();
+    end
+  endtask
+
   // Pedestals near the top of their range in every lane: gain 0 at full
   // scale, gain 1 and 2 across the step from 8191 to 8192 ADU.
   task automatic high_pedestals();
@@ -1330,8 +1397,8 @@ module kagera_pnt_tb;
     reg_write(ADDR_K2, 32'h90);
     fill_rows(gain_row(18'h3FFFF, 64, 0, 18'h20000, 1600, 0, 18'h1FFF8, 65535, 0));
     for (int frame = 0; frame < 4; frame++) begin
-      for (int x = 0; x < 1024; x++) begin
-        int word = x >> 5;
+      for (int x = 0; x < PIXELS; x++) begin
+        int word = x / LANES;
         if (word % 3 == 0) source.samples[x] = sample(0, 16383 - rand_below(3));
         else if (word % 3 == 1) source.samples[x] = sample(1, 8190 + rand_below(5));
         else source.samples[x] = sample(2, 8189 + rand_below(7));
@@ -1341,8 +1408,8 @@ module kagera_pnt_tb;
     end
     source.push_idle(20);
     wait_stream();
-    read_row(31, 0, row);
-    read_row(1023, 1, row);
+    read_row(pixel_at(0, LANES - 1), 0, row);
+    read_row(PIXELS - 1, 1, row);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1367,12 +1434,12 @@ module kagera_pnt_tb;
   endfunction
 
   function automatic bit quiet_pixel(int x);
-    return x == 9 || x == 300 || x == 777;
+    return x == pixel_at(0, 9) || x == pixel_at(9, 12) || x == pixel_at(24, 9);
   endfunction
 
   function automatic void converge_frame(int frame);
-    for (int x = 0; x < 1024; x++) begin
-      int lane = x & 31;
+    for (int x = 0; x < PIXELS; x++) begin
+      int lane = x % LANES;
       if (quiet_pixel(x)) source.samples[x] = sample(2, (frame < 70) ? 1100 : known_sample(lane, 1094));
       else if (x % 8 == 7) source.samples[x] = sample(1, known_sample(lane, 996));
       else source.samples[x] = sample(0, known_sample(lane, 996));
@@ -1396,7 +1463,7 @@ module kagera_pnt_tb;
       source.push_frame(0, 1);
     end
     wait_stream();
-    read_row(9, 0, row);
+    read_row(pixel_at(0, 9), 0, row);
     check_row_field("quiet pixel variance code at the floor", row_variance(row, 2), 1, 1);
 
     for (int frame = 70; frame < 120; frame++) begin
@@ -1404,7 +1471,7 @@ module kagera_pnt_tb;
       source.push_frame(0, 1);
     end
     wait_stream();
-    read_row(9, 0, row);
+    read_row(pixel_at(0, 9), 0, row);
     check_row_field("quiet pixel variance code after noise returns", row_variance(row, 2), 48, 320);
     read_row(100, 0, row);
     check_row_field("gain 0 pedestal code", row_pedestal(row, 0), 16036 - 32, 16036 + 32);
@@ -1414,7 +1481,7 @@ module kagera_pnt_tb;
     // Figures over the tile, from the model rows that the outputs and
     // readbacks above have confirmed. The variance of a weighted mean with
     // weight a adds a/(2-a) to the sample variance.
-    for (int x = 0; x < 1024; x++) begin
+    for (int x = 0; x < PIXELS; x++) begin
       row = models[0].row_of(x, 0);
       if (quiet_pixel(x)) continue;
       if (x % 8 == 7) begin
@@ -1513,7 +1580,7 @@ module kagera_pnt_tb;
     reg_write(ADDR_STATUS, 32'hF);
 
     // reject counters: hits in each gain, gain code 3 and bad pixels not counted
-    load_row(40, 8, uniform_row(16000, 64, 0, 1));
+    load_row(pixel_at(1, 8), 8, uniform_row(16000, 64, 0, 1));
     fill_frame_rejects();
     for (int storage = 7; storage < 10; storage++) source.push_frame(storage, 1);
     source.push_idle(30);
@@ -1535,12 +1602,12 @@ module kagera_pnt_tb;
   function automatic void fill_frame_rejects();
     flat_frame(1000);
     for (int lane = 0; lane < LANES; lane++) begin
-      source.samples[32 * 3 + lane] = sample(0, 1080);
-      for (int w = 4; w < 6; w++) source.samples[32 * w + lane] = sample(1, 1080);
-      for (int w = 6; w < 9; w++) source.samples[32 * w + lane] = sample(2, 1080);
+      source.samples[pixel_at(3, lane)] = sample(0, 1080);
+      for (int w = 4; w < 6; w++) source.samples[pixel_at(w, lane)] = sample(1, 1080);
+      for (int w = 6; w < 9; w++) source.samples[pixel_at(w, lane)] = sample(2, 1080);
     end
-    source.samples[32 * 9 + 10] = sample(3, 9000);
-    source.samples[40] = sample(0, 1080);
+    source.samples[pixel_at(9, 10)] = sample(3, 9000);
+    source.samples[pixel_at(1, 8)] = sample(0, 1080);
   endfunction
 
   //--------------------------------------------------------------------------

@@ -1,16 +1,20 @@
 `timescale 1ns/1ps
 
 // Four-state check that no control output of kagera_pnt is unknown once both resets have acted
-module xprop_tb;
+module xprop_tb #(
+  parameter int PIPES = 3
+);
+
+  localparam int LANES = 8 * PIPES;
 
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
   logic in_valid = 1'b0;
   logic [3:0] in_cell = '0;
   logic in_dark = 1'b0;
-  logic [511:0] in_data = '0;
+  logic [16*LANES-1:0] in_data = '0;
   logic out_valid;
-  logic [575:0] out_data;
+  logic [18*LANES-1:0] out_data;
   logic clk_cfg = 1'b0;
   logic rst_cfg_n = 1'b0;
   logic cfg_req = 1'b0;
@@ -122,7 +126,7 @@ module xprop_tb;
         in_valid = 1'b1;
         in_cell = storage;
         in_dark = dark;
-        for (lane = 0; lane < 32; lane = lane + 1) in_data[16*lane +: 16] = 16'd1000 + lane + w;
+        for (lane = 0; lane < LANES; lane = lane + 1) in_data[16*lane +: 16] = 16'd1000 + lane + w;
       end
       @(posedge clk_core);
       #0.1;
