@@ -162,11 +162,11 @@ Bench runs are named by their plusargs (``test=...``).
      - ``test=cfg_reset``
    * - A1
      - After power-up or a scan shift every state row is undefined, and
-       loading the 16,384 rows one by one through the register port takes
-       about 6 accesses of 4 ``clk_cfg`` cycles each per row, over 4 ms.
+       loading the 12,288 rows one by one through the register port takes
+       about 6 accesses of 4 ``clk_cfg`` cycles each per row, about 3 ms.
      - medium
      - A ``FILL`` command of the state engine writes one row address of all
-       64 memories per access, 256 accesses in all, each under the engine's
+       48 memories per access, 256 accesses in all, each under the engine's
        idle rule; the partition gains the port ``sta_all``.
      - ``test=engine`` (fill, and a fill that meets a burst); every run
        starts with a fill

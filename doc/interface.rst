@@ -1,8 +1,8 @@
 Kagera-PNT interface
 ====================
 
-Kagera-PNT tracks the pedestal and noise of one 1,024-pixel sensor tile.
-Each clock cycle it takes 32 samples, subtracts the pedestal that it keeps for
+Kagera-PNT tracks the pedestal and noise of the pixels of a sensor tile.
+Each clock cycle it takes 24 samples, subtracts the pedestal that it keeps for
 the pixel and storage cell, flags hits and bad pixels, and on dark frames
 updates the pedestal and variance of the pixel.
 This document gives everything that is seen at the ports and registers of the
@@ -10,9 +10,10 @@ top ``kagera_pnt``, fully enough to verify the design from it.
 The hardened partition ``pnt_partition`` is described at the end for
 integration.
 
-All figures are for ``PIPES`` = 4, the size that is built.
-With ``PIPES`` = 3 the tile has 768 pixels, every data width scales with
-``PIPES`` and 24 samples arrive per cycle.
+All figures are for ``PIPES`` = 3, the size that is built, which serves 768
+pixels of the tile with 48 SRAMs.
+Every data width scales with ``PIPES``: the planned ``PIPES`` = 4 serves all
+1,024 pixels of the tile at 32 samples per cycle.
 
 Ports
 -----
@@ -52,9 +53,9 @@ Ports
      - the frame is dark and updates the state
    * - ``in_data``
      - in
-     - 512
+     - 384
      - ``clk_core``
-     - 32 samples, lane ``i`` in bits ``16*i+15:16*i``
+     - 24 samples, lane ``i`` in bits ``16*i+15:16*i``
    * - ``out_valid``
      - out
      - 1
@@ -62,9 +63,9 @@ Ports
      - a result word is present
    * - ``out_data``
      - out
-     - 576
+     - 432
      - ``clk_core``
-     - 32 results, lane ``i`` in bits ``18*i+17:18*i``
+     - 24 results, lane ``i`` in bits ``18*i+17:18*i``
    * - ``clk_cfg``
      - in
      - 1
@@ -130,12 +131,12 @@ Sample stream
 Frames
 ~~~~~~
 
-A frame is 32 consecutive valid cycles, one word per cycle, carrying the 1,024
+A frame is 32 consecutive valid cycles, one word per cycle, carrying the 768
 pixels of the tile for one storage cell.
 The word index ``w`` of a valid cycle is 0 for the first valid cycle after a
 cycle with ``in_valid`` low or after word 31, and one more than that of the
 previous valid cycle otherwise.
-Lane ``i`` of word ``w`` carries pixel ``32*w + i``.
+Lane ``i`` of word ``w`` carries pixel ``24*w + i`` (``8*PIPES*w + i``).
 A sample is ``{gain[1:0], adc[13:0]}``, an unsigned ADC code in ADU and a gain
 code of 0, 1 or 2 (3 is invalid).
 
@@ -323,7 +324,7 @@ Each sample pipe has its own 32-bit Fibonacci LFSR with the polynomial
 x^32 + x^22 + x^2 + x + 1.
 Its next state is ``{r[30:0], r[31] ^ r[21] ^ r[1] ^ r[0]}``.
 A core reset loads pipe ``j`` of every partition with ``1 << (8*j)``.
-Pipe ``j`` of partition ``p`` serves lane ``4*p + j``.
+Pipe ``j`` of partition ``p`` serves lane ``3*p + j`` (``PIPES*p + j``).
 
 The LFSR advances once for every dark-frame sample that its lane carries,
 whatever the sample's gain code, flags or collision, and for no other sample.
@@ -407,7 +408,7 @@ Bits not listed read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - R
-     - 0x504E5404
+     - 0x504E5403
      - 31:8 the code 0x504E54, 7:0 ``PIPES``
    * - 0x0002
      - ``K2``
@@ -434,7 +435,7 @@ Bits not listed read 0 and ignore writes.
      - ``STA_PIXEL``
      - RW
      - 0x00000000
-     - 9:0 pixel, 19:16 storage cell
+     - 9:0 pixel (768 to 1023 address pixel ``x`` - 768), 19:16 storage cell
    * - 0x0011
      - ``STA_CTRL``
      - RW
@@ -468,11 +469,12 @@ State access
 
 The state engine loads or reads one row per access, addressed by pixel and
 storage cell.
-Pixel ``x`` lies in word ``w = x >> 5`` and lane ``i = x & 31``; its row is
-kept by pipe ``i & 3`` of partition ``i >> 2``, in the even or odd memory by
-``w & 1``, at address ``{cell, w[4:1]}``.
-In general ``w = x / (8*PIPES)``, ``i = x mod (8*PIPES)``, and lane ``i`` is
-pipe ``i mod PIPES`` of partition ``i / PIPES``.
+Pixel ``x`` lies in word ``w = x / 24`` and lane ``i = x mod 24``
+(``8*PIPES`` in general); its row is kept by pipe ``i mod 3`` of partition
+``i / 3`` (``PIPES``), in the even or odd memory by ``w & 1``, at address
+``{cell, w[4:1]}``.
+A pixel of 768 or more gives a word of 32 or more, of which only the low five
+bits are kept, so it addresses pixel ``x`` - 768.
 
 To load a row, write ``STA_WDATA0`` to ``STA_WDATA3`` and ``STA_PIXEL``, then
 write ``STA_CTRL`` with ``WRITE`` = 1.
@@ -485,7 +487,7 @@ Writing ``STA_CTRL`` with ``FILL`` = 1 loads ``STA_WDATA0`` to ``STA_WDATA3``
 into every row of every pixel and storage cell, whatever ``WRITE`` and
 ``STA_PIXEL`` hold.
 This is how the state is given a defined value after power-up or a scan shift.
-The fill writes the same address of all 64 memories at once and steps through
+The fill writes the same address of all 48 memories at once and steps through
 the 256 addresses, one access each, so it takes at least 256 cycles.
 
 The engine reaches the memory only when it is idle.
@@ -660,7 +662,7 @@ In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
 Partition interface
 -------------------
 
-``pnt_partition`` serves lanes ``4*p`` to ``4*p + 3`` for its position ``p``.
+``pnt_partition`` serves lanes ``3*p`` to ``3*p + 2`` for its position ``p``.
 Every input is captured by a boundary register on the spine edge at the first
 rising edge, and every output comes from a register.
 A sample word at the partition ports in cycle ``k`` gives its result at the
@@ -702,8 +704,8 @@ partition ports in cycle ``k + 9``.
    * -
      - ``smp_data``
      - in
-     - 64
-     - four samples, pipe ``j`` in bits ``16*j+15:16*j``
+     - 48
+     - three samples, pipe ``j`` in bits ``16*j+15:16*j``
    * - results
      - ``res_valid``
      - out
@@ -712,12 +714,12 @@ partition ports in cycle ``k + 9``.
    * -
      - ``res_data``
      - out
-     - 72
-     - four result lanes, pipe ``j`` in bits ``18*j+17:18*j``
+     - 54
+     - three result lanes, pipe ``j`` in bits ``18*j+17:18*j``
    * -
      - ``res_reject``
      - out
-     - 8
+     - 6
      - pipe ``j`` in bits ``2*j+1:2*j``: gain plus one of a rejected sample,
        else 0
    * -

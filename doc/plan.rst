@@ -1,10 +1,12 @@
 Kagera-PNT design plan
 ======================
 
-Kagera-PNT is the pedestal and noise tracker of one 1,024-pixel sensor tile in
-an XFEL detector back-end ASIC, and the chip carries 16 of them.
-It takes 32 samples a cycle at 1.125 GHz, keeps a pedestal, a variance and a
-reject count for every pixel, storage cell and gain in SRAM, and returns 32
+Kagera-PNT is the pedestal and noise tracker of a sensor tile in an XFEL
+detector back-end ASIC, and the chip carries 16 of them.
+Built with three sample pipes per partition, it serves 768 pixels of the
+tile.
+It takes 24 samples a cycle at 1.125 GHz, keeps a pedestal, a variance and a
+reject count for every pixel, storage cell and gain in SRAM, and returns 24
 pedestal-subtracted values a cycle with a hit and a bad-pixel bit.
 It is built in ASAP7 as two levels: the top ``kagera_pnt``, which holds the
 spine logic, and eight copies of the hardened partition ``pnt_partition``,
@@ -59,15 +61,17 @@ Units
        synchronizer
 
 ``PIPES`` sets the number of sample pipes per partition.
-It is 4, the planned figure, so a partition serves 4 lanes with 8 SRAMs and
-the top has 64 SRAMs.
-The architects accept 3 (six SRAMs per partition, 768 pixels, 24 samples a
-cycle) if the partition does not fit; the first synthesis decides.
+The plan had 4 (1,024 pixels, 32 samples a cycle and 64 SRAMs), and the
+architects accept 3 (768 pixels, 24 samples a cycle and 48 SRAMs).
+The first synthesis chose between them by the estimate of 24,000 cells a
+partition: four pipes gave 30,963 cells and three 23,433 (run records
+"Trial netlist" and "Three pipes"), so ``PIPES`` is 3.
+A partition then serves 3 lanes with 6 SRAMs.
 
 Sample pipe
 -----------
 
-Each pipe serves one lane, 32 pixels of the tile.
+Each pipe serves one lane, 32 pixels of the tile, one in each word.
 It owns two 256x128 single-port SRAMs, one for even and one for odd words, so
 that a write-back, which comes 7 cycles after its read, always falls in the
 other bank's read slot.
@@ -186,7 +190,7 @@ clipped sample.
 Memories
 --------
 
-There are 64 ``fakeram_256x128`` macros of 16.72 x 84.0 um, 8 per partition,
+There are 48 ``fakeram_256x128`` macros of 16.72 x 84.0 um, 6 per partition,
 with every signal pin on the left edge on M4 and supplies on M4.
 Their Liberty view is typical only, so the constraints derate them by 10% and
 every SRAM figure here is an estimate.
@@ -198,6 +202,8 @@ Sizes
 
 The first estimate, at about 0.12 um^2 a cell, is 24,000 cells (about
 3,000 um^2) per partition and 12,000 at the top.
+The table derives the sizes for three pipes from the first synthesis at
+that size, 3,234 um^2 of logic in the partition.
 
 .. list-table::
    :header-rows: 1
@@ -206,36 +212,36 @@ The first estimate, at about 0.12 um^2 a cell, is 24,000 cells (about
      - Derivation
      - Figure
    * - SRAM area per partition
-     - 8 x 16.72 x 84.0 um
-     - 11,236 um^2
+     - 6 x 16.72 x 84.0 um
+     - 8,427 um^2
    * - partition core at 53%
-     - (11,236 + 3,000) / 0.53
-     - 26,860 um^2
+     - (8,427 + 3,234) / 0.53
+     - 22,002 um^2
    * - partition outline at 1.6 : 1
-     - height sqrt(26,860 / 1.6), width 1.6 times that
-     - about 208 x 130 um
-   * - pipe column
+     - height sqrt(22,002 / 1.6), width 1.6 times that, snapped
+     - 187.920 x 118.800 um
+   * - pipe column, at least
      - 16.72 + 16 (channel) + 16.72 um
      - 49.4 um
-   * - partition width from the columns
-     - 10 (port strip) + 4 x 49.4 um
-     - 208 um
-   * - partition height from the columns
-     - 84 (SRAM) + 45 (lane band) um
-     - 129 to 130 um
+   * - partition width from the columns, at least
+     - 10 (port strip) + 3 x 49.4 um
+     - 158.3 um
+   * - partition height from the columns, at least
+     - 84 (SRAM) + 34 (lane band) um
+     - 118.5 um
    * - die width
-     - 2 x 208 + 30 (spine) um
-     - 446 um
+     - 2 x 187.92 + 43.2 (spine) um
+     - 419.040 um
    * - die height
-     - 4 x 130 + 3 x 5 (channels) + 2 x 20 (bands) um
-     - 575 um
+     - 4 x 118.8 + 3 x 5 (channels) + 2 x 20 (bands) um, with margins
+     - 530.280 um
 
-The first synthesis sets the logic area, and the partition outline is then
-derived again from it by the floorplan script, keeping the aspect ratio and
-the starting utilization.
-With the synthesized 4,267 um^2 of logic the outline is 216.432 x 136.080 um,
-and with the spine of 43.2 um (Floorplan, Top) the die is 476.064 x
-599.400 um.
+The floorplan script derives the partition outline from the synthesized
+area in the same way, keeping the aspect ratio and the starting utilization.
+The outline is wider than the columns need, so each column is 59.184 um
+wide and its channel 25.7 um.
+With the planned four pipes the outline was 216.432 x 136.080 um and the die
+476.064 x 599.400 um.
 
 Pin counts
 ~~~~~~~~~~
@@ -247,27 +253,31 @@ Pin counts
      - Ports
      - Pins
      - Track supply
-   * - partition spine edge, lane band stretch (51 um, M4 at 48 nm)
-     - samples 75, settings 20, state access 143 in and 129 out, results 82,
+   * - partition spine edge, lane band stretch (33.5 um, M4 at 48 nm)
+     - samples 59, settings 20, state access 143 in and 129 out, results 62,
        scan 5, reset 1
-     - 455
-     - 1,060 M4 tracks, one pin in 2.3
+     - 419
+     - 698 M4 tracks, one pin in 1.67
    * - partition spine edge, mid-height
      - ``clk_core``
      - 1
      - one M4 track
-   * - top bottom edge (446 um, M5 and M7)
-     - ``in_*`` 518, ``clk_core``, ``rst_core_n``
-     - 520
-     - 9,300 M5 tracks
+   * - top bottom edge (419 um, M5 and M7)
+     - ``in_*`` 390, ``clk_core``, ``rst_core_n``
+     - 392
+     - 8,730 M5 tracks
    * - top top edge
-     - ``out_*`` 577
-     - 577
-     - 9,300 M5 tracks
-   * - top left edge (575 um, M4 and M6)
+     - ``out_*`` 433
+     - 433
+     - 8,730 M5 tracks
+   * - top left edge (530 um, M4 and M6)
      - ``cfg_*`` 83, ``clk_cfg``, ``rst_cfg_n``, ``scan_*`` 37
      - 122
-     - 12,000 M4 tracks
+     - 11,000 M4 tracks
+
+The partition's pins stand 1.5 to 2 tracks apart, and neighbours may take
+adjacent tracks: at four pipes 455 pins had 51 um of the edge, two tracks a
+pin or more.
 
 Floorplan
 ---------
@@ -277,10 +287,10 @@ Partition
 
 The master has its spine edge on the left.
 Each pipe is a column of its two SRAMs with their pin edges facing each other
-(the even bank flipped ``MY``, the odd bank ``R0``) across an 18 um channel.
-The four columns stand side by side from a 10 um port strip outwards, flush
-with the top edge, so that a band 52 um tall along the bottom, the lane band,
-carries the lanes from the strip to the pipes.
+(the even bank flipped ``MY``, the odd bank ``R0``) across a 25.7 um channel.
+The three columns stand side by side from a 10 um port strip outwards, flush
+with the top edge, so that a band 34.5 um tall along the bottom, the lane
+band, carries the lanes from the strip to the pipes.
 The partition routes on M1 to M5.
 
 The SRAMs block M1 to M4, so over them only M5 runs, and it runs vertically.
@@ -293,18 +303,19 @@ pin beside the SRAMs, was laid straight across them (run record "Partition
 global route over the SRAMs").
 All cells now stand in the lane band and the port strip below the SRAMs, and
 the channels carry only the SRAM pins' wires down to it.
-Every signal pin is on M4 along the lane band's 51 um of the edge, inputs
+Every signal pin is on M4 along the lane band's 33.5 um of the edge, inputs
 below outputs, and the clock tap alone sits at mid-height.
-The lane band then holds the whole logic at about 54% of its area.
+The lane band then holds the whole logic at about 62% of its area after
+placement (54% with four pipes, whose band was 52 um tall).
 
 The SRAM's obstruction covers the macro on M1 to M4, and wide M4 needs
 72 nm to any other metal, so the SRAM pins' wires leave the pin edges in a
 crowd at each column's bottom corner, where the lane band meets the
 channel.
-Each column is a whole number of sites and of M5 pitches wide (51.408 um),
-so that every SRAM pin edge stands alike to the M5 tracks: with columns a
-whole number of sites only, pipes 0 and 3 had an M5 track over their pins
-and pipes 1 and 2 none, and the router's last violations stood at the
+Each column is a whole number of sites and of M5 pitches wide (59.184 um),
+so that every SRAM pin edge stands alike to the M5 tracks: at four pipes,
+with columns a whole number of sites only, pipes 0 and 3 had an M5 track
+over their pins and pipes 1 and 2 none, and the router's last violations stood at the
 bottom corners of pipes 1 and 2 (run records "Release 6" and "Release 7").
 Routing keep-outs on M4 and M2 along the SRAM edges were tried and
 dropped: the router's last violations stood against them (run record
@@ -315,7 +326,7 @@ M4 pad within 72 nm of it (run record "Release 8", release-9).
 The route stage lays an M3 keep-out along each pin edge, 0.1 um past the
 macro's top and bottom, that stops 20 nm short of the first track at least
 92 nm out (VIA34's M4 pad reaches 20 nm from its track): 70 to 72 nm wide.
-The M5 straps, nine to a column at a pitch of 5.712 um, stand 2.29 um from
+The M5 straps, nine to a column at a pitch of 6.576 um, stand 2.9 um from
 either pin edge of a column.
 
 Top
@@ -587,9 +598,11 @@ The static drop limit of 3% per rail is shared as 1% inside the partition and
 
 The bump pitch follows from the top's 2% (14 mV at 0.7 V).
 At the typical corner and an input activity of 0.2, OpenROAD's power report
-gives a partition about 62 mW of logic and clock, to which its eight SRAMs
-add 48 mW, and the top logic about 24 mW, so the die of 0.29 mm^2 draws
-about 0.90 W, or 3.2 W/mm^2.
+gave a four-pipe partition about 62 mW of logic and clock, to which its
+eight SRAMs added 48 mW, and the top logic about 24 mW, so the die of
+0.29 mm^2 drew about 0.90 W, or 3.2 W/mm^2.
+With three pipes the die is 0.22 mm^2 and its draw, scaled by the pipes,
+about 0.68 W, or 3.0 W/mm^2, so the pitch below still holds.
 Each rail's M8 and M9 straps (1.6 um at a 10 um pitch, 0.4 ohm a square)
 act as a sheet of Rs = 0.4 x 10 / 1.6 = 2.5 ohm a square.
 With VDD and VSS bumps alternating on a square array of pitch p, a bump
@@ -624,7 +637,7 @@ The sign-off's analysis draws it at one point of each strap instead, at the
 partition's mid-height, and reads about 4% there, so the project's own drop
 check, which draws it along the straps, stands in for that item (run record
 "Top IR drop at the partitions").
-The array is centred on the die, 15 columns by 19 rows (143 VDD and 142 VSS
+The array is centred on the die, 13 columns by 17 rows (111 VDD and 110 VSS
 bumps), and each bump feeds its rail's M9 straps under its 16 um pad at
 points 4 um apart, which the sign-off configuration lists as the supply
 sources.
