@@ -1,48 +1,79 @@
 # Kagera-PNT
 
-Kagera-PNT is the pedestal and noise tracker of one 1,024-pixel sensor tile in
-an XFEL detector back-end ASIC, built in ASAP7 for 1.125 GHz.
-Every cycle it takes 32 14-bit samples with their gain codes, subtracts the
+Kagera-PNT is the pedestal and noise tracker of a sensor tile in an XFEL
+detector back-end ASIC, built in ASAP7 for 1.125 GHz.
+Every cycle it takes 24 14-bit samples with their gain codes, subtracts the
 pedestal kept in SRAM for the pixel, storage cell and gain, flags hits and bad
 pixels, and on dark frames updates the pedestal and variance with dithered,
 exponentially weighted steps.
 It is built as two levels: the top `kagera_pnt` with the spine logic, and
-eight copies of the hardened partition `pnt_partition` (four sample pipes and
-eight 256x128 SRAMs each), placed as four mirrored pairs on a vertical spine.
+eight copies of the hardened partition `pnt_partition` (three sample pipes
+and six 256x128 SRAMs each), placed as four mirrored pairs on a vertical
+spine, so it serves 768 pixels of the tile with 48 SRAMs.
 
-![Routed top, run release-14](runs/pictures/kagera_pnt_release-14.png)
+![Placed top at three pipes, run top-abstract-15](runs/pictures/kagera_pnt_place_top-abstract-15.png)
 
-**Status: the partition that the committed flow builds from an empty
-build folder is signed off (run release-10 at b218902: `SIGNOFF PASS
-pnt_partition`, 27 checks); the top built on it by the current flow
-(release-14) is not signed off, but its sign-off (signoff-top-14) is open
-only on its two pending rows: the scan ports' func budget, a limit that
-misstates the requirements, and the drop analysis, a `tool:` row.
-Every other endpoint of the top meets setup on the partition's views
-(+5.2 ps worst at SS) and hold (+10.1 ps at FF), it routes clean, and 27
-of the sign-off's checks pass.**
-The top's resize stage extracts the eco's route and repairs setup on it
-(run record "Setup sizing on the eco's route"): the eco had repaired
-against the parasitics from before its own reroute, which lengthened nets
-beside its new cells and left 25 partition pins up to 8.4 ps short in
-release-12.
-Every legalization of the top now first moves cells that repair put below
-the core onto it, so the clock tree stage's hold buffers at the `in_data`
-ports stay in the bottom band instead of going up to 87.8 um away (run
-record "Clock tree hold buffers kept in the bottom band").
-The partition's views take their late arcs at 100 ps of pin slew, limit
-each data pin to it, and carry the block's derates in their setup and hold
-arcs, which OpenROAD's model writer had left out (run record "Views at the
-top's slew and the block's derates"), so they err on the safe side: flat
-timing without the scan ports is met at SS with +17.3 ps (flat-14).
-The clock figures meet their caps flat: insertion 503.7 ps against 595,
-skew 89.7 ps against 100, tap spread 4.2 ps against 15 (flat-14).
+**Status: `PIPES` is 3 since commit 4f8f33e, the count nearest the
+planned 24,000 cells a partition (23,433 cells at synthesis, against
+30,963 with four pipes), and both levels are placed at that size with
+setup met at SS: the partition by +147.9 ps (release-15) and the top by
++47.2 ps on abstract views of that placement (top-abstract-15).
+The testbench and the reference model follow `PIPES`, and the bench,
+mutants and coverage pass on the three-pipe RTL (mutants-p3).
+Nothing at three pipes is routed or signed off yet: the partition's first
+detailed route (release-15) still had 196 violations after 20 passes, and
+its lane band, 34.5 um tall at 53% and 1.6 : 1, holds the logic at about
+62% of its area; the top reaches global route on abstract views with no
+overflow and setup met but on the scan ports (top-abstract-15b).**
+The routed and signed-off results in the second table are those of the
+four-pipe build, up to commit 863221f: the partition signed off
+(release-10: `SIGNOFF PASS pnt_partition`, 27 checks), and the top
+(release-14) open only on its two pending rows, the scan ports' func
+budget, a limit that misstates the requirements, and the drop analysis, a
+`tool:` row.
+They show what the flow did at that size and do not stand for the current
+RTL.
 See [What is closed and what is open](#what-is-closed-and-what-is-open).
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column; [runs/runs.rst](runs/runs.rst)
 has their records.
+
+### Three pipes, the current RTL
+
+- release-15: `make pnt_partition` from a fresh clone at 4f8f33e with the
+  flow files of 2933a4d, and the global route of f41f8e8 (run record
+  "Three pipes"); floorplan-15: `make check-floorplan-pnt_partition` and
+  `make check-floorplan-kagera_pnt` on release-15's and
+  top-abstract-15's placements.
+- top-abstract-15: `make kagera_pnt-place KAGERA_PNT_VIEWS_SOURCE=abstract`
+  at the same commit, on abstract views of release-15's placed partition.
+- top-abstract-15b: `make kagera_pnt-grt` at ef1bc88 on abstract views of
+  release-15's partition after its clock tree.
+- mutants-p3: `signoff run --only lock,design,bench,mutants,coverage` on
+  the top's configuration with the three-pipe RTL, model and bench
+  (working tree, with the model and bench of 5279788); ci-ef1bc88:
+  `.ci/run` from a fresh clone at ef1bc88, passed in 10 min 13 s.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| cells a partition at synthesis, `PIPES` nearest the estimate | nearest 24,000 | 23,433 with three pipes (22,302 without buffers and macros), 30,963 with four | release-15, trial-ae22e42 |
+| cells at the top at synthesis | estimate 12,000 | 8,073 (7,465 without buffers and partitions) | top-abstract-15 |
+| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | mutants-p3, bench |
+| input to output latency | 12 cycles | 11 cycles | mutants-p3, bench |
+| bench runs on RTL | all pass | all eleven | mutants-p3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-p3 |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | mutants-p3 |
+| partition starting utilization, aspect | 53%, 1.6 | 52.6%, 1.585 | floorplan-15 |
+| placed setup at SS, within 5% of the period | WNS -44 ps or better | partition +147.9 ps, top +47.2 ps (abstract views) | release-15, top-abstract-15 |
+| partition after its clock tree | setup and hold met, tap share 280 ps | setup +95.1 ps at SS, hold +7.9 ps at FF, tap to latest flop 272.6 ps before derate | release-15 |
+| top at global route, abstract views after the partition's clock tree | no overflow, timing met | no overflow; setup at SS +10.2 ps but on the scan ports (-120.6 ps, the pending budget); hold +6.8 ps at FF; hold buffers 8.0%; H-tree taps at 164 ps, spread 0.3 ps, before derate | top-abstract-15b |
+| partition at global route | no overflow, timing met | no overflow with 15% reserve on M4; setup +37.4 ps at SS, hold -46.4 ps at FF after the repair; tap to latest flop 384.3 ps before derate | release-15 |
+| partition detailed route | no violation | 196 violations after 20 of 30 passes (release-10: none after 14) | release-15 |
+| routed and signed off | SIGNOFF PASS at both levels | not yet at three pipes | release-15 |
+
+### Four pipes, to commit 863221f
 
 - full-5d85fa3: the partition built by the flow of commit 5d85fa3 to
   detailed routing.
@@ -193,18 +224,31 @@ The project's own scripts fail `make signoff` on those, as listed above.
 
 ## What is closed and what is open
 
-Closed:
+Closed at three pipes, the current RTL:
 
-- the specification, the design plan with its derived sizes, and the review
-  table with every finding of the plan's reviews;
-- the bit-exact reference model and the self-checking testbench, passing on
-  the RTL and on both levels' final netlists, with 100% line and branch
-  coverage and mutants above their bars;
-- the RTL of both levels at full size (`PIPES` = 4: 64 SRAMs, 32 samples a
-  cycle), frozen at commit 5b71b24 with three changes since, each from a
-  timing report or a finding (design plan, RTL freeze): the clock gate's
-  model, and the read return from the partitions registered beside each
-  row and again beside `read_data`;
+- the specification, the design plan with its sizes derived for three
+  pipes, and the review table with every finding of the plan's reviews;
+- `PIPES` set by the first synthesis to the count nearest the planned
+  24,000 cells a partition: 3 (23,433 cells; 30,963 with four), which the
+  architects accept, with 768 pixels, 24 samples a cycle and 48 SRAMs;
+- the bit-exact reference model and the self-checking testbench, which
+  follow `PIPES` from one constant, passing all eleven runs on the RTL with
+  100% line and branch coverage and mutants above their bars (mutants-p3);
+- the RTL of both levels at full size, frozen at commit 5b71b24 with three
+  changes since, each from a timing report or a finding (design plan, RTL
+  freeze): the clock gate's model, and the read return from the partitions
+  registered beside each row and again beside `read_data`; at 4f8f33e the
+  same RTL at `PIPES` = 3;
+- both levels placed at three pipes with setup met at SS, the partition's
+  outline at 52.6% and 1.585 : 1 and every floorplan item of the project's
+  check passing at both levels (release-15, top-abstract-15, floorplan-15);
+- CI: the bench, mutants and coverage checks, the four-state simulation, the
+  partition's flow through placement with its gate and floorplan check, the
+  bad inputs of the project's own checks, and the early checks of both
+  levels.
+
+Closed at four pipes, to commit 863221f, and not yet repeated at three:
+
 - the partition as the committed flow builds it from an empty build folder
   (release-10 at b218902), signed off: netlist to GDS and views with scan
   chains by location, clock tree, M3 keep-outs beside the SRAM pin edges,
@@ -246,14 +290,24 @@ Closed:
   and aspect, the scan shift simulation through all 18 chains, the clock
   gating run, and the top's static drop with the partitions' current drawn
   along their supply straps; each script is rejected on a bad input (`make
-  check-cases`);
-- CI: the bench, mutants and coverage checks, the four-state simulation, the
-  partition's flow through placement with its gate and floorplan check, the
-  bad inputs of the project's own checks, and the early checks of both
-  levels.
+  check-cases`).
 
 Open:
 
+- the three-pipe build past placement: at 53% and 1.6 : 1 the partition's
+  lane band is 34.5 um tall (52 um at four pipes) and holds the logic at
+  about 62% of its area; its global route needed M4 to keep only 15% in
+  reserve (0 overflow), the clock root's net went down to M2 and M3 there,
+  and the tap to the latest flop read 384.3 ps before derate on the global
+  route against a share of 280 ps, and hold read -46.4 ps at FF after
+  the repair; the first detailed route had 196 violations after 20 passes
+  (release-15), where release-10 had none after 14;
+- the partition's pins stand 1.5 to 2 tracks apart at three pipes (419 pins
+  in 33.5 um of edge), where four pipes had two or more;
+- every routed, extracted and signed-off figure in the second table is of
+  the four-pipe build; the partition's sign-off, the top's flow past
+  placement and the project's own sign-off scripts have not run at three
+  pipes;
 - the func-mode budget of the scan ports: the locked limits time them at 40%
   of the 888.8 ps core period, which leaves the far partitions' chain links
   too little time (`scan_in[13]` -184.0 ps, `scan_out[14]` -73.8 ps at SS
@@ -272,26 +326,25 @@ Open:
   partition draws it, the project's check reads 0.35% and 0.34% (flat-14; run record "Top IR drop at the
   partitions"); `scripts/ir_drop.tcl` stands in for the sign-off's
   item, and `make signoff` fails if it reads over 2%;
-- the partition's tap to its latest flop takes 280.2 to 280.8 ps before
+- at four pipes, the partition's tap to its latest flop took 280.2 to 280.8 ps before
   derate against its planned share of 280 ps (flat-14), which the top's
   port to tap (198.9 ps against 260) more than makes up: the insertion cap
   is met;
-- the top's eco inserted 279 hold buffers under its 10 ps margin at FF,
+- at four pipes, the top's eco inserted 279 hold buffers under its 10 ps margin at FF,
   most on `in_data` nets (release-14; 288 in release-12 and release-13);
   hold buffers are 9.4% of the top's cell area against the 10% cap (9.1%
   in release-13, before the clock tree stage's hold buffers stayed in the
   bottom band);
-- the partition views' 100 ps limit on each data pin made the top's
+- at four pipes, the partition views' 100 ps limit on each data pin made the top's
   placement buffer the spine more (18,258 spine cells in release-11
   against 17,515 in release-10); a lower limit would make the views less
   pessimistic and cost more buffers;
-- a clean `make` from an empty build folder at the current commit: the
-  partition's stages from detailed route to GDS last ran in release-10
-  (b218902), the earlier ones in release-9's build, whose inputs matched,
-  and its views stage again in release-11; the top's from its floorplan to
-  the placement in release-11 and from its chains on in release-14, in
-  fresh clones holding the build before them; `make signoff` fails as it
-  should on the flat timing of the scan ports;
+- a clean `make` from an empty build folder at the current commit: at
+  three pipes the partition has run from synthesis into its detailed route
+  (release-15) and the top to placement on abstract views
+  (top-abstract-15); at four pipes the partition's stages from detailed
+  route to GDS last ran in release-10 and the top's from its chains on in
+  release-14, in fresh clones holding the build before them;
 - the partition's cleanup stage, which sizes up the driver of a net over
   its slew limit and routes its nets again, failed on release-8b's eco
   (37 router violations after the router stopped twice on scan enable pins
@@ -299,16 +352,6 @@ Open:
   global routes for the nets taken out (f379e39) did not cure it on that
   database; in release-10 the eco left no slew to repair, so the step was
   not exercised (run record "Release 8");
-- `flow/pnt_partition/settings.tcl` still holds the widths and clearances
-  of the M4 and M2 routing keep-outs that the route stage no longer lays
-  (`sram_keepout_width`, `sram_keepout_clearance`, `sram_keepout_corner`);
-  only the M2 width is used, by the cleanup's patches; they stay until the
-  partition is next rebuilt, since the file is an input of every partition
-  stage;
-- `PIPES`: the partition synthesizes to 29,430 logic cells with four pipes
-  against the planned 24,000, and to about 22,300 with three (run
-  pipes3-synth), which is nearer; three pipes would give 48 SRAMs, 768 pixels
-  and 24 samples a cycle, so four is kept until that choice is confirmed;
 - a `STA_CTRL` access that a core reset makes run again uses the reset values
   of `STA_PIXEL` and `STA_WDATA`, so a repeated fill writes zeros into every
   row (design review A3);
@@ -382,9 +425,9 @@ tap spread, hold buffer area, SLVT share, utilization, the scan shift
 simulation, the clock gating run and the top's drop with each partition's
 current drawn along its supply straps; `make check-cases` shows each of them
 rejecting its bad input.
-A clean `make` has gone through both levels (release-10); it fails, as it
-should, on the flat timing that is still open (see above).
-It takes hours at eight threads: in release-10 the partition from its
+A clean `make` went through both levels at four pipes (release-10); it
+failed, as it should, on the flat timing that is still open (see above).
+It takes hours at eight threads: at four pipes, in release-10, the partition from its
 detailed route to its views took 1 h 34 min (its stages before that some
 40 minutes), the top 1 h 39 min, the partition's sign-off 21 minutes and
 the top's about an hour, most of it in DRC.
