@@ -21,10 +21,12 @@ setup met at SS: the partition by +147.9 ps (release-15) and the top by
 The testbench and the reference model follow `PIPES`, and the bench,
 mutants and coverage pass on the three-pipe RTL (mutants-p3).
 Nothing at three pipes is routed or signed off yet: the partition's first
-detailed route (release-15) still had 196 violations after 20 passes, and
-its lane band, 34.5 um tall at 53% and 1.6 : 1, holds the logic at about
-62% of its area; the top reaches global route on abstract views with no
-overflow and setup met but on the scan ports (top-abstract-15b).**
+detailed route (release-15) ended with 94 violations after 30 passes,
+most beside the input pins, and hold -43.1 ps at FF, and its lane band,
+34.5 um tall at 53% and 1.6 : 1, holds the logic at about 62% of its
+area; on abstract views of that partition the top routes clean through
+its eco and resize stages, with setup met but on the scan ports
+(top-abstract-15b).**
 The routed and signed-off results in the second table are those of the
 four-pipe build, up to commit 863221f: the partition signed off
 (release-10: `SIGNOFF PASS pnt_partition`, 27 checks), and the top
@@ -49,8 +51,9 @@ has their records.
   top-abstract-15's placements.
 - top-abstract-15: `make kagera_pnt-place KAGERA_PNT_VIEWS_SOURCE=abstract`
   at the same commit, on abstract views of release-15's placed partition.
-- top-abstract-15b: `make kagera_pnt-grt` at ef1bc88 on abstract views of
-  release-15's partition after its clock tree.
+- top-abstract-15b: `make kagera_pnt-grt`, then `kagera_pnt-route`,
+  `kagera_pnt-resize` and `kagera_pnt-final`, at ef1bc88 on abstract views
+  of release-15's partition after its clock tree.
 - mutants-p3: `signoff run --only lock,design,bench,mutants,coverage` on
   the top's configuration with the three-pipe RTL, model and bench
   (working tree, with the model and bench of 5279788); ci-ef1bc88:
@@ -70,7 +73,8 @@ has their records.
 | partition after its clock tree | setup and hold met, tap share 280 ps | setup +95.1 ps at SS, hold +7.9 ps at FF, tap to latest flop 272.6 ps before derate | release-15 |
 | top at global route, abstract views after the partition's clock tree | no overflow, timing met | no overflow; setup at SS +10.2 ps but on the scan ports (-120.6 ps, the pending budget); hold +6.8 ps at FF; hold buffers 8.0%; H-tree taps at 164 ps, spread 0.3 ps, before derate | top-abstract-15b |
 | partition at global route | no overflow, timing met | no overflow with 15% reserve on M4; setup +37.4 ps at SS, hold -46.4 ps at FF after the repair; tap to latest flop 384.3 ps before derate | release-15 |
-| partition detailed route | no violation | 196 violations after 20 of 30 passes (release-10: none after 14) | release-15 |
+| top routed, eco, resize, final files, on those abstract views | no violation, timing met | no router violation; setup at SS +5.4 ps but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b |
+| partition detailed route | no violation | 94 violations after 30 passes, 66 of them beside the input pins (release-10: none after 14); on its parasitics setup +68.6 ps at SS, hold -43.1 ps at FF | release-15 |
 | routed and signed off | SIGNOFF PASS at both levels | not yet at three pipes | release-15 |
 
 ### Four pipes, to commit 863221f
@@ -300,8 +304,10 @@ Open:
   reserve (0 overflow), the clock root's net went down to M2 and M3 there,
   and the tap to the latest flop read 384.3 ps before derate on the global
   route against a share of 280 ps, and hold read -46.4 ps at FF after
-  the repair; the first detailed route had 196 violations after 20 passes
-  (release-15), where release-10 had none after 14;
+  the repair; the first detailed route ended with 94 violations after 30
+  passes, 66 of them within 10 um of the input pins' corner (release-15),
+  where release-10 had none after 14, and hold read -43.1 ps at FF on its
+  parasitics;
 - the partition's pins stand 1.5 to 2 tracks apart at three pipes (419 pins
   in 33.5 um of edge), where four pipes had two or more;
 - every routed, extracted and signed-off figure in the second table is of
