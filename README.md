@@ -301,9 +301,12 @@ Open:
 - the three-pipe build past placement: at 53% and 1.6 : 1 the partition's
   lane band is 34.5 um tall (52 um at four pipes) and holds the logic at
   about 62% of its area; its global route needed M4 to keep only 15% in
-  reserve (0 overflow), the clock root's net went down to M2 and M3 there,
-  and the tap to the latest flop read 384.3 ps before derate on the global
-  route against a share of 280 ps, and hold read -46.4 ps at FF after
+  reserve (0 overflow), the clock root's net went down to M2 and M3 when
+  the stage routed the whole block again after the hold repair (run
+  record "Three pipes", run clk15), and the tap to the latest flop read
+  384.3 ps before derate on the global route against a share of 280 ps,
+  which raises the hold needs at the inputs (406 hold buffers within 10 um
+  of the input pins' corner), and hold read -46.4 ps at FF after
   the repair; the first detailed route ended with 94 violations after 30
   passes, 66 of them within 10 um of the input pins' corner (release-15),
   where release-10 had none after 14, and hold read -43.1 ps at FF on its
