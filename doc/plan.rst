@@ -334,11 +334,13 @@ Top
 
 The die holds two columns of four partitions on either side of a spine
 43 um wide.
-About 2,000 nets cross the spine just above the bottom band, most of them
-the sample and state buses going up to the partitions.
+With four pipes about 2,000 nets crossed the spine just above the bottom
+band, most of them the sample and state buses going up to the partitions.
 M3, M5 and M7 give about 57 vertical tracks a micron there after the global
 router's derating, so a spine of 30 um, which holds some 1,700, left the
 global route with overflow.
+With three pipes the sample bus is a quarter narrower and the state buses
+are unchanged, and the spine keeps its 43 um.
 The right column is placed ``R0`` and the left column ``MY``, so that every
 spine edge faces the spine, and each copy is the same master flipped.
 Partition rows are 5 um apart.
