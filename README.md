@@ -311,6 +311,13 @@ Open:
   passes, 66 of them within 10 um of the input pins' corner (release-15),
   where release-10 had none after 14, and hold read -43.1 ps at FF on its
   parasitics;
+- the lane band's height at three pipes: a scratch global route with a
+  45 um band (1.45 : 1 at 48%, outside the requirements' outline, not
+  kept) met hold with the tap at 277.7 ps and 4.0% hold buffers, and one
+  on release-15's clock tree with M2 at 15% (no full reroute) met hold but
+  with the tap at 349.6 ps and 10.4% hold buffers (runs band45 and grt15);
+  the arrangement inside the 53% and 1.6 : 1 outline is the next thing to
+  change;
 - the partition's pins stand 1.5 to 2 tracks apart at three pipes (419 pins
   in 33.5 um of edge), where four pipes had two or more;
 - every routed, extracted and signed-off figure in the second table is of
