@@ -310,7 +310,8 @@ Open:
   the repair; the first detailed route ended with 94 violations after 30
   passes, 66 of them within 10 um of the input pins' corner (release-15),
   where release-10 had none after 14, and hold read -43.1 ps at FF on its
-  parasitics;
+  parasitics; the eco then inserted 1,374 hold buffers and its reroute,
+  still at 1,809 violations after 13 passes, was stopped;
 - the lane band's height at three pipes: a scratch global route with a
   45 um band (1.45 : 1 at 48%, outside the requirements' outline, not
   kept) met hold with the tap at 277.7 ps and 4.0% hold buffers, and one
