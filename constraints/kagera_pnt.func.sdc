@@ -54,27 +54,33 @@ set_output_delay {*}$cfg -max 4000 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # scan
-# Chain 17 holds the clk_cfg flops of the top and shifts on clk_cfg, so its
-# two ports are timed against clk_cfg, at 40% of that period. Against
-# clk_core they would be timed across the asynchronous crossing, at the
-# nearest edges of the two clocks.
-set core_scan_inputs {scan_en}
+# The scan data ports carry nothing while scan_en is low, so in this mode
+# they take no external delay: each chain link into and out of a far
+# partition is still held to one period of its clock. Their shift budget
+# of 40% is the shift mode's. Chain 17 holds the clk_cfg flops of the top
+# and shifts on clk_cfg, so its two ports are timed against clk_cfg.
+# Against clk_core they would be timed across the asynchronous crossing,
+# at the nearest edges of the two clocks.
+set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 17} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$core -max 0 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core -max $scan_budget [get_ports $core_scan_outputs]
+set_output_delay {*}$core -max 0 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
-
-set cfg_scan_budget [expr {0.4 * $cfg_period}]
-set_input_delay {*}$cfg -max $cfg_scan_budget [get_ports {scan_in[17]}]
+set_input_delay {*}$cfg -max 0 [get_ports {scan_in[17]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[17]}]
-set_output_delay {*}$cfg -max $cfg_scan_budget [get_ports {scan_out[17]}]
+set_output_delay {*}$cfg -max 0 [get_ports {scan_out[17]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[17]}]
+
+# The scan enable is held low above, and keeps the budget of every other
+# port, 40% of the period.
+set scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # register port crossing
 set cfg_request [get_cells u_cfg_bridge/request*]

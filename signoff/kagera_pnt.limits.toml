@@ -47,7 +47,15 @@ modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# scan ports, and every port in shift, at 40% of their clock's period
+# The scan data ports carry nothing while scan_en is low, so their budget
+# applies in shift alone, through the entry below.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# every other port, and every port in shift, at 40% of its clock's period
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -65,3 +73,9 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline of the eight partitions at 53% starting utilization, the spine,
+# the 5 um channels and the bottom and top bands (419.04 x 530.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 222210

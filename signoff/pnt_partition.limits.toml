@@ -28,3 +28,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at 53% starting utilization and 1.6 : 1 for three pipes
+# (187.92 x 118.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 22330

@@ -66,19 +66,15 @@ repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 # the nets of two cells beside new ones came back longer and took a path
 # into sta_wdata[4] of partition 3 from +0.004 ps on this stage's
 # extraction to -8.4 ps.
-scan_ports_setup set_false_path
 repair_timing -setup -sequence vt_swap -setup_margin $eco_vt_swap_margin -skip_last_gasp -verbose
-scan_ports_setup unset_path_exceptions
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 # A hold buffer that drives a long wire can leave its path short of setup:
 # in run top-full-5 a BUFx2 on 27.9 fF after in_data[507] left it 56.5 ps
 # short at SS. Sizing recovers such paths, and the cells that it resizes
 # are routed again below. Pin swaps keep the outline but not the wires, so
 # they are left out.
-scan_ports_setup set_false_path
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_last_gasp \
   -verbose
-scan_ports_setup unset_path_exceptions
 set_case_analysis 0 [get_ports scan_en]
 
 lassign [eco_legalize $block $placed_before] changed swapped onto_core

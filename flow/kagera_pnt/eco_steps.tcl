@@ -51,17 +51,6 @@ proc eco_repair_mode {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# The setup repairs leave out the scan ports, whose func budget misstates
-# the requirements (signoff/pending) and which no repair meets: with them
-# in, the eco's sizing pass resized one cell and left 25 partition pins up
-# to 8.4 ps short at SS (release-12), and without them, on the same
-# database, it resized 20 and met them all. The hold repairs keep them, so
-# that they do not lengthen their paths unseen.
-proc scan_ports_setup {action} {
-  $action -setup -from [get_ports scan_in*]
-  $action -setup -to [get_ports scan_out*]
-}
-
 # Each cell's master and origin, to tell the new, resized and moved cells
 # after the repairs.
 proc eco_snapshot {block} {

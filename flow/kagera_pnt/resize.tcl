@@ -23,7 +23,6 @@ set reports $build/reports
 
 eco_extracted resize
 eco_repair_mode
-scan_ports_setup set_false_path
 set setup_before [worst_slack -corner slow -max]
 set hold_before [worst_slack -corner fast -min]
 set placed_before [eco_snapshot $block]
@@ -40,7 +39,6 @@ if {$setup_swapped < 0} {
   set sized yes
 }
 set setup_after [worst_slack -corner slow -max]
-scan_ports_setup unset_path_exceptions
 set hold_repaired no
 if {[worst_slack -corner fast -min] < $resize_hold_margin} {
   repair_timing -hold -hold_margin $resize_hold_margin -setup_margin $eco_setup_margin -verbose
@@ -66,7 +64,7 @@ foreach net [$block getNets] {
 lassign [eco_route_and_write resize] attempt cleanup_summary violations
 
 set summary [open $reports/resize_summary.txt w]
-puts $summary "On the extracted eco route, scan ports left out of setup (ps):"
+puts $summary "On the extracted eco route (ps):"
 puts $summary [format "  before: setup WNS slow %.1f, hold WNS fast %.1f" $setup_before $hold_before]
 puts $summary [format "  after threshold voltage swaps: setup WNS slow %.1f" $setup_swapped]
 puts $summary [format "  after sizing (%s) and hold repair (%s): setup WNS slow %.1f, hold WNS fast %.1f" \
