@@ -7,6 +7,9 @@ changes, and the budgets.
 A second reading of the plan added the cases R1 to R5, and the changes made
 since (A1 to A3, and the SLVT clock buffers in A4 to A6) were reviewed the
 same way.
+The move to three pipes and the partition floorplan that fences each pipe
+into its own channel (P1 to P7) were reviewed before the first run of that
+floorplan.
 Each row gives the failing case, its severity, the fix now in the design (or
 the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=...``).
@@ -220,3 +223,74 @@ Bench runs are named by their plusargs (``test=...``).
      - low
      - The plan gives the array's own count and drop; the 2% limit stands.
      - the project's drop check (``make check-ir-drop``)
+   * - P1
+     - The 272 state access pins and their registers stand in the strip
+       beside the first column, and their nets reach the lane band only
+       down the strip. With a 10 um strip, about 280 nets share some 480
+       M3 and M5 tracks there (58%), against 30% at a channel's mouth.
+     - medium
+     - The strip takes all that the columns leave: 12.7 um, with columns of
+       58.32 um and channels of 24.9 um, so some 560 tracks. The straps
+       follow at a pitch of 6.48 um.
+     - the partition's global route congestion (run release-16)
+   * - P2
+     - The clock balancing moves a late cell to a trunk net nearby, and the
+       scan chains are stitched again to the nearest flop. A flop at the
+       top of channel 0 and one at the top of channel 1 are 59 um apart,
+       but the wire between them runs about 225 um through the lane band,
+       and such nets break the rule that channels meet only through the
+       foot buffers.
+     - medium
+     - A late clock cell moves only to a trunk net with a load in the lane
+       band or in its own channel or strip. Scan links and every other
+       net that still joins two dead ends get foot buffers in the global
+       route stage, as before.
+     - the partition's global route congestion over the SRAMs (run
+       release-16)
+   * - P3
+     - The eco pads no clock cell inside a fence, which now means the strip
+       and every channel. With extraction some 6 ps later at the far sinks
+       than estimated, the input registers' lead grows to about 21 ps and
+       the output registers come 6 ps early, which costs their hold.
+     - medium
+     - The eco pads in every region. The strip, about a fifth full, has
+       room.
+     - the eco's clock report and the sign-off's hold at FF
+   * - P4
+     - The farthest sinks are now the tops of pipe 2's channel and its odd
+       SRAM, about 262 um of wire from the tap against some 190 um before,
+       and run flat-6 had already read 295 ps against the 280 ps share.
+       The plan also gave the SRAM lead as 40 ps and as 15 ps.
+     - medium
+     - The partition keeps 280 ps as its target and the plan states where
+       its farthest sinks are. The top's three-pipe H-tree reached the taps
+       in about 180 ps on abstract views, so the 595 ps cap has room. The
+       SRAM buffers now stand beside the SRAM clock pins, and the plan
+       gives the 40 ps as the balancing target and 15 ps as release-15's
+       result.
+     - the tap to the latest flop at global route (run release-16) and the
+       project's flat insertion figure
+   * - P5
+     - The clock tap stands among the state access pins with, as the plan
+       read, no keep-out, while the H-tree is routed at double spacing.
+     - low
+     - The pin stage already keeps 1 um of the edge clear on either side of
+       the tap, about 20 M4 tracks. The plan now says so.
+     - the pin stage's own check of the clearance
+   * - P6
+     - The 20 ps input hold budget leaves out the early derate of the
+       launching spine register's clock below its row node (about 145 ps at
+       FF), so flat timing reads these inputs about 7 ps worse than the
+       partition alone: about 13 ps less the flop's hold time with the
+       15 ps lead.
+     - low
+     - The plan states the difference. The lead covers it, and the
+       partition's hold repair keeps its 8 ps margin.
+     - the project's flat timing (spine-to-partition hold at FF)
+   * - P7
+     - Harmless figures: the band's area counted the strip's rows beside
+       it, and the shortest path from the strip to pipe 0 is about 23 um,
+       not 30 um or more.
+     - low
+     - Corrected in the plan.
+     - none needed

@@ -224,10 +224,10 @@ that size, 3,234 um^2 of logic in the partition.
      - 16.72 + 16 (channel) + 16.72 um
      - 49.4 um
    * - partition width from the columns, at least
-     - 10 (port strip) + 3 x 49.4 um
-     - 158.3 um
+     - 12.7 (port strip) + 3 x 49.4 um
+     - 161.0 um
    * - partition height from the columns, at least
-     - 84 (SRAM) + 34 (lane band) um
+     - 84 (SRAM) + 34 (lane band) um, with the core margins
      - 118.5 um
    * - die width
      - 2 x 187.92 + 43.2 (spine) um
@@ -238,8 +238,9 @@ that size, 3,234 um^2 of logic in the partition.
 
 The floorplan script derives the partition outline from the synthesized
 area in the same way, keeping the aspect ratio and the starting utilization.
-The outline is wider than the columns need, so each column is 59.184 um
-wide and its channel 25.7 um.
+The outline is wider than the columns need, so each column is 58.32 um
+wide and its channel 24.9 um, and the port strip takes the remaining
+12.7 um.
 With the planned four pipes the outline was 216.432 x 136.080 um and the die
 476.064 x 599.400 um.
 
@@ -254,10 +255,14 @@ Pin counts
      - Pins
      - Track supply
    * - partition spine edge, lane band stretch (33.5 um, M4 at 48 nm)
-     - samples 59, settings 20, state access 143 in and 129 out, results 62,
-       scan 5, reset 1
-     - 419
-     - 698 M4 tracks, one pin in 1.67
+     - samples 59, settings 20, results 62, scan 5, reset 1
+     - 147
+     - 698 M4 tracks, one pin in 4.7
+   * - partition spine edge, beside the first column (84 um less 2 um at
+       the clock pin)
+     - state access 143 in and 129 out
+     - 272
+     - 1,700 M4 tracks, one pin in 6.3
    * - partition spine edge, mid-height
      - ``clk_core``
      - 1
@@ -275,9 +280,8 @@ Pin counts
      - 122
      - 11,000 M4 tracks
 
-The partition's pins stand 1.5 to 2 tracks apart, and neighbours may take
-adjacent tracks: at four pipes 455 pins had 51 um of the edge, two tracks a
-pin or more.
+Release-15 had all 419 pins in the lane band's stretch, 1.5 to 2 tracks
+apart.
 
 Floorplan
 ---------
@@ -287,31 +291,86 @@ Partition
 
 The master has its spine edge on the left.
 Each pipe is a column of its two SRAMs with their pin edges facing each other
-(the even bank flipped ``MY``, the odd bank ``R0``) across a 25.7 um channel.
-The three columns stand side by side from a 10 um port strip outwards, flush
-with the top edge, so that a band 34.5 um tall along the bottom, the lane
-band, carries the lanes from the strip to the pipes.
+(the even bank flipped ``MY``, the odd bank ``R0``) across a 24.9 um channel.
+The three columns stand side by side from a 12.7 um port strip outwards,
+flush with the top edge, so that a band 34.5 um tall along the bottom, the
+lane band, joins the strip to the channels.
 The partition routes on M1 to M5.
 
 The SRAMs block M1 to M4, so over them only M5 runs, and it runs vertically.
-The channels and the part of the port strip beside the SRAMs are therefore
-dead ends that meet only in the lane band.
-Our first layout placed the pipe logic in the channels and spread the pins
-over the whole edge, and its global route overflowed by some 17,600 tracks
-over the SRAMs: every net between two channels, or between a channel and a
-pin beside the SRAMs, was laid straight across them (run record "Partition
+The channels and the port strip are therefore dead ends that meet only in
+the lane band, and every net between two of them runs down into the band and
+up again.
+Each region holds the logic that talks mostly within it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Cells
+     - Cell area at placement
+   * - port strip
+     - 11.5 to 12.5 x 118.3 um (1,400 um^2)
+     - boundary registers of every port and the port buffers
+     - about 300 um^2
+   * - channel of pipe ``j``, one fence each
+     - 22.9 x 83.0 um (1,900 um^2)
+     - every cell of pipe ``j``, from its input register through its read
+       and write registers, with its SRAM wrappers
+     - 1,140 um^2, 60%
+   * - lane band, beside the strip
+     - 175.0 x 33.2 um (5,810 um^2)
+     - the rest of the lanes, the buffers at the channels' feet, and clock
+       and repair buffers
+     - about 250 um^2 before the repairs
+
+The cell areas are those of release-15's placement, sorted by the cells'
+module.
+Each pipe's fence stands between its two SRAMs' pin edges, a halo short of
+each, from the SRAMs' bottom edge to the top of the core.
+The SRAM pins' 512 wires a pipe then end in the channel beside them, and the
+only nets that leave a channel are the pipe's inputs (sample, tags and
+settings, about 50), the state access write data and control (140) and its
+read data (129) and results (22), all of them on M3 and M5 down into the
+lane band, about 340 nets through a mouth of some 630 M3 and 470 M5 tracks.
+The strip's own mouth carries the state access nets, the strip's part of
+the clock tree, the scan enable and the reset down to the band, about 280
+nets through some 320 M3 and 240 M5 tracks.
+A strip 10 um wide, as first planned, would have left 480 tracks there, so
+the strip takes all that the columns leave.
+A net with loads in two of the dead ends gets a buffer at the foot of each,
+in the lane band, so that no Steiner tree crosses an SRAM.
+
+Release-15 kept every cell in the lane band and the strip below the SRAMs.
+The band then held the logic at about 62% of its area, its 33.5 um of edge
+carried all 419 pins at one M4 track in 1.67, and all 512 SRAM wires of
+each pipe ran down the channel to it.
+Its global route took the tap 384.3 ps to the latest flop, its hold repair
+left -46.4 ps at FF with 4,565 buffers, 406 of them within 10 um of the
+input pins, and its detailed route ended at 94 violations (run record
+"Three pipes").
+Our first four-pipe layout had put cells in the channels too, but without a
+fence per channel and with pins beside the SRAMs, and its global route laid
+nets between channels straight across the SRAMs (run record "Partition
 global route over the SRAMs").
-All cells now stand in the lane band and the port strip below the SRAMs, and
-the channels carry only the SRAM pins' wires down to it.
-Every signal pin is on M4 along the lane band's 33.5 um of the edge, inputs
-below outputs, and the clock tap alone sits at mid-height.
-The lane band then holds the whole logic at about 62% of its area after
-placement (54% with four pipes, whose band was 52 um tall).
+Here no net joins two channels except through the foot buffers, and only
+the state access pins stand beside an SRAM, in the strip that holds their
+registers.
+
+The state access ports (143 in, 129 out) are used only between bursts.
+They take the spine edge beside the first column, above the lane band, with
+their boundary registers in the strip next to them.
+The samples, settings, reset, results and scan (147 pins) take the lane
+band's 33.5 um of the edge, inputs below outputs, which leaves each pin
+about 4.7 M4 tracks.
+The clock tap stays at mid-height among them, 25 um above the lane band,
+where the H-tree of the top reaches every partition at the same point, and
+keeps 1 um of the edge clear on either side (about 20 M4 tracks).
 
 The SRAM's obstruction covers the macro on M1 to M4, and wide M4 needs
-72 nm to any other metal, so the SRAM pins' wires leave the pin edges in a
-crowd at each column's bottom corner, where the lane band meets the
-channel.
+72 nm to any other metal, so the SRAM pins' wires leave the pin edges into
+the channel between them.
 Each column is a whole number of sites and of M5 pitches wide (59.184 um),
 so that every SRAM pin edge stands alike to the M5 tracks: at four pipes,
 with columns a whole number of sites only, pipes 0 and 3 had an M5 track
@@ -326,8 +385,8 @@ M4 pad within 72 nm of it (run record "Release 8", release-9).
 The route stage lays an M3 keep-out along each pin edge, 0.1 um past the
 macro's top and bottom, that stops 20 nm short of the first track at least
 92 nm out (VIA34's M4 pad reaches 20 nm from its track): 70 to 72 nm wide.
-The M5 straps, nine to a column at a pitch of 6.576 um, stand 2.9 um from
-either pin edge of a column.
+The M5 straps, nine pairs to a column at a pitch of 6.48 um, stand 2.55 um
+from either pin edge of a column, and four pairs cross each channel.
 
 Top
 ~~~
@@ -538,10 +597,58 @@ together share a new buffer on such a net, and the latest register cell left
 sets the target, to which the early ones are padded with buffers.
 The eco's first round, which routes every net again, repeats the padding
 on the extracted route against the latest cell without pads, since the
-placement estimate misjudges long clock wires; it adds no pad inside the
-port strip's fence, where there is no room.
-Each SRAM takes its own buffer in the lane band below its pin edge, clocked
-40 ps before the registers, which eases the 50 ps hold of its inputs.
+placement estimate misjudges long clock wires.
+It pads in every region: the port strip, which had no room for pads when it
+held every boundary register in 10 um below the SRAMs, is now about a fifth
+full.
+A late cell moves only to a trunk net with a load in the lane band or in its
+own channel or strip, since a wire to another channel would run down to the
+band and up again.
+Each SRAM takes its own buffer in its channel beside its clock pin, at the
+top of the pin edge, balanced to 40 ps before the registers, which eases
+the 50 ps hold of its inputs.
+In release-15, with the buffer in the lane band below the pin edge, the
+lead came out at about 15 ps (below).
+
+The SRAMs of pipe 2's odd bank and the tops of its channel are now the
+partition's farthest sinks, some 260 um of wire from the tap against some
+190 um when every register stood in the lane band.
+The partition keeps its share of 280 ps to them as its target.
+At three pipes the top's H-tree is shorter (about 450 um of wire) and
+reached the taps in about 180 ps on abstract views of the partition (run
+top-abstract-15b), so the cap of 595 ps keeps room for a partition that
+needs more.
+
+The boundary registers that take a partition input come 15 ps ahead of the
+registers' target.
+Every spine input changes no sooner than 20 ps after the mean register
+clock (Spine transit).
+At FF the 5% late derate puts the clock of a register clocked at the mean
+some 9 ps later, and the 8 ps of hold uncertainty and the flop's hold time
+come on top, so such a register needs buffers at its input.
+Release-15 clocked the input registers with the rest, and its hold repair
+put 406 buffers within 10 um of the input pins.
+The 15 ps lead moves that margin onto the paths from the boundary registers
+to the pipes, which run 20 um or more through the lane band and have room for
+any buffers they need.
+Flat timing reads these inputs some 7 ps worse than the partition alone,
+because the launching spine register's own clock below its row node, about
+145 ps at FF, comes early by its 5% derate, which the 20 ps budget leaves
+out; the lead covers that too.
+The output registers keep the registers' target, because their hold
+against the spine's 0 ps budget would lose what the lead gains.
+
+The tree's nets that drive no register are laid on M4 and M5 by the global
+router's clock layer range, which it applies to every clock net that drives
+buffers and gates only.
+In release-15 the root net still came out on M3 and M2: after the hold
+repair's incremental route left one overflow, the stage routed the whole
+block again, and that full route moved it (run record "Three pipes").
+The global route stage now ends with the incremental route of the hold
+repair's buffers and never routes the whole block again, so a route with
+overflow after the repairs stops the stage.
+It also reports the layers of each such net and stops when one runs on M2
+or M3 for more than its pin access.
 
 LVT is the first threshold voltage, so flops and clock gates are LVT, and RVT
 and SLVT are the others; SLVT stays at or below 25% of the cells.

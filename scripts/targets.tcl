@@ -7,7 +7,7 @@ set target(partition_aspect_ratio) 1.6
 set target(aspect_tolerance) 0.05
 
 # Kagera-PNT design plan, Floorplan, Partition
-set target(port_strip_width_um) 10.0
+set target(port_strip_width_um) 12.744
 set target(partition_pin_layers) {M4 M2}
 set target(clock_pin_offset_um) 2.0
 set target(sram_orientation,even) MY

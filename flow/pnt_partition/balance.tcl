@@ -85,18 +85,48 @@ proc clock_trunk {port_net} {
 
 # Arrival where a net passes a point: its nearest load's, and 0.3 ps a
 # micron beyond it. A net with no load within reach is no candidate, so
-# that no long wire slows the trunk above it.
+# that no long wire slows the trunk above it. A load above the lane band in
+# another corridor is out of reach too, since the wire between them would
+# run down to the band and up again.
 proc trunk_arrival {net x y reach} {
   set best ""
+  set zone [corridor_of $x $y]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [[$iterm getInst] getLocation] px py
+    set other [corridor_of $px $py]
+    if {$zone >= 0 && $other >= 0 && $other != $zone} continue
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$distance > $reach} continue
     set estimate [expr {[pin_arrival $iterm] + 0.3e-3 * $distance}]
     if {$best eq "" || $estimate < $best} { set best $estimate }
   }
   return $best
+}
+
+# The boundary registers of the spine inputs, which are clocked ahead of
+# the rest, since those inputs change as little as 20 ps after the mean
+# register clock. The scan enable and the scan inputs are left out.
+proc find_input_registers {} {
+  set ::input_registers {}
+  set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
+  foreach cell [get_cells -of_objects [all_fanout -from $spine_inputs -endpoints_only -flat]] {
+    dict set ::input_registers [string map {\\ {}} [get_full_name $cell]] 1
+  }
+  return [dict size $::input_registers]
+}
+
+# Target of a balanced cell: an SRAM buffer's, the input registers' where
+# most of its sinks are boundary registers of an input port (listed in
+# ::input_registers), or the registers'.
+proc node_kind {node sinks} {
+  if {[string match clkbuf_sram_* [$node getName]]} { return sram }
+  if {![info exists ::input_registers]} { return register }
+  set inputs 0
+  foreach sink $sinks {
+    if {[dict exists $::input_registers [string map {\\ {}} [[$sink getInst] getName]]]} { incr inputs }
+  }
+  return [expr {2 * $inputs > [llength $sinks] ? "input" : "register"}]
 }
 
 # mean sink arrival of each balanced cell, and its target
@@ -108,8 +138,7 @@ proc node_errors {port_net targets} {
     if {![llength $sinks]} continue
     set arrivals [lmap sink $sinks {pin_arrival $sink}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set kind [expr {[string match clkbuf_sram_* [$node getName]] ? "sram" : "register"}]
-    lappend errors [list $node [expr {$mean - [dict get $targets $kind]}]]
+    lappend errors [list $node [expr {$mean - [dict get $targets [node_kind $node $sinks]]}]]
   }
   return [list $trunk $errors]
 }
@@ -213,9 +242,7 @@ proc branch_late {port_net targets tolerance master {branch_delay 20.0}} {
 # An early cell gets buffers in front of its clock input, one for each
 # step of delay that it is early, and a late one gives back up to max_trim
 # of those it has. On a routed block, fixed cells (the SRAM buffers) are
-# left as they are, and cells in a fence only give pads back: the port
-# strip has no room for more, and in the eco of full-eb96a0e its new pads
-# held 1,183 of the router's 1,190 violations after ten passes.
+# left as they are.
 proc pad_early {port_net targets tolerance master step {max_trim 1} {routed 0}} {
   set block [ord::get_db_block]
   lassign [node_errors $port_net $targets] trunk errors
@@ -241,7 +268,7 @@ proc pad_early {port_net targets tolerance master step {max_trim 1} {routed 0}} 
       continue
     }
     set count [expr {int(round(-$error / $step))}]
-    if {$error >= -$tolerance || $count < 1 || $routed && [$node getGroup] ne "NULL"} continue
+    if {$error >= -$tolerance || $count < 1} continue
     lassign [$node getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       while {[$block findInst clkpad_[incr ::clock_pads]] ne "NULL"} {}

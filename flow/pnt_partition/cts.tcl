@@ -50,6 +50,7 @@ detailed_placement
 
 # The registers' median arrival with the tree as built is the first target.
 source flow/pnt_partition/balance.tcl
+corridor_setup
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set latencies [lsort -real [lmap pin [all_registers -clock_pins -edge_triggered] {get_property $pin arrival_max_rise}]]
@@ -57,17 +58,17 @@ set register_target [lindex $latencies [expr {[llength $latencies] / 2}]]
 set port_net [$clock_port getNet]
 set trunk [lindex [clock_trunk $port_net] 0]
 
-# Each SRAM takes a buffer of its own in the lane band below its pin edge.
-# The clock pin is at the top of that edge, far from the trunk. The SRAM
-# clock is to come ahead of the registers', which eases the 50 ps hold of
-# its inputs, and its outputs have the time to spare.
+# Each SRAM takes a buffer of its own in its channel, beside its clock pin
+# at the top of the pin edge. The SRAM clock is to come ahead of the
+# registers', which eases the 50 ps hold of its inputs, and its outputs
+# have the time to spare.
 set sram_buffer [$db findMaster $clock_sram_buffer]
 set halo [ord::microns_to_dbu [expr {$macro_halo + 0.3}]]
 set index 0
 foreach {sram net} $srams {
   set pin [[$sram findITerm clk] getBBox]
   set x [expr {[$sram getOrient] eq "MY" ? [$pin xMax] + $halo : [$pin xMin] - $halo - [$sram_buffer getWidth]}]
-  set y [expr {[[$sram getBBox] yMin] - $halo - 2 * $row_height}]
+  set y [expr {min([$pin yMin], [[$block getCoreArea] yMax] - 2 * $row_height)}]
   set nearest ""
   foreach candidate $trunk {
     foreach iterm [$candidate getITerms] {
@@ -86,13 +87,17 @@ foreach {sram net} $srams {
   $buffer setPlacementStatus PLACED
   incr index
 }
+join_regions
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clkbuf_sram_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
+puts "input boundary registers: [find_input_registers]"
+
 # balance: late cells first, then the early ones padded
-set targets [dict create register $register_target sram [expr {$register_target - $sram_lead}]]
+set targets [dict create register $register_target sram [expr {$register_target - $sram_lead}] \
+  input [expr {$register_target - $input_lead}]]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set moved [advance_late $port_net $targets 20.0]
@@ -112,11 +117,13 @@ puts "late cells branched: $branches buffers, [error_summary $errors]"
 
 # The latest register cell left sets the target for the rest.
 set late [tcl::mathfunc::max {*}[lmap entry $errors {
-  expr {[string match clkbuf_sram_* [[lindex $entry 0] getName]] ? [continue] : [lindex $entry 1]}
+  set node [lindex $entry 0]
+  expr {[node_kind $node [clock_sinks [clock_output $node]]] ne "register" ? [continue] : [lindex $entry 1]}
 }]]
 if {$late > 0} {
-  dict set targets register [expr {[dict get $targets register] + $late}]
-  dict set targets sram [expr {[dict get $targets sram] + $late}]
+  foreach kind {register sram input} {
+    dict set targets $kind [expr {[dict get $targets $kind] + $late}]
+  }
 }
 puts [format "register target %.1f ps" [dict get $targets register]]
 set ::clock_pads 0

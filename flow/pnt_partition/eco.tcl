@@ -115,14 +115,16 @@ proc layout_state {} {
 # earlier by moving. In run part-8c4f6d7 the routed means spread from 307
 # to 344 ps at SS around that cell's 317.
 proc rebalance_clock {} {
-  global sram_lead clock_pad_buffer
+  global sram_lead input_lead clock_pad_buffer
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk_core] getNet]
-  lassign [node_errors $port_net {register 0 sram 0}] trunk means
+  find_input_registers
+  lassign [node_errors $port_net {register 0 sram 0 input 0}] trunk means
   set unpadded {}
   foreach entry $means {
     lassign $entry node mean
-    if {[string match clkbuf_sram_* [$node getName]] || [clock_pad [[clock_input $node] getNet]] ne ""} continue
+    if {[node_kind $node [clock_sinks [clock_output $node]]] ne "register" ||
+        [clock_pad [[clock_input $node] getNet]] ne ""} continue
     lappend unpadded $mean
   }
   set target [tcl::mathfunc::max {*}$unpadded]
@@ -134,7 +136,8 @@ proc rebalance_clock {} {
   foreach inst [$block getInsts] {
     if {[regexp {^clkpad_(\d+)$} [$inst getName] -> number]} { set ::clock_pads [expr {max($::clock_pads, $number)}] }
   }
-  set pads [pad_early $port_net [dict create register $target sram [expr {$target - $sram_lead}]] 6.0 \
+  set pads [pad_early $port_net [dict create register $target sram [expr {$target - $sram_lead}] \
+    input [expr {$target - $input_lead}]] 6.0 \
     [[ord::get_db] findMaster $clock_pad_buffer] 14.0 8 1]
   return [list $pads $target]
 }

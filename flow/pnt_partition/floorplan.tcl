@@ -44,19 +44,14 @@ set core "$core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {
 initialize_floorplan -die_area "0 0 $width $height" -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# port strip along the spine edge, fenced for the boundary registers. It
-# stops at the top of the lane band, where the SRAM columns begin (their
-# bottom edge on an M4 track, as the SRAM placement puts it): no row stands
-# above the lane band.
+# port strip along the spine edge, full height, fenced for the boundary
+# registers
 set site [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
 set core_box [$block getCoreArea]
-set m4_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
-set lane_top [expr {floor(([ord::dbu_to_microns [$core_box yMax]] - $sram_height) / $m4_pitch + 1e-6) * $m4_pitch}]
 set strip_right [ord::microns_to_dbu [expr {ceil($port_strip_width / $site - 1e-6) * $site}]]
 set strip [odb::dbRegion_create $block port_strip]
 $strip setRegionType EXCLUSIVE
-odb::dbBox_create $strip [$core_box xMin] [$core_box yMin] $strip_right \
-  [ord::microns_to_dbu [expr {$lane_top - $macro_halo}]]
+odb::dbBox_create $strip [$core_box xMin] [$core_box yMin] $strip_right [$core_box yMax]
 set lanes [odb::dbGroup_create $strip port_strip]
 
 # Only the cells on the port nets, and the flop behind a gate that drives an

@@ -91,23 +91,13 @@ repair_timing -setup -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 join_regions
 detailed_placement
-# The hold buffers crowd the channel mouths, next to the SRAM pins that they
-# serve, and their incremental route can end with some overflow, which the
-# detailed router clears. The overflow is reported in the summary.
+# The hold buffers are routed by this last incremental route. The stage
+# never routes the whole block again: in release-15 such a full route of
+# the repaired block moved the clock root from M4 and M5 onto M3 and M2.
 file delete $reports/grt_congestion_repair_timing.rpt
 tee -variable congestion [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion_repair_timing.rpt]
 set overflow [total_overflow $congestion $reports/grt_congestion_repair_timing.rpt]
-
-# The incremental route reroutes only the nets that the repair touched, and
-# it left 5 overflowing edges in run release-4. Then the whole block is
-# routed again, with the first route's extra passes.
-if {$overflow > 0} {
-  file delete $reports/grt_congestion_repair_timing.rpt
-  tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_repair_timing.rpt \
-    -congestion_iterations 30 -allow_congestion -verbose]
-  set overflow [total_overflow $congestion $reports/grt_congestion_repair_timing.rpt]
-}
 check_placement -verbose
 global_connect
 
@@ -115,7 +105,38 @@ estimate_parasitics -global_routing
 stage_reports grt
 set summary [open $reports/grt_summary.txt a]
 puts $summary "global route overflow      $initial_overflow first, $overflow after the repairs"
+
+# Clock nets that drive only clock buffers keep to the clock layers. Each
+# pin is allowed 3 um of guides below them for its access.
+set clock_levels [lmap layer [split $clock_layers -] {[[ord::get_db_tech] findLayer $layer] getRoutingLevel}]
+set strays {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+  }
+  if {$leaf} continue
+  set lengths {}
+  set below 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [$guide getLayer]
+    set length [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]
+    set name [$layer getName]
+    if {![dict exists $lengths $name]} { dict set lengths $name 0.0 }
+    dict set lengths $name [expr {[dict get $lengths $name] + $length}]
+    if {[$layer getRoutingLevel] < [lindex $clock_levels 0]} { set below [expr {$below + $length}] }
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  puts $summary [format "clock net %-28s %s" [$net getName] [join [lmap {layer length} $lengths {format "%s %.1f" $layer $length}] ", "]]
+  if {$below > 3.0 * $pins} { lappend strays "[$net getName] ([format %.1f $below] um)" }
+}
 close $summary
+if {[llength $strays]} {
+  write_db $build/grt_congested.odb
+  error "clock nets below $clock_layers: $strays"
+}
 
 if {$overflow > 0} {
   write_db $build/grt_congested.odb

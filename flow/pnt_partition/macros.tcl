@@ -61,30 +61,41 @@ for {set pipe 0} {$pipe < $pipes} {incr pipe} {
   place_macro -macro_name [dict get $banks $pipe odd] -location "[expr {$x + $odd_offset}] $y" -orientation R0 -exact
 }
 
-# No cell stands above the lane band. M2 and M4, the horizontal layers of
-# this block, are blocked over the SRAMs, so the channels between the
-# columns are dead ends that meet only in the lane band: a cell placed in a
-# channel talks to the next channel by a detour down and up again, which
-# the global router does not find (run record "Partition global route over
-# the SRAMs"). The channels carry only the SRAM pins' wires down to the lane
-# band, and the rows above it go.
-set lane_top [ord::microns_to_dbu [expr {$y - $macro_halo}]]
-set removed_rows 0
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $lane_top} {
-    odb::dbRow_destroy $row
-    incr removed_rows
-  }
-}
-
 # Rows stop a halo short of every SRAM.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# M2 and M4, the horizontal layers of this block, are blocked over the
+# SRAMs, so the channels and the port strip beside the columns are dead
+# ends that meet only in the lane band. Each pipe's cells are fenced into
+# its own channel, where its SRAMs' pins end, so that no net runs between
+# two channels except down through the lane band (run record "Partition
+# global route over the SRAMs"). The fence starts on the first row above
+# the SRAMs' bottom edge.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [$core yMin]
+set sram_bottom [ord::microns_to_dbu $y]
+set fence_bottom [expr {$core_bottom + int(ceil(double($sram_bottom - $core_bottom) / $row_height)) * $row_height}]
+set halo [ord::microns_to_dbu $macro_halo]
+set groups {}
+for {set pipe 0} {$pipe < $pipes} {incr pipe} {
+  set left [expr {[[[$block findInst [dict get $banks $pipe even]] getBBox] xMax] + $halo}]
+  set right [expr {[[[$block findInst [dict get $banks $pipe odd]] getBBox] xMin] - $halo}]
+  set region [odb::dbRegion_create $block pipe_$pipe]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $left $fence_bottom $right [$core yMax]
+  dict set groups $pipe [odb::dbGroup_create $region pipe_$pipe]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  if {[regexp {^gen_pipe\\?\[(\d+)\\?\]\.u_pipe/} [$inst getName] -> pipe]} {
+    [dict get $groups $pipe] addInst $inst
+  }
+}
 
 set report [open $build/reports/macros.txt w]
 puts $report "channel width (um)    [format %.3f [expr {$odd_offset - $sram_width}]]"
 puts $report "column width (um)     [format %.3f $column_width], a multiple of [format %.3f $column_step]"
 puts $report "lane band height (um) [format %.3f $y]"
-puts $report "rows removed above it $removed_rows"
 foreach group [$block getGroups] {
   puts $report [format "%-21s %d cells" "[$group getName] fence" [llength [$group getInsts]]]
 }

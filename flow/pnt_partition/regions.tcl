@@ -54,6 +54,13 @@ proc join_regions {} {
 # the global router lays such a net straight across the SRAMs and then
 # cannot find the detour.
 proc corridor_feet {} {
+  corridor_setup
+  foreach net [[ord::get_db_block] getNets] { isolate_corridors $net }
+  return [lindex $::corridor_state 4]
+}
+
+# the corridors beside and between the SRAMs, and the lane band's top
+proc corridor_setup {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set spans {}
@@ -73,8 +80,6 @@ proc corridor_feet {} {
   }
   if {[$core xMax] - $left > [ord::microns_to_dbu 1.0]} { lappend corridors [list $left [$core xMax]] }
   set ::corridor_state [list $corridors $lane_top [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 0 0]
-  foreach net [$block getNets] { isolate_corridors $net }
-  return [lindex $::corridor_state 4]
 }
 
 # zone of a point: the index of its corridor, or -1 in the lane band

@@ -14,10 +14,13 @@ set width_step 0.432
 set height_step 2.16
 set core_margin_x 0.216
 set core_margin_y 0.27
-set port_strip_width 10.0
-# The lane band below the SRAMs holds all of the logic. At three pipes a
-# band of 45 um set the height alone (1.45 : 1 at 48%), so its floor is
-# lowered until the outline follows the utilization and aspect ratio.
+# The port strip carries the state access nets down to the lane band
+# beside the first column, some 280 nets, so it is as wide as the columns
+# leave it: 12.744 um, with columns of 58.32 um (135 x 0.432 um).
+set port_strip_width 12.744
+# At three pipes a lane band of 45 um set the height alone (1.45 : 1 at
+# 48%), so its floor is lowered until the outline follows the utilization
+# and aspect ratio.
 set lane_band_height 34.0
 set channel_width 16.0
 
@@ -46,13 +49,13 @@ set strap_spacing 0.072
 # largest split the first pair between two routing cells at the pin edge,
 # where the port nets leave their pins: with both straps in one cell, five
 # edges there overflowed after the repairs (run release-4).
-# With three pipes the SRAM columns are 59.184 um wide, nine pitches of
-# 6.576 um, so that every column meets the straps alike, and the offset
-# centres each pin edge's gap: 2.9 um from either pin edge of a column to
-# the nearest strap. Four pipes had columns of 51.408 um and nine pitches
-# of 5.712 um.
-set strap_pitch 6.576
-set strap_offset 3.146
+# With three pipes the SRAM columns are 58.32 um wide, nine pitches of
+# 6.48 um, so that every column meets the straps alike, and the offset
+# centres the four strap pairs that cross each channel: 2.55 um from either
+# pin edge to the nearest strap. Four pipes had columns of 51.408 um and
+# nine pitches of 5.712 um.
+set strap_pitch 6.48
+set strap_offset 5.942
 set strap_pin_clearance 2.0
 
 # scan
@@ -63,8 +66,10 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.60
 
-# clock tree: the SRAMs are clocked this much before the registers (ps)
+# clock tree: the SRAMs and the input boundary registers are clocked this
+# much before the registers (ps)
 set sram_lead 40.0
+set input_lead 15.0
 # The tree's buffers are SLVT. With LVT buffers the far pipe's clock gates,
 # which set the balancing target, came 318 ps after the tap, and the flat
 # insertion delay read 604.7 ps against 595 (run flat-5). On the same
