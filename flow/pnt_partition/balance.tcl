@@ -107,11 +107,33 @@ proc trunk_arrival {net x y reach} {
 # The boundary registers of the spine inputs, which are clocked ahead of
 # the rest, since those inputs change as little as 20 ps after the mean
 # register clock. The scan enable and the scan inputs are left out.
+# They are found from each port through at most four levels of logic.
 proc find_input_registers {} {
   set ::input_registers {}
-  set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
-  foreach cell [get_cells -of_objects [all_fanout -from $spine_inputs -endpoints_only -flat]] {
-    dict set ::input_registers [string map {\\ {}} [get_full_name $cell]] 1
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rst_core_n|smp_|par_|sta_)} [$bterm getName]]} continue
+    if {[$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+  }
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          dict set ::input_registers [string map {\\ {}} [$inst getName]] 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
   }
   return [dict size $::input_registers]
 }
