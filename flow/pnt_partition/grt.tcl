@@ -18,20 +18,11 @@ set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# Every net between the lane band and a channel turns upwards at the
-# channel's mouth, 18 um wide, so the vertical layers keep only 10% of
-# their tracks in reserve there. Every port net leaves its M4 pin along the
-# same few microns of the edge, where the platform's 25% on the horizontal
-# layers left nine cells one track short in a clean checkout, so those keep
-# 20%. Once the repairs had packed 532 hold buffers into the 6 by 9 um at
-# the strip's bottom corner beside the input pins, two cells there were
-# one track short with 20%, and 90 with 15%, which lets the first route
-# fill the corner (run release-7); the spine inputs' hold budget now asks
-# for fewer of those buffers. At three pipes the pins stand 1.5 to 2
-# tracks apart instead of 2.3, and with 20% on M4 the first route left 6
-# overflows there, so M4 keeps 15%.
-foreach {layer adjustment} {M2 0.20 M3 0.10 M4 0.15 M5 0.10} {
-  set_global_routing_layer_adjustment $layer $adjustment
+# The platform's reserve of 25% on every layer. Release-15, with every cell
+# in the lane band and 419 pins in its 33.5 um of the edge, needed 10% on
+# the vertical layers and 15% on M4 to route without overflow.
+foreach layer {M2 M3 M4 M5} {
+  set_global_routing_layer_adjustment $layer 0.25
 }
 
 # The incremental routes report no table, so their overflow is summed

@@ -32,7 +32,10 @@ set sram_keepout_m2_width 0.024
 # pins
 set pin_layer M4
 set pin_length 0.192
-set pin_min_tracks 1.5
+set pin_min_tracks 2.0
+# The pins reach this far above the lane band's top, beside the first
+# column, which gives 419 pins 2.4 M4 tracks each.
+set pin_rise 15.5
 set clock_clearance 1.0
 
 # power grid
