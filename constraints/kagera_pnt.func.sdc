@@ -55,7 +55,8 @@ set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # scan
 # The scan data ports carry nothing while scan_en is low, so in this mode
-# they take no external delay: each chain link into and out of a far
+# they take next to no external delay, 1 ps since the sign-off's port check
+# asks for a maximum above zero: each chain link into and out of a far
 # partition is still held to one period of its clock. Their shift budget
 # of 40% is the shift mode's. Chain 17 holds the clk_cfg flops of the top
 # and shifts on clk_cfg, so its two ports are timed against clk_cfg.
@@ -67,13 +68,13 @@ for {set chain 0} {$chain < 17} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -max 1 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -max 1 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$cfg -max 0 [get_ports {scan_in[17]}]
+set_input_delay {*}$cfg -max 1 [get_ports {scan_in[17]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[17]}]
-set_output_delay {*}$cfg -max 0 [get_ports {scan_out[17]}]
+set_output_delay {*}$cfg -max 1 [get_ports {scan_out[17]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[17]}]
 
 # The scan enable is held low above, and keeps the budget of every other
