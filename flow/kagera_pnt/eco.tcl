@@ -33,26 +33,6 @@ set placed_before [eco_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
-# Every digital port has a buffer at its pin, as the sign-off asks: an input
-# whose net reaches anything but a buffer gets one (rst_core_n, which runs
-# from its pin straight to the reset synchronizer, was the one such port on
-# the fourth pass). The clock ports start their trees with a buffer.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
-  }
-  if {!$bare} continue
-  set box [$bterm getBBox]
-  insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
-    -location "[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]" \
-    -buffer_name port_buffer_$port_buffers
-  incr port_buffers
-}
 # Clock loads that stand beyond the leaf reach of their driver take a
 # buffer beside them (flow/kagera_pnt/leaves.tcl).
 source flow/kagera_pnt/leaves.tcl
@@ -88,7 +68,6 @@ puts $summary [format "before, extracted: setup WNS slow %.1f, hold WNS fast %.1
 puts $summary "cells added or resized         $changed"
 puts $summary "cells swapped in voltage only  $swapped"
 puts $summary "cells moved onto the core      $onto_core"
-puts $summary "port buffers added             $port_buffers"
 puts $summary "clock leaf buffers added       $clock_leaves"
 puts $summary "cells beside them              $beside"
 puts $summary "nets routed again              $rerouted"

@@ -13,6 +13,40 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# Every digital port has a buffer at its pin, as the sign-off asks: an input
+# whose net reaches anything but a buffer gets one before placement
+# (rst_core_n, which runs from its pin straight to the reset synchronizer,
+# was the one such port on the fourth pass). The clock ports are left to
+# their trees, which start with a buffer.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_core clk_cfg}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
+    -location "[ord::dbu_to_microns $x] [ord::dbu_to_microns $y]" -buffer_name port_buffer_$port_buffers
+  # A buffer at a band's pin joins that band's fence.
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+  foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+      [lindex [$region getGroups] 0] addInst [$block findInst port_buffer_$port_buffers]
+    }
+  }
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 # global placement
 global_placement -timing_driven -density $place_density
 
