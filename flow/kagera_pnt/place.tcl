@@ -33,14 +33,16 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
     -location "[ord::dbu_to_microns $x] [ord::dbu_to_microns $y]" -buffer_name port_buffer_$port_buffers
-  # A buffer at a band's pin joins that band's fence.
+  # A buffer at a band's pin joins that band's fence. The new buffer is
+  # the port net's one load.
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
   set core [$block getCoreArea]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
   foreach region [$block getRegions] {
     set fence [lindex [$region getBoundaries] 0]
     if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-      [lindex [$region getGroups] 0] addInst [$block findInst port_buffer_$port_buffers]
+      [lindex [$region getGroups] 0] addInst $buffer
     }
   }
   incr port_buffers
