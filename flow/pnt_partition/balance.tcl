@@ -342,3 +342,53 @@ proc remove_unloaded_clock_buffers {} {
   return $count
 }
 
+# A clock net with pins in two of the dead ends, or in one and in the band
+# with its driver in another, gets a buffer at the foot of each dead end
+# that its loads stand in, away from the driver's. Its wire runs down to the
+# lane band and up again, which the placement estimate, a Steiner tree
+# straight across the SRAMs, does not see: in release-16b the second pipe's
+# SRAMs hung on a net from the middle of the first channel, and at global
+# route their inputs missed hold by up to 86 ps.
+proc clock_corridor_feet {master} {
+  set block [ord::get_db_block]
+  lassign $::corridor_state corridors lane_top
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set home ""
+    set zones {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set zone [corridor_of $x $y]
+      if {[$iterm isOutputSignal]} {
+        set home $zone
+      } elseif {$zone >= 0} {
+        dict lappend zones $zone $iterm
+      }
+    }
+    if {$home eq ""} continue
+    set away [lsearch -all -inline -not -exact [dict keys $zones] $home]
+    if {![llength $away] || ($home < 0 && [dict size $zones] < 2)} continue
+    foreach zone $away {
+      lassign [lindex $corridors $zone] left right
+      set loads [dict get $zones $zone]
+      set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+      set x [expr {min(max([tcl::mathop::+ {*}$xs] / [llength $xs], $left), $right - 1000)}]
+      while {[$block findInst clkfoot_[incr ::clock_feet]] ne "NULL"} {}
+      set buffer [odb::dbInst_create $block $master clkfoot_$::clock_feet]
+      set output [odb::dbNet_create $block clkfoot_${::clock_feet}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation $x [expr {$lane_top - 6 * $row_height}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}

@@ -48,9 +48,14 @@ foreach iterm [[$clock_port getNet] getITerms] {
 join_regions
 detailed_placement
 
-# The registers' median arrival with the tree as built is the first target.
+# The registers' median arrival with the tree as built is the first target,
+# once no clock net runs between two dead ends.
 source flow/pnt_partition/balance.tcl
 corridor_setup
+set ::clock_feet 0
+puts "clock nets split at the corridors' feet: [clock_corridor_feet [$db findMaster $clock_branch_buffer]] buffers"
+join_regions
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set latencies [lsort -real [lmap pin [all_registers -clock_pins -edge_triggered] {get_property $pin arrival_max_rise}]]
@@ -70,9 +75,12 @@ foreach {sram net} $srams {
   set x [expr {[$sram getOrient] eq "MY" ? [$pin xMax] + $halo : [$pin xMin] - $halo - [$sram_buffer getWidth]}]
   set y [expr {min([$pin yMin], [[$block getCoreArea] yMax] - 2 * $row_height)}]
   set nearest ""
+  set zone [corridor_of $x $y]
   foreach candidate $trunk {
     foreach iterm [$candidate getITerms] {
       lassign [[$iterm getInst] getLocation] px py
+      set other [corridor_of $px $py]
+      if {$other >= 0 && $other != $zone} continue
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $candidate] }
     }
