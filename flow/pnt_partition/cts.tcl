@@ -134,6 +134,10 @@ if {$late > 0} {
   }
 }
 puts [format "register target %.1f ps" [dict get $targets register]]
+foreach entry [lrange [lsort -real -decreasing -index 1 $errors] 0 4] {
+  lassign $entry node error
+  puts [format "  late cell %s at %+.1f ps, %d sinks" [$node getName] $error [llength [clock_sinks [clock_output $node]]]]
+}
 set ::clock_pads 0
 set pad_master [$db findMaster $clock_pad_buffer]
 for {set round 1} {$round <= 3} {incr round} {
