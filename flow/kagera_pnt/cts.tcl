@@ -204,6 +204,31 @@ set taps [lmap inst [$block getInsts] {
 set aligned [expr {[mean $taps] + 1.05 * $partition_mean}]
 set target [expr {min($aligned, $insertion_cap - $spine_cap_margin)}]
 
+# The input registers, reached from the in_* ports through at most four
+# levels of logic, are clocked ahead of the rest by the input lead.
+set input_registers {}
+set nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [string match in_* [$bterm getName]]} { lappend nets [$bterm getNet] }
+}
+for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set input_registers [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+  }
+  set nets [lsort -unique $next]
+}
+
 # The tree builder may clone a group root and move some registers to the
 # clone, so the padding goes ahead of every load of the feeder's last net.
 set padding {}
@@ -212,8 +237,10 @@ foreach group $groups {
   set feed [[$root findITerm A] getNet]
   lassign [$root getLocation] x y
   set sinks [tree_sinks $feed]
+  set inputs [llength [lmap iterm $sinks {expr {[dict exists $input_registers [[$iterm getInst] getName]] ? 1 : [continue]}}]]
+  set group_target [expr {2 * $inputs > [llength $sinks] ? $target - $input_lead : $target}]
   set count 0
-  while {[mean_arrival $sinks] < $target - $spine_pad_step / 2} {
+  while {[mean_arrival $sinks] < $group_target - $spine_pad_step / 2} {
     set loads [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
     set pad [new_buffer [$root getName]_pad_$count $spine_pad_buffer $x $y]
     set output [odb::dbNet_create $block [$root getName]_padded_$count]
@@ -226,7 +253,7 @@ foreach group $groups {
     [$pad findITerm Y] connect $output
     incr count
     estimate_parasitics -placement
-    if {$count > 40} { error "[$root getName] does not reach [format %.0f $target] ps with padding" }
+    if {$count > 40} { error "[$root getName] does not reach [format %.0f $group_target] ps with padding" }
   }
   set arrivals [lmap iterm $sinks {late_arrival $iterm}]
   lappend padding [list [dict get $group row] [dict get $group name] [$root getName] [llength $sinks] $count \
