@@ -231,8 +231,11 @@ Bench runs are named by their plusargs (``test=...``).
      - medium
      - The strip takes all that the columns leave: 12.7 um, with columns of
        58.32 um and channels of 24.9 um, so some 560 tracks. The straps
-       follow at a pitch of 6.48 um.
-     - the partition's global route congestion (run release-16)
+       follow at a pitch of 6.48 um. Run release-16 still overflowed there
+       and across the first SRAM, so every signal pin now stands in the
+       bottom 50 um of the edge, and only some 130 nets run down the strip.
+     - the partition's global route congestion (runs release-16 and
+       release-16c)
    * - P2
      - The clock balancing moves a late cell to a trunk net nearby, and the
        scan chains are stitched again to the nearest flop. A flop at the
@@ -246,7 +249,7 @@ Bench runs are named by their plusargs (``test=...``).
        net that still joins two dead ends get foot buffers in the global
        route stage, as before.
      - the partition's global route congestion over the SRAMs (run
-       release-16)
+       release-16c)
    * - P3
      - The eco pads no clock cell inside a fence, which now means the strip
        and every channel. With extraction some 6 ps later at the far sinks
@@ -268,7 +271,7 @@ Bench runs are named by their plusargs (``test=...``).
        SRAM buffers now stand beside the SRAM clock pins, and the plan
        gives the 40 ps as the balancing target and 15 ps as release-15's
        result.
-     - the tap to the latest flop at global route (run release-16) and the
+     - the tap to the latest flop at global route (run release-16c) and the
        project's flat insertion figure
    * - P5
      - The clock tap stands among the state access pins with, as the plan

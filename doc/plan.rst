@@ -254,15 +254,11 @@ Pin counts
      - Ports
      - Pins
      - Track supply
-   * - partition spine edge, lane band stretch (33.5 um, M4 at 48 nm)
-     - samples 59, settings 20, results 62, scan 5, reset 1
-     - 147
-     - 698 M4 tracks, one pin in 4.7
-   * - partition spine edge, beside the first column (84 um less 2 um at
-       the clock pin)
-     - state access 143 in and 129 out
-     - 272
-     - 1,700 M4 tracks, one pin in 6.3
+   * - partition spine edge, bottom 50 um (M4 at 48 nm)
+     - samples 59, settings 20, state access 143 in and 129 out, results 62,
+       scan 5, reset 1
+     - 419
+     - 1,040 M4 tracks, one pin in 2.5
    * - partition spine edge, mid-height
      - ``clk_core``
      - 1
@@ -280,7 +276,7 @@ Pin counts
      - 122
      - 11,000 M4 tracks
 
-Release-15 had all 419 pins in the lane band's stretch, 1.5 to 2 tracks
+Release-15 had all 419 pins in the lane band's 33.5 um, 1.5 to 2 tracks
 apart.
 
 Floorplan
@@ -334,11 +330,9 @@ only nets that leave a channel are the pipe's inputs (sample, tags and
 settings, about 50), the state access write data and control (140) and its
 read data (129) and results (22), all of them on M3 and M5 down into the
 lane band, about 340 nets through a mouth of some 630 M3 and 470 M5 tracks.
-The strip's own mouth carries the state access nets, the strip's part of
-the clock tree, the scan enable and the reset down to the band, about 280
-nets through some 320 M3 and 240 M5 tracks.
-A strip 10 um wide, as first planned, would have left 480 tracks there, so
-the strip takes all that the columns leave.
+The strip's own mouth, some 320 M3 and 240 M5 tracks, carries the nets of
+the pins above the lane band down to it, with the strip's part of the clock
+tree, the scan enable and the reset.
 A net with loads in two of the dead ends gets a buffer at the foot of each,
 in the lane band, so that no Steiner tree crosses an SRAM.
 
@@ -354,24 +348,28 @@ Our first four-pipe layout had put cells in the channels too, but without a
 fence per channel and with pins beside the SRAMs, and its global route laid
 nets between channels straight across the SRAMs (run record "Partition
 global route over the SRAMs").
-Here no net joins two channels except through the foot buffers, and only
-the state access pins stand beside an SRAM, in the strip that holds their
-registers.
+Here no net joins two channels except through the foot buffers.
 
-The state access ports (143 in, 129 out) are used only between bursts.
-They take the spine edge beside the first column, above the lane band, with
-their boundary registers in the strip next to them.
-The samples, settings, reset, results and scan (147 pins) take the lane
-band's 33.5 um of the edge, inputs below outputs, which leaves each pin
-about 4.7 M4 tracks.
-The clock tap stays at mid-height among them, 25 um above the lane band,
-where the H-tree of the top reaches every partition at the same point, and
-keeps 1 um of the edge clear on either side (about 20 M4 tracks).
+The signal pins fill the bottom 50 um of the spine edge, inputs below
+outputs, which leaves each of the 419 pins about 2.5 M4 tracks; some 130 of
+them stand beside the first column, and their nets run down the strip to
+the band.
+The state access ports (143 in, 129 out), which are used only between
+bursts, first took the edge beside the whole first column, with their
+registers in the strip next to them.
+The strip's vertical tracks could not carry those 272 nets down to the
+band, and the global route overflowed by 9,263, in the strip and straight
+across the first SRAM (run record "Partition floorplan with a fence per
+pipe").
+The clock tap stays at mid-height, 25 um above the lane band and 9 um above
+the last signal pin, where the H-tree of the top reaches every partition at
+the same point, and keeps 1 um of the edge clear on either side (about 20 M4
+tracks).
 
 The SRAM's obstruction covers the macro on M1 to M4, and wide M4 needs
 72 nm to any other metal, so the SRAM pins' wires leave the pin edges into
 the channel between them.
-Each column is a whole number of sites and of M5 pitches wide (59.184 um),
+Each column is a whole number of sites and of M5 pitches wide (58.32 um),
 so that every SRAM pin edge stands alike to the M5 tracks: at four pipes,
 with columns a whole number of sites only, pipes 0 and 3 had an M5 track
 over their pins and pipes 1 and 2 none, and the router's last violations stood at the

@@ -3,9 +3,12 @@
 # Port, clock, repair and hold buffers join no group, and the placers keep
 # them out of every fence. Each one that lands inside a fence joins that
 # fence's group before legalization, or it is pushed out past the SRAMs.
-# One in an SRAM's halo beside a fence, such as a hold buffer at an SRAM
-# pin, joins that fence: dropped into the lane band, some 900 of them stood
-# at two points under one channel, and legalization failed (release-16b).
+# A hold buffer in an SRAM's halo beside a fence, at an SRAM pin, joins
+# that fence: dropped into the lane band, some 900 of them stood at two
+# points under one channel, and legalization failed (release-16b). Other
+# cells there still drop, since those that joined a channel's fence were
+# moved up to 78 um by the legalizer and placed timing fell from +148.8 to
+# -55.6 ps (release-16c).
 # One that the repair left above the lane band elsewhere, over an SRAM,
 # first drops into the lane band below, since no horizontal layer crosses
 # an SRAM; one beside the core joins the nearest fence. The rest stay in
@@ -34,13 +37,14 @@ proc join_regions {} {
       if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $group] }
     }
     set above [expr {$y > $lane_top - 2 * $row_height}]
-    if {$above && [lindex $nearest 0] > $halo} {
+    set reach [expr {[regexp {(^|/)hold\d+$} [$inst getName]] ? $halo : 0}]
+    if {$above && [lindex $nearest 0] > $reach} {
       set y [expr {$lane_top - 6 * $row_height}]
       $inst setLocation $x $y
       set above 0
     }
     set outside [expr {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]}]
-    if {[lindex $nearest 0] == 0 || $outside || ($above && [lindex $nearest 0] <= $halo)} {
+    if {[lindex $nearest 0] == 0 || $outside || ($above && [lindex $nearest 0] <= $reach)} {
       [lindex $nearest 1] addInst $inst
       incr joined
     }
