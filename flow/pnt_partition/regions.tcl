@@ -3,16 +3,15 @@
 # Port, clock, repair and hold buffers join no group, and the placers keep
 # them out of every fence. Each one that lands inside a fence joins that
 # fence's group before legalization, or it is pushed out past the SRAMs.
-# A hold buffer in an SRAM's halo beside a fence, at an SRAM pin, joins
-# that fence: dropped into the lane band, some 900 of them stood at two
-# points under one channel, and legalization failed (release-16b). Other
-# cells there still drop, since those that joined a channel's fence were
-# moved up to 78 um by the legalizer and placed timing fell from +148.8 to
-# -55.6 ps (release-16c).
-# One that the repair left above the lane band elsewhere, over an SRAM,
-# first drops into the lane band below, since no horizontal layer crosses
-# an SRAM; one beside the core joins the nearest fence. The rest stay in
-# the lane band under the SRAMs.
+# One that the repair left above the lane band outside a fence, over an SRAM
+# or in its halo, first drops into the lane band below, since no horizontal
+# layer crosses an SRAM; one beside the core joins the nearest fence. The
+# rest stay in the lane band under the SRAMs.
+# The dropped cells are spread over the band's top 40 rows: the hold buffers
+# of an SRAM's inputs stand at its pin edge, and dropped onto one row some
+# 900 of them failed legalization (release-16b). Joined to the channel's
+# fence instead, they were moved 34 um on average, and setup fell to
+# -39.7 ps (release-16c).
 proc join_regions {} {
   set block [ord::get_db_block]
   set fences {}
@@ -25,26 +24,29 @@ proc join_regions {} {
     if {[[$inst getMaster] isBlock]} { set lane_top [expr {min($lane_top, [[$inst getBBox] yMin])}] }
   }
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set halo [ord::microns_to_dbu [expr {$::macro_halo + 0.5}]]
   set joined 0
+  set dropped 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
+    set fenced 0
+    foreach fence $fences {
+      set box [lindex $fence 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set fenced 1 }
+    }
+    if {!$fenced && $y > $lane_top - 2 * $row_height} {
+      set y [expr {$lane_top - (6 + $dropped % 40) * $row_height}]
+      $inst setLocation $x $y
+      incr dropped
+    }
+    set outside [expr {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]}]
     set nearest ""
     foreach fence $fences {
       lassign $fence box group
       set distance [expr {max([$box xMin] - $x, 0, $x - [$box xMax] + 1) + max([$box yMin] - $y, 0, $y - [$box yMax] + 1)}]
       if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $group] }
     }
-    set above [expr {$y > $lane_top - 2 * $row_height}]
-    set reach [expr {[regexp {(^|/)hold\d+$} [$inst getName]] ? $halo : 0}]
-    if {$above && [lindex $nearest 0] > $reach} {
-      set y [expr {$lane_top - 6 * $row_height}]
-      $inst setLocation $x $y
-      set above 0
-    }
-    set outside [expr {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]}]
-    if {[lindex $nearest 0] == 0 || $outside || ($above && [lindex $nearest 0] <= $reach)} {
+    if {[lindex $nearest 0] == 0 || $outside} {
       [lindex $nearest 1] addInst $inst
       incr joined
     }
