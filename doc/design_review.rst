@@ -233,7 +233,8 @@ Bench runs are named by their plusargs (``test=...``).
        58.32 um and channels of 24.9 um, so some 560 tracks. The straps
        follow at a pitch of 6.48 um. Run release-16 still overflowed there
        and across the first SRAM, so every signal pin now stands in the
-       bottom 50 um of the edge, and only some 130 nets run down the strip.
+       bottom 42.5 um of the edge, and only some 80 nets run down the
+       strip.
      - the partition's global route congestion (runs release-16 and
        release-16c)
    * - P2

@@ -254,11 +254,11 @@ Pin counts
      - Ports
      - Pins
      - Track supply
-   * - partition spine edge, bottom 50 um (M4 at 48 nm)
+   * - partition spine edge, bottom 42.5 um (M4 at 48 nm)
      - samples 59, settings 20, state access 143 in and 129 out, results 62,
        scan 5, reset 1
      - 419
-     - 1,040 M4 tracks, one pin in 2.5
+     - 885 M4 tracks, one pin in 2.1
    * - partition spine edge, mid-height
      - ``clk_core``
      - 1
@@ -350,10 +350,13 @@ nets between channels straight across the SRAMs (run record "Partition
 global route over the SRAMs").
 Here no net joins two channels except through the foot buffers.
 
-The signal pins fill the bottom 50 um of the spine edge, inputs below
-outputs, which leaves each of the 419 pins about 2.5 M4 tracks; some 130 of
+The signal pins fill the bottom 42.5 um of the spine edge, inputs below
+outputs, which leaves each of the 419 pins about 2.1 M4 tracks; some 80 of
 them stand beside the first column, and their nets run down the strip to
 the band.
+With the pins in the bottom 50 um, some 130 nets ran down the strip, and the
+first global route at the platform's 25% reserve overflowed by 104 at the
+strip's foot (release-16c).
 The state access ports (143 in, 129 out), which are used only between
 bursts, first took the edge beside the whole first column, with their
 registers in the strip next to them.
@@ -361,8 +364,8 @@ The strip's vertical tracks could not carry those 272 nets down to the
 band, and the global route overflowed by 9,263, in the strip and straight
 across the first SRAM (run record "Partition floorplan with a fence per
 pipe").
-The clock tap stays at mid-height, 25 um above the lane band and 9 um above
-the last signal pin, where the H-tree of the top reaches every partition at
+The clock tap stays at mid-height, 25 um above the lane band and 17 um
+above the last signal pin, where the H-tree of the top reaches every partition at
 the same point, and keeps 1 um of the edge clear on either side (about 20 M4
 tracks).
 

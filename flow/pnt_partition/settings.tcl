@@ -34,8 +34,10 @@ set pin_layer M4
 set pin_length 0.192
 set pin_min_tracks 2.0
 # The pins reach this far above the lane band's top, beside the first
-# column, which gives 419 pins 2.4 M4 tracks each.
-set pin_rise 15.5
+# column, which gives 419 pins 2.1 M4 tracks each. With 15.5 um (2.5
+# tracks), some 130 nets ran down the strip, and the first global route at
+# 25% reserve overflowed by 104 at the strip's foot (release-16c).
+set pin_rise 8.0
 set clock_clearance 1.0
 
 # power grid
