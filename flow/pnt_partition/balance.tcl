@@ -392,3 +392,28 @@ proc clock_corridor_feet {master} {
   }
   return $added
 }
+
+# On routed parasitics the tree's cells come later than the placement
+# estimate had them, and unevenly (release-16d: flops at 266 to 316 ps
+# after the tree, 300 to 407 ps on the global route). Each balanced cell is
+# set against the median of the register cells: a late one gives back up to
+# max_trim of its pads, an early one takes more. Returns the pads added and
+# the target.
+proc rebalance_routed {max_trim} {
+  global sram_lead input_lead clock_pad_buffer
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk_core] getNet]
+  find_input_registers
+  lassign [node_errors $port_net {register 0 sram 0 input 0}] trunk means
+  set registers [lsort -real [lmap entry $means {
+    expr {[node_kind [lindex $entry 0] [clock_sinks [clock_output [lindex $entry 0]]]] eq "register" ? [lindex $entry 1] : [continue]}
+  }]]
+  set target [lindex $registers [expr {[llength $registers] / 2}]]
+  set ::clock_pads 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkpad_(\d+)$} [$inst getName] -> number]} { set ::clock_pads [expr {max($::clock_pads, $number)}] }
+  }
+  set pads [pad_early $port_net [dict create register $target sram [expr {$target - $sram_lead}] \
+    input [expr {$target - $input_lead}]] 6.0 [[ord::get_db] findMaster $clock_pad_buffer] 14.0 $max_trim 1]
+  return [list $pads $target]
+}
