@@ -68,16 +68,22 @@ if {$initial_overflow > 0} {
   error "global route leaves $initial_overflow overflow"
 }
 
-# The clock tree again, balanced on the routed parasitics, before the
-# repairs.
+# The clock tree again, balanced on the routed parasitics, and the block
+# routed afresh before the repairs. The pads' incremental route left the
+# parasitics in a state that repair_design refused (EST-0104, release-16d).
 source flow/pnt_partition/balance.tcl
 estimate_parasitics -global_routing
-global_route -start_incremental
 lassign [rebalance_routed 8] clock_pads clock_target
+puts [format "clock pads %+d against the register cells' median of %.1f ps" $clock_pads $clock_target]
 join_regions
 detailed_placement
-global_route -end_incremental
-puts [format "clock pads %+d against the register cells' median of %.1f ps" $clock_pads $clock_target]
+tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_rebalanced.rpt \
+  -congestion_iterations 30 -allow_congestion -verbose]
+set rebalanced_overflow [total_overflow $congestion $reports/grt_congestion_rebalanced.rpt]
+if {$rebalanced_overflow > 0} {
+  write_db $build/grt_congested.odb
+  error "global route after the clock rebalance leaves $rebalanced_overflow overflow"
+}
 
 # electrical and timing repair with routed parasitics
 estimate_parasitics -global_routing
