@@ -68,6 +68,34 @@ proc region {y} {
   return [expr {$y < $lowest ? "bottom" : ($y >= $highest ? "top" : "spine")}]
 }
 
+# The input registers, reached from the in_* ports through at most four
+# levels of logic, form groups of their own, clocked ahead of the rest by
+# the input lead. Grouped with the other registers of the bottom band, the
+# input registers at the band's middle kept the common target (a group of
+# 622 registers, top-abstract-16).
+set input_registers {}
+set nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [string match in_* [$bterm getName]]} { lappend nets [$bterm getNet] }
+}
+for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set input_registers [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+  }
+  set nets [lsort -unique $next]
+}
+
 # Each row node's registers lie in up to three places (the bottom band, the
 # spine, the top band), hundreds of microns apart. The tree builder would
 # string repeaters on the long branches and leave them unbalanced, so each
@@ -95,7 +123,8 @@ foreach index {0 1 2 3} {
     lassign [$iterm getAvgXY] ok x y
     set inst [$iterm getInst]
     set key [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [region $y]}]
-    if {$key in {bottom top}} { append key " [expr {$x / $band_group_step}]" }
+    if {$key eq "bottom" && [dict exists $input_registers [$inst getName]]} { set key input }
+    if {$key in {bottom top input}} { append key " [expr {$x / $band_group_step}]" }
     if {$key eq "spine"} { append key " [expr {$y / $spine_group_step}]" }
     dict lappend members $key [list $iterm $x $y]
   }
@@ -204,31 +233,6 @@ set taps [lmap inst [$block getInsts] {
 set aligned [expr {[mean $taps] + 1.05 * $partition_mean}]
 set target [expr {min($aligned, $insertion_cap - $spine_cap_margin)}]
 
-# The input registers, reached from the in_* ports through at most four
-# levels of logic, are clocked ahead of the rest by the input lead.
-set input_registers {}
-set nets {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [string match in_* [$bterm getName]]} { lappend nets [$bterm getNet] }
-}
-for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
-        dict set input_registers [$inst getName] 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-      }
-    }
-  }
-  set nets [lsort -unique $next]
-}
-
 # The tree builder may clone a group root and move some registers to the
 # clone, so the padding goes ahead of every load of the feeder's last net.
 set padding {}
@@ -237,8 +241,7 @@ foreach group $groups {
   set feed [[$root findITerm A] getNet]
   lassign [$root getLocation] x y
   set sinks [tree_sinks $feed]
-  set inputs [llength [lmap iterm $sinks {expr {[dict exists $input_registers [[$iterm getInst] getName]] ? 1 : [continue]}}]]
-  set group_target [expr {2 * $inputs > [llength $sinks] ? $target - $input_lead : $target}]
+  set group_target [expr {[string match input* [dict get $group name]] ? $target - $input_lead : $target}]
   set count 0
   while {[mean_arrival $sinks] < $group_target - $spine_pad_step / 2} {
     set loads [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
