@@ -69,12 +69,15 @@ if {$initial_overflow > 0} {
 }
 
 # The clock tree again, balanced on the routed parasitics, and the block
-# routed afresh before the repairs. The pads' incremental route left the
-# parasitics in a state that repair_design refused (EST-0104, release-16d).
+# routed afresh before the repairs. The pads that the rebalance takes out
+# leave the routed parasitics in a state that repair_design refuses
+# (EST-0104, release-16d), so the placement estimate takes over until the
+# new route.
 source flow/pnt_partition/balance.tcl
 estimate_parasitics -global_routing
 lassign [rebalance_routed 8] clock_pads clock_target
 puts [format "clock pads %+d against the register cells' median of %.1f ps" $clock_pads $clock_target]
+estimate_parasitics -placement
 join_regions
 detailed_placement
 tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_rebalanced.rpt \
