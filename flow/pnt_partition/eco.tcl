@@ -109,39 +109,11 @@ proc layout_state {} {
   return [list $cells $nets]
 }
 
-# The clock tree was balanced on estimated wires. On the extracted route,
-# a padded register cell that comes late gives pads back and an early one
-# takes more, against the latest cell that has none, which can only come
-# earlier by moving. In run part-8c4f6d7 the routed means spread from 307
-# to 344 ps at SS around that cell's 317.
-proc rebalance_clock {} {
-  global sram_lead input_lead clock_pad_buffer
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm clk_core] getNet]
-  find_input_registers
-  lassign [node_errors $port_net {register 0 sram 0 input 0}] trunk means
-  set unpadded {}
-  foreach entry $means {
-    lassign $entry node mean
-    if {[node_kind $node [clock_sinks [clock_output $node]]] ne "register" ||
-        [clock_pad [[clock_input $node] getNet]] ne ""} continue
-    lappend unpadded $mean
-  }
-  set target [tcl::mathfunc::max {*}$unpadded]
-  # New pads take numbers past every pad of the tree as built: a pad that
-  # reused a trimmed pad's name passed for an unchanged cell, stayed locked
-  # where it was made, on top of the cell that it pads, and stopped the
-  # legalization check (DPL-0033, in the eco of 96e1b63).
-  set ::clock_pads 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkpad_(\d+)$} [$inst getName] -> number]} { set ::clock_pads [expr {max($::clock_pads, $number)}] }
-  }
-  set pads [pad_early $port_net [dict create register $target sram [expr {$target - $sram_lead}] \
-    input [expr {$target - $input_lead}]] 6.0 \
-    [[ord::get_db] findMaster $clock_pad_buffer] 14.0 8 1]
-  return [list $pads $target]
-}
-
+# The clock tree was balanced on estimated wires and again on the global
+# route. On the extracted route each balanced cell is set against the
+# register cells' median once more (flow/pnt_partition/balance.tcl). Set
+# against the latest cell without pads, as before, it found none: every
+# cell of release-16d's tree had pads, and the stage stopped.
 # One round: the repairs, legalization of the new and resized cells alone,
 # the wires taken out of every net whose pins changed or moved (of every
 # net, for a whole route), global routing of the changed nets, fill and
@@ -154,7 +126,7 @@ proc eco_round {round hold_margin whole} {
   remove_fillers
   global_route -start_incremental
   # The first round routes every net again, so the clock can change there.
-  if {$whole} { set ::clock_rebalance [rebalance_clock] }
+  if {$whole} { set ::clock_rebalance [rebalance_routed 8] }
   # The port budgets count from the mean clock arrival, which the rebalance
   # and each round's route move, so the constraints are read again. Read
   # once, they left the cleanup of run eco-7aaf260 at -6.7 ps of hold at
@@ -351,7 +323,7 @@ stage_reports eco
 set summary [open $reports/eco_summary.txt a]
 puts $summary [format "before the ECO (ps)        setup WNS, slow %.1f, hold WNS, fast %.1f, %d electrical violators" \
   $before_setup $before_hold $before_violators]
-puts $summary [format "clock pads                 %+d, against the latest unpadded cell at %.1f ps" {*}$::clock_rebalance]
+puts $summary [format "clock pads                 %+d, against the register cells' median of %.1f ps" {*}$::clock_rebalance]
 foreach entry $rounds {
   lassign $entry round changed split strip rerouted violations
   puts $summary "round $round                    $changed cells new or resized ($strip in the port strip), $split clock sinks split off, $rerouted nets routed again, $violations router violations"
