@@ -4,6 +4,7 @@ source flow/pnt_partition/settings.tcl
 source flow/scripts/views.tcl
 source flow/pnt_partition/reports.tcl
 source flow/pnt_partition/balance.tcl
+source flow/pnt_partition/regions.tcl
 read_db $build/route.odb
 set block [ord::get_db_block]
 set reports $build/reports
@@ -151,6 +152,9 @@ proc eco_round {round hold_margin whole} {
       lappend locked $inst
     }
   }
+  # New cells in a channel join its fence, or the legalizer, with the
+  # other cells locked, cannot move them out (452 failures in release-16d).
+  join_regions
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
