@@ -614,11 +614,26 @@ lead came out at about 15 ps (below).
 The SRAMs of pipe 2's odd bank and the tops of its channel are now the
 partition's farthest sinks, some 260 um of wire from the tap against some
 190 um when every register stood in the lane band.
-The partition keeps its share of 280 ps to them as its target.
+The partition keeps its share of 280 ps to them as its target, and does
+not meet it yet.
+Its tree reaches the latest flop in 316.2 ps before derate on the clock
+tree stage's estimate, and in 395.0 ps on the routed block's extraction
+(release-16d), because the placement estimate that the tree builder and
+the balancing use lays wires straight across the SRAMs.
+A clock net between two dead ends therefore gets a buffer at the foot of
+each, and the global route stage balances the tree once more on the first
+route's parasitics, each cell against the register cells' median.
 At three pipes the top's H-tree is shorter (about 450 um of wire) and
-reached the taps in about 180 ps on abstract views of the partition (run
-top-abstract-15b), so the cap of 595 ps keeps room for a partition that
-needs more.
+reaches the taps in 160 ps before derate on abstract views of the partition
+(top-abstract-16), so the port reaches the latest partition flop in about
+555 ps, or 583 ps derated, within the cap of 595 ps but with little room.
+
+The top's input registers form groups of their own in the bottom band,
+padded to 40 ps before the other registers.
+Against the in_* ports' hold budget of 0 ps at the mean register clock,
+registers clocked at the mean took 759 hold buffer chains (7.3% of the
+top's cell area), and at a lead of about 30 ps still 417 (7.6%,
+top-abstract-16d).
 
 The boundary registers that take a partition input come 15 ps ahead of the
 registers' target.
