@@ -14,6 +14,8 @@ include flow/kagera_pnt.mk
 include scripts/checks.mk
 
 signoff_runs := build/signoff
+# extra options of the sign-off runs of 'make signoff', such as --record -j 8
+signoff_flags ?=
 .PHONY: all ci ci-cases ci-bench ci-gate ci-early xcheck signoff signoff-partition signoff-top
 
 all: signoff
@@ -54,7 +56,7 @@ signoff: signoff-partition signoff-top
 	$(MAKE) --no-print-directory -k signoff-scripts check-cases
 
 signoff-partition: pnt_partition
-	signoff run signoff/pnt_partition.toml --out $(signoff_runs)/pnt_partition
+	signoff run signoff/pnt_partition.toml $(signoff_flags) --out $(signoff_runs)/pnt_partition
 
 signoff-top: kagera_pnt signoff-partition
-	signoff run signoff/kagera_pnt.toml --out $(signoff_runs)/kagera_pnt
+	signoff run signoff/kagera_pnt.toml $(signoff_flags) --out $(signoff_runs)/kagera_pnt
