@@ -224,8 +224,8 @@ A row holds three gain states and a flag byte.
      - spare flags, kept and read back, with no effect
 
 The state lives in SRAM.
-It keeps its contents through either reset, has no defined value at power-up
-and after a scan shift, and is loaded and read through the state engine
+It keeps its contents through either reset and through a scan shift, has no
+defined value at power-up, and is loaded and read through the state engine
 (see State access).
 
 Per-sample computation
@@ -434,7 +434,7 @@ Bits not listed read 0 and ignore writes.
    * - 0x0010
      - ``STA_PIXEL``
      - RW
-     - 0x00000000
+     - kept by a core reset, undefined at power-up
      - 9:0 pixel (768 to 1023 address pixel ``x`` - 768), 19:16 storage cell
    * - 0x0011
      - ``STA_CTRL``
@@ -445,7 +445,7 @@ Bits not listed read 0 and ignore writes.
    * - 0x0014 to 0x0017
      - ``STA_WDATA0`` to ``STA_WDATA3``
      - RW
-     - 0x00000000
+     - kept by a core reset, undefined at power-up
      - row bits 31:0, 63:32, 95:64 and 127:96 to load
    * - 0x0018 to 0x001B
      - ``STA_RDATA0`` to ``STA_RDATA3``
@@ -486,7 +486,7 @@ been written or read.
 Writing ``STA_CTRL`` with ``FILL`` = 1 loads ``STA_WDATA0`` to ``STA_WDATA3``
 into every row of every pixel and storage cell, whatever ``WRITE`` and
 ``STA_PIXEL`` hold.
-This is how the state is given a defined value after power-up or a scan shift.
+This is how the state is given a defined value after power-up.
 The fill writes the same address of all 48 memories at once and steps through
 the 256 addresses, one access each, so it takes at least 256 cycles.
 
@@ -558,10 +558,11 @@ its own domain, through a two-flop synchronizer.
      - Keeps
    * - ``rst_core_n``
      - 64 ``clk_core`` cycles
-     - the sample pipeline, the LFSRs, every register of the register map,
-       the reject counters, the state engine and the ``clk_core`` side of the
-       register port
-     - the state rows, and the ``clk_cfg`` side of the register port
+     - the sample pipeline, the LFSRs, the register map except the four
+       named under Keeps, the reject counters, the state engine and the
+       ``clk_core`` side of the register port
+     - the state rows, ``STA_PIXEL``, ``STA_WDATA0`` to ``STA_WDATA3``, and
+       the ``clk_cfg`` side of the register port
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
      - the ``clk_cfg`` side of the register port, ``cfg_ack`` and
@@ -610,12 +611,21 @@ For a register access, by the phase that the reset meets:
 
 A write that is performed again re-applies its value to the register that the
 reset has just cleared, so its outcome is the written value.
-A ``STA_CTRL`` write performed again starts its access again, with the reset
-values of ``STA_PIXEL`` and ``STA_WDATA0`` to ``STA_WDATA3``: it loads zeros
-into the row of pixel 0, cell 0, reads that row, or fills every row with
-zeros.
-Software that sees a core reset during a ``STA_CTRL`` transfer must therefore
-load the state again.
+A ``STA_CTRL`` write performed again starts its access again with the
+``STA_PIXEL`` and ``STA_WDATA0`` to ``STA_WDATA3`` that the core reset kept,
+so it repeats the access that was asked for.
+
+A core reset ends a state access in flight, and ``STA_BUSY`` reads 0 after it.
+Each step of the access follows the rule for engine accesses above: a load,
+a read or a fill step issued more than 16 cycles before ``rst_core_n`` falls
+is done, and a later one may or may not be done.
+A fill that the reset cuts short has therefore loaded every row at the
+addresses from 0 up to some address, and the rows above it keep their old
+contents.
+When the ``clk_cfg`` side had already seen the acknowledge of the
+``STA_CTRL`` write, the access is not repeated.
+Software that resets the core while a state access may be in flight writes
+``STA_CTRL`` again after the reset, which repeats the same access.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -655,8 +665,11 @@ every flip-flop except the reset synchronizers shifts, and the memories are
 neither read nor written.
 There are 18 chains: chains ``2*p`` and ``2*p + 1`` lie in partition ``p``, and
 chains 16 and 17 in the top logic.
-A shift leaves the state rows undefined, so they must be loaded again
-afterwards.
+While ``scan_en`` is 1 the memories' chip enables are held low, so a shift
+leaves every state row as it was.
+A capture cycle (``scan_en`` = 0 between shifts) runs the design from the
+shifted register contents and may read or write any row, so after a scan
+test with capture cycles the state must be loaded again.
 In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
 
 Partition interface

@@ -62,11 +62,10 @@ module pnt_state_engine #(
   assign start = ctrl_write & accepted;
   assign overrun = busy & (pixel_write | ctrl_write | (|load_write));
 
+  // Address and load data have no reset, so that a STA_CTRL write that a
+  // core reset makes the register port perform again repeats its access.
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      pixel <= 10'd0;
-      storage_cell <= 4'd0;
-    end else if (pixel_write & accepted) begin
+    if (pixel_write & accepted) begin
       pixel <= reg_wdata[9:0];
       storage_cell <= reg_wdata[19:16];
     end
@@ -84,9 +83,7 @@ module pnt_state_engine #(
 
   for (genvar n = 0; n < 4; n++) begin : gen_load
     always_ff @(posedge clk_core) begin
-      if (!core_reset_n) begin
-        load_data[32*n +: 32] <= 32'd0;
-      end else if (load_write[n] & accepted) begin
+      if (load_write[n] & accepted) begin
         load_data[32*n +: 32] <= reg_wdata;
       end
     end
