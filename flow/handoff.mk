@@ -61,9 +61,14 @@ handoff_kagera_pnt_sources := $(kagera_pnt_build)/final.gds $(kagera_pnt_build)/
   $(kagera_pnt_handoff_views) $(kagera_pnt_build)/reports/bumps.toml \
   $(foreach mode,$(handoff_modes),constraints/kagera_pnt.$(mode).sdc)
 
+# A wrong level, or a top built on abstracts, stops the hand-off before
+# anything is built for it.
+handoff_problem := $(strip \
+  $(if $(filter-out pnt_partition kagera_pnt,$(handoff_levels)),handoff_levels holds $(handoff_levels)) \
+  $(if $(and $(filter kagera_pnt,$(handoff_levels)),$(filter-out routed,$(KAGERA_PNT_VIEWS_SOURCE))),\
+    the top is handed off only on the routed partition's views (KAGERA_PNT_VIEWS_SOURCE is $(KAGERA_PNT_VIEWS_SOURCE))))
+
 .PHONY: handoff
-handoff: $(foreach level,$(handoff_levels),$(handoff_$(level)_sources))
-	$(if $(filter-out pnt_partition kagera_pnt,$(handoff_levels)),$(error handoff_levels holds $(handoff_levels)))
-	$(if $(filter kagera_pnt,$(handoff_levels)),$(if $(filter routed,$(KAGERA_PNT_VIEWS_SOURCE)),,\
-	  $(error the top is handed off only on the routed partition's views, not KAGERA_PNT_VIEWS_SOURCE=$(KAGERA_PNT_VIEWS_SOURCE))))
+handoff: $(if $(handoff_problem),,$(foreach level,$(handoff_levels),$(handoff_$(level)_sources)))
+	$(if $(handoff_problem),$(error $(handoff_problem)))
 	python3 flow/handoff/collect.py $(handoff_dir) $(foreach level,$(handoff_levels),$(handoff_$(level)_entries))
