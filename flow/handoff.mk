@@ -20,7 +20,7 @@ kagera_pnt_handoff_views := $(addprefix $(kagera_pnt_handoff)/kagera_pnt,.lef \
 $(kagera_pnt_stamps)/handoff: $(kagera_pnt_stamps)/final $(kagera_pnt_views_stamp) kagera_pnt-always
 	@sh flow/scripts/stamp.sh $@ "$$(openroad -version) $(kagera_pnt_views_dir)" $(kagera_pnt_stamps)/final \
 	  $(kagera_pnt_views_stamp) $(kagera_pnt_common) flow/handoff/views.tcl $(KAGERA_PNT_SDC) \
-	  flow/scripts/model_arcs.tcl flow/scripts/clock_mean.tcl
+	  flow/scripts/model_arcs.tcl
 
 $(kagera_pnt_handoff_views) &: $(kagera_pnt_stamps)/handoff $(kagera_pnt_build)/final.odb $(kagera_pnt_views)
 	mkdir -p $(kagera_pnt_handoff) $(kagera_pnt_build)/reports $(kagera_pnt_build)/logs

@@ -56,7 +56,7 @@ def check(path, level, kind, corner):
         "netlist": rf"^module {level} \(",
         "spef": rf'^\*DESIGN "{level}"',
         "sdc": r"^create_clock ",
-        "clock": r"^mean_register_clock_ps [0-9.]+$",
+        "clock": r"^(\w+ )?mean_register_clock_ps [0-9.]+(\s|$)",
         "bumps": r"^\[power\]$",
     }
     if kind not in patterns:

@@ -1,4 +1,4 @@
-# kagera_pnt views for the chip at one corner: Liberty and mean register clock, and the abstract at TT
+# kagera_pnt views for the chip at one corner: Liberty and mean register clocks, and the abstract at TT
 
 source flow/kagera_pnt/settings.tcl
 set process $::env(CORNER)
@@ -38,8 +38,22 @@ set checks $reports/handoff_${corner}_checks.txt
 report_checks -path_delay min_max -format end -group_path_count 5 > $checks
 report_clock_latency -digits 1 >> $checks
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-source flow/scripts/clock_mean.tcl
-write_clock_mean $out/${design}_${corner}_clock.txt $partition_master
+
+# The port budgets count from each clock's mean arrival at the top's own
+# registers, so the mean is written for each clock apart. The partitions'
+# registers are inside their models and not counted.
+set stream [open $out/${design}_${corner}_clock.txt w]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $partition_master} continue
+    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  if {![llength $arrivals]} { error "[get_name $clock] reaches no register" }
+  puts $stream [format "%s mean_register_clock_ps %.2f registers %d" [get_name $clock] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+close $stream
 
 if {$process eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
