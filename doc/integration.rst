@@ -13,11 +13,14 @@ and test the block.
 What the ports and registers do is specified in the Kagera-PNT interface
 document, and how the block is built is in the Kagera-PNT design plan.
 
-No top has been routed at three pipes yet, so the figures that need one are
-left open here and marked *run of record*.
+The figures that need the routed and signed-off block are left open here and
+marked *run of record*.
 The run of record is ``make signoff signoff_flags=--record`` on a clean clone
 of the release commit, which builds both levels, signs them off and writes
 the hand-off.
+The first three-pipe top to be routed is release-16d's (commit 4b46c15), and
+handoff-16d is ``make handoff`` on a copy of that build with the hand-off
+files of this commit.
 Section `Figures to fill`_ lists where it writes each figure.
 Figures that are quoted from an earlier run name that run.
 
@@ -204,16 +207,20 @@ pin.
 The mean of each clock is written for each corner in
 ``kagera_pnt_<corner>_clock.txt``, over the top's own registers, which the
 spine trees clock at the partitions' mean.
-Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-the Liberty models run from the pin to the partitions' clock pins and to the
-top's own registers only, and leave out the tree inside each partition.
-Written by ``flow/handoff/views.tcl`` from release-14's routed four-pipe top
-(commit accfd14), they read 182 and 471 ps at SS, where the partitions'
-registers came some 250 ps after their clock pins, so these arcs must not be
-taken as the insertion delay.
+In handoff-16d the ``clk_core`` means were 498.4 ps at SS, 391.4 ps at TT
+and 334.6 ps at FF.
 
-``clk_cfg`` enters on the left edge at the bottom, drives only the register
-port's side of the crossing and the chain 17 flops, and is asynchronous to
+Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
+``write_timing_model`` gives ``clk_core`` must not be taken as the insertion
+delay.
+They count the partitions' clock pins and the top's own registers only,
+and leave out the tree inside each partition.
+In handoff-16d they read 446.8 ps (min) and 168.4 ps (max) at SS, the wrong
+way round, and on release-14's four-pipe top (commit accfd14) 182 and
+471 ps.
+
+``clk_cfg`` enters on the left edge at the bottom, clocks only the register
+port's own registers (chain 17) and their reset synchronizer, and is asynchronous to
 ``clk_core``.
 The chip needs no timing relation between the two clocks.
 
@@ -573,8 +580,14 @@ repair.
   buffer one row above each row node that feeds the spine registers and
   clock gates hung from that node.
 * The nets ``htree_trunk_*``, ``htree_root``, ``htree_pair_*`` and
-  ``htree_row_*`` on M6 and M7 with the ``htree`` NDR (M6 0.032 um wide,
-  M7 0.160 um, both at 0.064 um spacing).
+  ``htree_row_*``, with the clock layers set to M6 and M7 for the stage and
+  the ``htree`` NDR (M6 0.032 um wide, M7 0.160 um, both at 0.064 um
+  spacing).
+
+On release-16d's routed top the trunk, root and row-pair nets came out on
+M7, but the four row nets, which run 44 um across to the partitions' M4
+clock pins, came out on M4 for 42 to 43 um each (its final stage's H-tree
+report).
 
 It stops with an error when the block has other than eight partitions in
 four rows, when a row's two clock pins are not level or the columns are not
@@ -663,9 +676,12 @@ sign-off and of the project's own checks stands as a row of
 ``signoff/pending`` with its figure.
 The following concern integration in particular.
 
-* No top is routed at three pipes yet, so every figure marked *run of
-  record* is open, and ``make handoff`` has collected the top's files only
-  from a four-pipe test build.
+* Every figure marked *run of record* is open. ``make handoff`` has run on
+  copies of release-16d's build (handoff-16d) and of release-14's four-pipe
+  build, and not yet from a clean clone.
+* The ``clock_tree_path`` arcs of the top's timing models are not the
+  insertion delay (see `Clocks`_).
+* The H-tree's row nets were routed on M4 rather than M6 in release-16d.
 * The SRAM layout must be merged by the chip (see `Hand-off`_).
 * The ``scan_en`` arcs of the top's timing models are not raised to the
   block's derated paths.
