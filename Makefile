@@ -11,6 +11,7 @@ export TMPDIR := /tmp
 
 include flow/pnt_partition.mk
 include flow/kagera_pnt.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 signoff_runs := build/signoff
@@ -52,7 +53,7 @@ ci-early: pnt_partition-place kagera_pnt-synth
 # The own scripts build nothing, so they start only once both levels and
 # their sign-off runs are done, in a make of their own, which goes on past a
 # failed script (-k) so that every figure is measured, and still fails.
-signoff: signoff-partition signoff-top
+signoff: signoff-partition signoff-top handoff
 	$(MAKE) --no-print-directory -k signoff-scripts check-cases
 
 signoff-partition: pnt_partition
