@@ -274,6 +274,17 @@ package pnt_model_pkg;
     bit fill_open;
     row_t fill_row;
 
+    // A fill cut by a core reset has loaded the addresses below some bound.
+    // Addresses from cut_lo up to cut_hi may hold either row, and every row
+    // read there narrows the bound for all 48 memories.
+    bit cut_active;
+    row_t cut_row;
+    int cut_lo;
+    int cut_hi;
+    int cut_version[MEMORIES][MEMORY_ROWS];
+    row_t tail_old[MEMORIES][RESET_WINDOW];
+    int tail_version[MEMORIES][RESET_WINDOW];
+
     // stream and core reset
     bit in_reset;
     int last_reset_fall;
@@ -320,8 +331,8 @@ package pnt_model_pkg;
     bit [31:0] sta_pixel;
     bit [1:0] sta_ctrl;
     bit [31:0] sta_wdata[4];
-    bit [31:0] saved_pixel;
-    bit [31:0] saved_wdata[4];
+    bit pixel_known;
+    bit [3:0] wdata_known;
     history_t history[$];
     read_history_t read_history[$];
     status_event_t status_sets[$];
@@ -358,6 +369,7 @@ package pnt_model_pkg;
     int eng_early;
     int eng_late;
     int eng_early_done;
+    int eng_fill_hi;
     int last_op;
     int last_issue;
     int last_memory;
@@ -382,6 +394,15 @@ package pnt_model_pkg;
       rows_defined = 0;
       fill_open = 0;
       fill_row = '0;
+      cut_active = 0;
+      cut_row = '0;
+      cut_lo = 0;
+      cut_hi = 0;
+      foreach (cut_version[i, j]) cut_version[i][j] = 0;
+      foreach (tail_old[i, j]) begin
+        tail_old[i][j] = '0;
+        tail_version[i][j] = -1;
+      end
       in_reset = 1;
       last_reset_fall = first_cycle;
       release_cycle = first_cycle;
@@ -431,17 +452,15 @@ package pnt_model_pkg;
       shift = SHIFT_RESET;
       sta_pixel = 0;
       sta_ctrl = 0;
-      saved_pixel = 0;
-      for (int i = 0; i < 4; i++) begin
-        sta_wdata[i] = 0;
-        saved_wdata[i] = 0;
-      end
+      pixel_known = 0;
+      wdata_known = 0;
+      for (int i = 0; i < 4; i++) sta_wdata[i] = 0;
       history.delete();
       push_history(H_K2, first_cycle, first_cycle, 32'(K2_RESET));
       push_history(H_SHIFT, first_cycle, first_cycle, 32'(SHIFT_RESET));
-      push_history(H_PIXEL, first_cycle, first_cycle, 0);
+      push_history(H_PIXEL, first_cycle, first_cycle, 0, 1);
       push_history(H_CTRL, first_cycle, first_cycle, 0);
-      for (int i = 0; i < 4; i++) push_history(H_WDATA + i, first_cycle, first_cycle, 0);
+      for (int i = 0; i < 4; i++) push_history(H_WDATA + i, first_cycle, first_cycle, 0, 1);
       push_history(H_BUSY, first_cycle, first_cycle, 0);
       read_history.delete();
       push_read_undefined(first_cycle);
@@ -474,6 +493,7 @@ package pnt_model_pkg;
       eng_early = 0;
       eng_late = 0;
       eng_early_done = -1;
+      eng_fill_hi = -1;
       last_op = -1;
       last_issue = -1000;
       last_memory = 0;
@@ -975,34 +995,41 @@ package pnt_model_pkg;
       for (int s = 0; s < RING; s++) e_valid[s] = 0;
       suppress_status = 0;
 
-      // state engine
+      // State engine. An access issued in the last 16 cycles may or may not
+      // be done, and so may each step of a fill.
       case (eng_state)
         ENG_LAND: if (eng_op == OP_WRITE)
           row_either(a, eng_memory, eng_address, mem[eng_memory][eng_address], eng_data);
-        ENG_FILL, ENG_FILL_LAND: if (eng_issue_lo >= 0) stimulus(a, "core reset during a fill");
+        ENG_FILL, ENG_FILL_LAND: if (eng_issue_lo >= 0) begin
+          int last_counted = (eng_state == ENG_FILL_LAND) ? eng_issue_hi : a - 1;
+          int recent = 0;
+          int done;
+          for (int t = (eng_fill_hi > a - RESET_WINDOW) ? eng_fill_hi : a - RESET_WINDOW; t <= last_counted; t++)
+            if (idle_slot_at(t)) recent++;
+          done = eng_late - recent;
+          cut_fill(a, (done < 0) ? 0 : done, (eng_early < FILL_STEPS) ? eng_early : FILL_STEPS, fill_row);
+        end
         ENG_IDLE: if (last_op == OP_WRITE && last_issue >= a - RESET_WINDOW) begin
           if (version[last_memory][last_address] != last_version)
             stimulus(a, "a loaded row changed within the reset window");
           else row_either(a, last_memory, last_address, last_old, last_new);
+        end else if (last_op == OP_FILL && last_issue >= a - RESET_WINDOW) begin
+          int open_steps = 0;
+          for (int t = a - RESET_WINDOW; t <= last_issue; t++) if (idle_slot_at(t)) open_steps++;
+          cut_tail(a, open_steps);
         end
         default: ;
       endcase
       eng_state = ENG_IDLE;
       fill_open = 0;
 
-      // registers
-      saved_pixel = sta_pixel;
-      for (int i = 0; i < 4; i++) saved_wdata[i] = sta_wdata[i];
+      // registers, STA_PIXEL and STA_WDATA kept
       k2 = K2_RESET;
       shift = SHIFT_RESET;
-      sta_pixel = 0;
       sta_ctrl = 0;
-      for (int i = 0; i < 4; i++) sta_wdata[i] = 0;
       push_history(H_K2, a, a, 32'(K2_RESET));
       push_history(H_SHIFT, a, a, 32'(SHIFT_RESET));
-      push_history(H_PIXEL, a, a, 0);
       push_history(H_CTRL, a, a, 0);
-      for (int i = 0; i < 4; i++) push_history(H_WDATA + i, a, a, 0);
       push_history(H_BUSY, a, a, 0);
       push_read_undefined(a);
       status_sets.delete();
@@ -1029,6 +1056,9 @@ package pnt_model_pkg;
       int pixel = sta_pixel[9:0];
       int first_slot = -1;
       eng_op = sta_ctrl[1] ? OP_FILL : (sta_ctrl[0] ? OP_WRITE : OP_READ);
+      if (eng_op != OP_FILL && !pixel_known) stimulus(c, "a state access with STA_PIXEL never written");
+      if (eng_op != OP_READ && wdata_known != 4'hF) stimulus(c, "a state access with STA_WDATA never written");
+      eng_fill_hi = p_hi;
       eng_memory = pixel_memory(pixel);
       eng_address = pixel_address(pixel, sta_pixel[19:16]);
       eng_data = {sta_wdata[3], sta_wdata[2], sta_wdata[1], sta_wdata[0]};
@@ -1086,14 +1116,19 @@ package pnt_model_pkg;
         end
         ENG_FILL_LAND: if (c >= eng_land) begin
           foreach (mem[i, j]) begin
+            int tail = j - (MEMORY_ROWS - RESET_WINDOW);
+            if (tail >= 0) tail_old[i][tail] = mem[i][j];
             mem[i][j] = fill_row;
-            has_alt[i][j] = 0;
             version[i][j]++;
+            if (tail >= 0) tail_version[i][tail] = has_alt[i][j] ? -1 : version[i][j];
+            has_alt[i][j] = 0;
           end
           rows_defined = 1;
           fill_open = 0;
+          cut_active = 0;
           push_history(H_BUSY, eng_early_done, eng_issue_hi + ENGINE_SLACK, 0);
           last_op = OP_FILL;
+          last_issue = eng_issue_hi;
           eng_state = ENG_IDLE;
         end
         default: ;
@@ -1206,17 +1241,103 @@ package pnt_model_pkg;
     endfunction
 
     // A write that was acknowledged just before a core reset, so the reset
-    // cleared its register. A row load it started may or may not be done.
+    // cleared its register and the access is not repeated. A row load it
+    // started may or may not be done, and a fill may have loaded any number
+    // of addresses from 0 up. STA_PIXEL and STA_WDATA are as the reset kept
+    // them, and writes to them were refused while the access was busy.
     function void write_before_reset(int c, bit [15:0] addr, bit [31:0] data);
-      if (addr == ADDR_STA_CTRL) begin
-        if (data[1]) begin
-          stimulus(c, "a fill cut by a core reset");
-        end else if (data[0]) begin
-          int memory = pixel_memory(saved_pixel[9:0]);
-          int address = pixel_address(saved_pixel[9:0], saved_pixel[19:16]);
-          row_either(c, memory, address, mem[memory][address],
-                     {saved_wdata[3], saved_wdata[2], saved_wdata[1], saved_wdata[0]});
+      row_t row = {sta_wdata[3], sta_wdata[2], sta_wdata[1], sta_wdata[0]};
+      int busy;
+      if (addr != ADDR_STA_CTRL) return;
+      busy = busy_over(x_req, x_reset_cycle - 1);
+      if (busy == 2) stimulus(c, "a STA_CTRL write cut by a core reset while STA_BUSY may change");
+      if (busy != 0) return;
+      if (data[1]) begin
+        int issued = 0;
+        if (x_reset_cycle - x_req >= HISTORY - 16) stimulus(c, "a register transfer too long to follow");
+        for (int t = x_req; t < x_reset_cycle; t++) if (idle_slot_at(t)) issued++;
+        cut_fill(c, 0, (issued < FILL_STEPS) ? issued : FILL_STEPS, row);
+      end else if (data[0]) begin
+        int memory = pixel_memory(sta_pixel[9:0]);
+        int address = pixel_address(sta_pixel[9:0], sta_pixel[19:16]);
+        row_either(c, memory, address, mem[memory][address], row);
+      end
+    endfunction
+
+    // Fill cut by a core reset: the addresses below done are loaded, those
+    // from issued up keep their rows, and each one in between holds either.
+    function void cut_fill(int c, int done, int issued, row_t row);
+      if (issued == 0) return;
+      foreach (mem[i, j]) begin
+        if (j < done) begin
+          mem[i][j] = row;
+          has_alt[i][j] = 0;
+          version[i][j]++;
+        end else if (j < issued) begin
+          row_either(c, i, j, mem[i][j], row);
         end
+        cut_version[i][j] = version[i][j];
+      end
+      if (done >= FILL_STEPS) begin
+        rows_defined = 1;
+        return;
+      end
+      cut_active = 1;
+      cut_row = row;
+      cut_lo = done;
+      cut_hi = issued;
+    endfunction
+
+    // The last steps of a fill that had landed, within the reset window
+    function void cut_tail(int c, int steps);
+      int first = MEMORY_ROWS - steps;
+      if (steps <= 0) return;
+      foreach (mem[i, j]) begin
+        cut_version[i][j] = version[i][j];
+        if (j < first) continue;
+        if (version[i][j] != tail_version[i][j - (MEMORY_ROWS - RESET_WINDOW)]) begin
+          stimulus(c, "a filled row changed within the reset window");
+          return;
+        end
+        row_either(c, i, j, tail_old[i][j - (MEMORY_ROWS - RESET_WINDOW)], mem[i][j]);
+        cut_version[i][j] = version[i][j];
+      end
+      cut_active = 1;
+      cut_row = fill_row;
+      cut_lo = first;
+      cut_hi = MEMORY_ROWS;
+    endfunction
+
+    // A row of a cut fill read as one of its two values. Every address below
+    // one that holds the fill's row holds it too, and every address above one
+    // that kept its row kept it too.
+    function void cut_decided(int c, int memory, int address, row_t chosen);
+      bit loaded;
+      if (!cut_active || version[memory][address] != cut_version[memory][address]) return;
+      loaded = chosen == cut_row;
+      if ((address < cut_lo && !loaded) || (address >= cut_hi && loaded)) begin
+        mismatch(c, $sformatf("memory %0d row %0d %s, but a fill cut by the core reset loads a run of rows from 0 (%0d to %0d open)",
+                              memory, address, loaded ? "holds the fill's row" : "kept its row", cut_lo, cut_hi - 1));
+        return;
+      end
+      if (loaded) begin
+        for (int j = cut_lo; j <= address; j++) begin
+          for (int i = 0; i < MEMORIES; i++) begin
+            if (!has_alt[i][j] || version[i][j] != cut_version[i][j]) continue;
+            if (alt[i][j] == cut_row) mem[i][j] = cut_row;
+            has_alt[i][j] = 0;
+          end
+        end
+        if (address + 1 > cut_lo) cut_lo = address + 1;
+      end else begin
+        for (int j = address; j < cut_hi; j++) begin
+          for (int i = 0; i < MEMORIES; i++) begin
+            if (!has_alt[i][j] || version[i][j] != cut_version[i][j]) continue;
+            if (mem[i][j] == cut_row) mem[i][j] = alt[i][j];
+            has_alt[i][j] = 0;
+          end
+        end
+        if (address < cut_hi) cut_hi = address;
       end
     endfunction
 
@@ -1243,6 +1364,7 @@ package pnt_model_pkg;
             status_set(STA_OVERRUN, p_lo, p_hi);
           end else if (addr == ADDR_STA_PIXEL) begin
             sta_pixel = data & PIXEL_MASK;
+            pixel_known = 1;
             push_history(H_PIXEL, p_lo, p_hi, sta_pixel);
           end else if (addr == ADDR_STA_CTRL) begin
             sta_ctrl = data[1:0];
@@ -1250,6 +1372,7 @@ package pnt_model_pkg;
             engine_start(c, p_lo, p_hi);
           end else begin
             sta_wdata[addr - ADDR_STA_WDATA0] = data;
+            wdata_known[addr - ADDR_STA_WDATA0] = 1;
             push_history(H_WDATA + addr - ADDR_STA_WDATA0, p_lo, p_hi, data);
           end
         end
@@ -1357,6 +1480,7 @@ package pnt_model_pkg;
         if (version[entry.memory][entry.address] == entry.version && has_alt[entry.memory][entry.address]) begin
           mem[entry.memory][entry.address] = chosen;
           has_alt[entry.memory][entry.address] = 0;
+          cut_decided(r1, entry.memory, entry.address, chosen);
         end
         read_history[match_index].first = chosen;
         read_history[match_index].two = 0;
@@ -1413,6 +1537,7 @@ package pnt_model_pkg;
       if (version[memory][address] == e_version[s][lane]) begin
         mem[memory][address] = e_old[s][lane][0];
         has_alt[memory][address] = 0;
+        cut_decided(c, memory, address, e_old[s][lane][0]);
       end
     endfunction
 
@@ -1429,6 +1554,7 @@ package pnt_model_pkg;
       end
       h = (h ^ {k2, shift, sta_ctrl, rows_defined, fill_open, x_open, x_applied, in_reset}) * 64'h100000001B3;
       h = (h ^ longint'(sta_pixel) ^ (longint'(eng_state) << 40)) * 64'h100000001B3;
+      h = (h ^ longint'(cut_lo) ^ (longint'(cut_hi) << 16) ^ (longint'(cut_active) << 32)) * 64'h100000001B3;
       for (int lane = 0; lane < LANES; lane++) h = (h ^ longint'(lfsr[lane])) * 64'h100000001B3;
       for (int s = 0; s < RING; s++) begin
         if (!(e_valid[s] || e_read[s])) continue;
@@ -1446,6 +1572,17 @@ package pnt_model_pkg;
     // Rows as the model holds them, for the bench's own figures
     function row_t row_of(int pixel, int storage_cell);
       return mem[pixel_memory(pixel)][pixel_address(pixel, storage_cell)];
+    endfunction
+
+    // Rows taken over by a restarted model, for a reset that keeps them
+    function void adopt_rows(pnt_model other);
+      foreach (mem[i, j]) begin
+        mem[i][j] = other.mem[i][j];
+        alt[i][j] = other.alt[i][j];
+        has_alt[i][j] = other.has_alt[i][j];
+        version[i][j]++;
+      end
+      rows_defined = other.rows_defined;
     endfunction
 
   endclass

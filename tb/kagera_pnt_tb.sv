@@ -261,7 +261,9 @@ module kagera_pnt_tb;
   bit have_last_out = 0;
   bit rst_low_cycle = 1;
   real core_reset_fall = -1.0;
+  real core_reset_rise = -1.0;
   int core_release = 0;
+  bit scan_active = 0;
 
   int trace_from = -1;
   int trace_to = -1;
@@ -270,7 +272,7 @@ module kagera_pnt_tb;
     if (c >= trace_from && c <= trace_to)
       $display("trace %0d: rst_core_n %0d in_valid %0d out_valid %0d out_data %h..%h", c, rst_core_n, in_valid, out_valid,
                out_data[OUT_WIDTH-1 -: 16], out_data[15:0]);
-    if (c >= 3) begin
+    if (c >= 3 && !scan_active) begin
       if (!out_valid && have_last_out && out_data != last_out)
         fail("out_data changed while out_valid is low");
     end
@@ -374,6 +376,7 @@ module kagera_pnt_tb;
     #(cycles * core_period + 0.37 * core_period);
     off_edges();
     rst_core_n = 1'b1;
+    core_reset_rise = $realtime;
     core_release = core_cycle + 1;
     hold_from = core_release + LEAVE_CYCLES;
   endtask
@@ -398,6 +401,7 @@ module kagera_pnt_tb;
   bit xfer_we = 0;
   real xfer_req_time = -1.0;
   real xfer_done_time = -100.0;
+  real xfer_ack_time = -100.0;
   int xfer_req_edge = 0;
   int acks_per_request = 0;
 
@@ -482,7 +486,10 @@ module kagera_pnt_tb;
         end
         return;
       end
-      if (cfg_ack) break;
+      if (cfg_ack) begin
+        xfer_ack_time = cfg_edge_time;
+        break;
+      end
       if (++waited > 400) begin
         fail($sformatf("no cfg_ack for the access to 0x%04h", addr));
         xfer_active = 0;
@@ -532,14 +539,21 @@ module kagera_pnt_tb;
       #(CFG_SAMPLE + 0.002);
       low_edges = rst_cfg_n ? 0 : low_edges + 1;
       if (cfg_req && !previous_req) acks_per_request = 0;
-      if (low_edges >= 1 && cfg_edge > 2) begin
+      if (scan_active) begin
+        // in scan shift the port's flops may shift chain data
+      end else if (low_edges >= 1 && cfg_edge > 2) begin
         if (cfg_ack !== 1'b0 || cfg_rdata !== '0) fail("cfg_ack or cfg_rdata is not 0 during the register port reset");
       end else if (low_edges == 0 && cfg_edge > 2) begin
         if (cfg_ack && !previous_ack) begin
           acks_per_request++;
+          // The earliest acknowledge comes three edges after the edge that
+          // took the request, one for each synchronizer and one for cfg_ack.
+          // One that comes sooner is an old acknowledge completing a new
+          // request.
           if (!cfg_req) fail("cfg_ack rose with no request");
+          else if (!previous_req) fail("cfg_ack rose for a request that no clk_cfg edge had taken");
           else if (acks_per_request > 1) fail("a second cfg_ack for one request");
-          else if (cfg_edge - xfer_req_edge < 3) fail("cfg_ack rose too soon after cfg_req");
+          else if (cfg_edge - xfer_req_edge < 4) fail("cfg_ack rose sooner than the round trip through the core");
           if (!rst_core_n && $realtime - core_reset_fall > phase3_cycles * core_period)
             fail("cfg_ack rose while the core is in reset");
         end
@@ -784,8 +798,10 @@ module kagera_pnt_tb;
   task automatic test_gaps();
     row_t row;
     bit [31:0] status;
-    int pixels[10] = '{pixel_at(0, 0), pixel_at(5, LANES - 1), pixel_at(2, 5), pixel_at(6, 0), pixel_at(WORDS - 1, 0),
-                       pixel_at(3, 7), pixel_at(4, 7), pixel_at(1, 12), pixel_at(2, 12), pixel_at(0, 0)};
+    // Pixels are written as LANES * word + lane, since a function call in an
+    // array literal reads as 0 in the simulator (Verilator 5.046).
+    int pixels[10] = '{0, LANES * 5 + LANES - 1, LANES * 2 + 5, LANES * 6, LANES * (WORDS - 1), LANES * 3 + 7,
+                       LANES * 4 + 7, LANES + 12, LANES * 2 + 12, 0};
     int cells[10] = '{5, 5, 5, 5, 3, 7, 7, 9, 9, 11};
 
     reg_write(ADDR_SHIFT, 32'h222);
@@ -824,7 +840,7 @@ module kagera_pnt_tb;
     bit [15:0] targets[8] = '{ADDR_K2, ADDR_SHIFT, ADDR_K2, ADDR_SHIFT, ADDR_K2, ADDR_SHIFT, ADDR_K2, ADDR_SHIFT};
     bit [31:0] values[8] = '{32'h40, 32'h445, 32'hC0, 32'h475, 32'h90, 32'h175, 32'h20, 32'h4F1};
     int offsets[8] = '{-8, -3, 0, 2, 5, 8, 11, -12};
-    int pixels[4] = '{pixel_at(0, 5), pixel_at(9, 12), pixel_at(21, LANES - 4), pixel_at(WORDS - 1, 8)};
+    int pixels[4] = '{5, LANES * 9 + 12, LANES * 21 + LANES - 4, LANES * (WORDS - 1) + 8};
     int start = 0;
     row_t row;
     bit [31:0] value;
@@ -866,7 +882,7 @@ module kagera_pnt_tb;
     bit [31:0] value;
     int start = 0;
     row_t loaded[3];
-    int pixels[3] = '{0, pixel_at(1, 1), PIXELS - 1};
+    int pixels[3] = '{0, LANES + 1, PIXELS - 1};
     int cells[3] = '{0, 5, 15};
 
     // loads and readback
@@ -960,6 +976,155 @@ module kagera_pnt_tb;
     read_row(5, 1, row);
     if (row != uniform_row(16 * 1020, 1200)) fail("a row was not filled after the burst");
     read_row(pixel_at(WORDS - 1, 8), 14, row);
+
+    scan_shift();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // scan shift over known rows
+  //--------------------------------------------------------------------------
+  // A register write during scan shift. Nothing is judged here and the waits
+  // are bounded, since the port's own flops shift where the chains are
+  // stitched.
+  task automatic shift_write(bit [15:0] addr, bit [31:0] data, inout int missed);
+    int waited = 0;
+    @(posedge clk_cfg);
+    #(CFG_SAMPLE + 0.5);
+    cfg_we = 1'b1;
+    cfg_addr = addr;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    while (!cfg_ack && waited < 12) begin
+      @(posedge clk_cfg);
+      #(CFG_SAMPLE);
+      waited++;
+    end
+    if (!cfg_ack) missed++;
+    #0.5;
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack && waited < 12) begin
+      @(posedge clk_cfg);
+      #(CFG_SAMPLE);
+      waited++;
+    end
+    if (cfg_ack) missed++;
+  endtask
+
+  // Rows of the scan shift test
+  function automatic int scan_pixel(int i);
+    int pixels[6] = '{0, LANES + 5, LANES * 14 + 11, LANES * 21 + 17, LANES * 30 + 22, PIXELS - 1};
+    return pixels[i];
+  endfunction
+
+  function automatic int scan_cell(int i);
+    int cells[6] = '{0, 3, 7, 7, 12, 15};
+    return cells[i];
+  endfunction
+
+  function automatic row_t scan_row(int i);
+    return gain_row(16 * (950 + 13 * i) + i + 1, 700 + 91 * i, i + 1, 16 * (1030 - 7 * i) + 2, 900 + 37 * i, 2 * i + 1,
+                    16 * (990 + 5 * i) + 11, 1100 + 53 * i, 3 * i + 2, 0, 7'(17 * i + 3));
+  endfunction
+
+  // random scan data while scan_en is high, and any move of scan_out
+  bit chains_stitched = 0;
+
+  initial begin : scan_driver
+    forever begin
+      @(posedge clk_core);
+      #(CORE_SAMPLE);
+      if (scan_en) begin
+        if (scan_out !== '0) chains_stitched = 1;
+        scan_in = 18'(rand32());
+      end
+    end
+  end
+
+  // Rows are loaded, then scan_en is held high through dark frames, row loads
+  // and a fill, with random data on scan_in. The shift must leave every row
+  // as it was. The clocks keep their functional periods, which changes
+  // nothing in a simulation without delays.
+  task automatic scan_shift();
+    row_t row;
+    pnt_model rows_before;
+    int missed = 0;
+
+    for (int i = 0; i < 6; i++) load_row(scan_pixel(i), scan_cell(i), scan_row(i));
+    wait_stream();
+    rows_before = models[0].fork_copy();
+
+    // shift with traffic
+    off_edges();
+    scan_active = 1;
+    xfer_active = 1;
+    set_checking(0);
+    scan_en = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      for (int x = 0; x < PIXELS; x++) source.samples[x] = sample(rand_below(3), 900 + rand_below(200));
+      source.push_frame(scan_cell(i), 1);
+      source.push_idle(2 * rand_below(3));
+    end
+    source.push_idle(20);
+    for (int i = 0; i < 4; i++) shift_write(ADDR_STA_WDATA0 + 16'(i), rand32() | 32'h10001, missed);
+    wait_stream(0);
+    for (int i = 0; i < 6; i++) begin
+      if (rand_below(3) == 0) continue;
+      shift_write(ADDR_STA_PIXEL, pixel_word(scan_pixel(i), scan_cell(i)), missed);
+      shift_write(ADDR_STA_CTRL, 32'h1, missed);
+      wait_core(30);
+    end
+    shift_write(ADDR_STA_CTRL, 32'h2, missed);
+    wait_core(300);
+
+    // End of the shift. Both resets fall while scan_en is still high, and
+    // scan_en falls 40 cycles later with both still low. The first edges
+    // after the shift run from whatever the flops then hold (in the RTL the
+    // engine's and the pipeline's own state, in a netlist with stitched
+    // chains the shifted-in data). Had scan_en fallen first, a fill or a
+    // write-back still pending would run on and write rows. With the resets
+    // already low, the RTL's flops are cleared before the memories can be
+    // enabled, and a netlist's are cleared after the few edges that the
+    // registered reset tree takes.
+    source.words.delete();
+    restart_models(core_cycle);
+    models[0].checking = 0;
+    fork
+      core_reset_pulse(100);
+      cfg_reset_pulse(8);
+      begin
+        #(40 * core_period);
+        scan_en = 1'b0;
+        scan_in = '0;
+      end
+    join
+    wait_until_cycle(core_release + 8);
+    scan_active = 0;
+    xfer_active = 0;
+    models[0].checking = 1;
+
+    // In a netlist with stitched chains those edges may write any row.
+    if (chains_stitched) begin
+      $display("scan shift: scan_out moved, so the chains are stitched and the rows are not judged after the shift");
+      fill_rows(BASE_ROW);
+      return;
+    end
+    if (missed > 0) fail($sformatf("%0d register handshakes in scan shift did not complete", missed));
+
+    // every row, through one light frame per storage cell, then the loaded rows
+    models[0].adopt_rows(rows_before);
+    for (int storage = 0; storage < 16; storage++) begin
+      for (int x = 0; x < PIXELS; x++) source.samples[x] = sample((x + storage) % 3, 960 + (x * 3) % 80);
+      source.push_frame(storage, 0);
+    end
+    source.push_idle(20);
+    wait_stream();
+    for (int i = 0; i < 6; i++) begin
+      read_row(scan_pixel(i), scan_cell(i), row);
+      if (row != scan_row(i))
+        fail($sformatf("the row of pixel %0d cell %0d reads %h after scan shift, loaded %h", scan_pixel(i), scan_cell(i),
+                       row, scan_row(i)));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1081,6 +1246,189 @@ module kagera_pnt_tb;
     end
     reg_read(ADDR_STATUS, value);
     if (value != 0) fail($sformatf("STATUS reads 0x%08h after the core reset", value));
+
+    access_resets();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // core reset in each cycle of a state access and of a fill
+  //--------------------------------------------------------------------------
+  // Row k of the load sweep. Pixel, storage cell and contents differ from
+  // those of every other k, and no field is 0. Only STA_WDATA0 and
+  // STA_WDATA3 change with k.
+  function automatic int sweep_pixel(int k);
+    return (k * 193 + 7) % PIXELS;
+  endfunction
+
+  function automatic row_t sweep_row(int k);
+    return gain_row(16 * (900 + k) + 3, 1000 + 7 * k, 5, 16 * 1100 + 5, 2000, 9, 16 * 1000 + 9, 3000 + k, k % 63 + 1, 0,
+                    7'(k + 1));
+  endfunction
+
+  // Fill k of the fill sweep differs from fill k - 1 by 40 ADU in the gain 0
+  // pedestal, which is all of STA_WDATA0 that changes.
+  function automatic int fill_adc(int k);
+    return 1000 + 40 * ((k + 2) % 2);
+  endfunction
+
+  function automatic bit [31:0] fill_word(int k);
+    return {14'd1600, 18'(16 * fill_adc(k) + (k + 2) % 16)};
+  endfunction
+
+  // A dark frame with a different sample in each pixel, so that the rows of
+  // the cell all differ after it
+  function automatic void distinct_frame(int storage, int adc);
+    for (int x = 0; x < PIXELS; x++) source.samples[x] = sample(0, adc + (x * 7 + storage * 5) % 21 - 10);
+    source.push_frame(storage, 1);
+  endfunction
+
+  // A light frame reads all 768 rows of its cell, and the model judges each
+  // result against the row or rows that it allows there.
+  task automatic light_check(int storage);
+    flat_frame(1010);
+    source.push_frame(storage, 0);
+    source.push_idle(14);
+    wait_stream(0);
+  endtask
+
+  // STA_CTRL written with a core reset the given number of cycles after the
+  // request rises. early tells that cfg_ack came before the core left reset,
+  // so the register port will not repeat the access and it may have been
+  // cut. ack_cycles is the request to cfg_ack time when the reset came after
+  // cfg_ack.
+  task automatic access_with_reset(bit [31:0] ctrl, int offset, output bit early, output int ack_cycles);
+    bit [31:0] ignored;
+    real request_time = 0.0;
+    fork
+      reg_access(1, ADDR_STA_CTRL, ctrl, ignored);
+      begin
+        while (!xfer_active) #0.1;
+        request_time = xfer_req_time;
+        #(xfer_req_time - $realtime + 0.3 + offset * core_period);
+        core_reset_pulse(64);
+      end
+    join
+    early = xfer_ack_time < core_reset_rise;
+    ack_cycles = (xfer_ack_time < core_reset_fall) ? int'((xfer_ack_time - request_time) / core_period) : 1 << 20;
+    wait_core(8);
+    wait_engine();
+  endtask
+
+  // Each sweep steps the reset one cycle further until it falls after
+  // STA_BUSY has. After every reset, software writes STA_CTRL again when
+  // cfg_ack had come before the core left reset, and the rows are read back:
+  // first as the cut access left them, then as loaded.
+  task automatic access_resets();
+    int span = 0;
+    int ack_cycles = 1 << 20;
+    int repeats = 0;
+    int cut_frames = 0;
+    row_t row;
+    bit [31:0] value;
+
+    fill_rows(BASE_ROW);
+    for (int storage = 0; storage < 16; storage++) distinct_frame(storage, 1000);
+    source.push_idle(20);
+    wait_stream();
+
+    // loads
+    set_wdata(sweep_row(0));
+    for (int k = 0; span == 0; k++) begin
+      bit early;
+      int cycles;
+      reg_write(ADDR_STA_WDATA0, sweep_row(k)[31:0]);
+      reg_write(ADDR_STA_WDATA0 + 16'd3, sweep_row(k)[127:96]);
+      reg_write(ADDR_STA_PIXEL, pixel_word(sweep_pixel(k), k % 16));
+      access_with_reset(32'h1, k, early, cycles);
+      if (cycles < ack_cycles) ack_cycles = cycles;
+      if (early) begin
+        repeats++;
+        light_check(k % 16);
+        reg_write(ADDR_STA_CTRL, 32'h1);
+        wait_engine();
+      end
+      light_check(k % 16);
+      if (k > ack_cycles + ENGINE_SLACK + 2) span = k + 1;
+      else if (k == 150) begin
+        fail("the load sweep did not reach the end of STA_BUSY");
+        return;
+      end
+    end
+    $display("core reset in each of %0d cycles of a load (cfg_ack %0d cycles after the request), %0d written again",
+             span, ack_cycles, repeats);
+    repeats = 0;
+
+    // reads of the rows just loaded
+    for (int k = 0; k < span; k++) begin
+      bit early;
+      int cycles;
+      reg_write(ADDR_STA_PIXEL, pixel_word(sweep_pixel(k), k % 16));
+      access_with_reset(32'h0, k, early, cycles);
+      if (early) begin
+        repeats++;
+        reg_write(ADDR_STA_CTRL, 32'h0);
+        wait_engine();
+      end
+      for (int i = 0; i < 4; i++) begin
+        reg_read(ADDR_STA_RDATA0 + 16'(i), value);
+        row[32*i +: 32] = value;
+      end
+      if (row != sweep_row(k))
+        fail($sformatf("read with a core reset %0d cycles after the request returns %h, loaded %h", k, row, sweep_row(k)));
+    end
+
+    $display("core reset in each of %0d cycles of a read, %0d written again", span, repeats);
+    repeats = 0;
+
+    // fills
+    set_wdata(uniform_row(16 * 1000, 1600, 0, 0, 7'h5B));
+    reg_write(ADDR_STA_WDATA0, fill_word(-1));
+    reg_write(ADDR_STA_CTRL, 32'h2);
+    wait_engine();
+    span = 0;
+    ack_cycles = 1 << 20;
+    for (int k = 0; span == 0; k++) begin
+      bit early;
+      int cycles;
+      int low = 256;
+      int high = -1;
+      int boundary = (k - 24) / 16;
+      distinct_frame((boundary < 0) ? 0 : ((boundary > 15) ? 15 : boundary), fill_adc(k - 1));
+      source.push_idle(4);
+      wait_stream(0);
+      reg_write(ADDR_STA_WDATA0, fill_word(k));
+      access_with_reset(32'h2, k, early, cycles);
+      if (cycles < ack_cycles) ack_cycles = cycles;
+      if (early) begin
+        foreach (models[i]) begin
+          if (!models[i].cut_active) continue;
+          if (models[i].cut_lo - 1 < low) low = models[i].cut_lo - 1;
+          if (models[i].cut_hi > high) high = models[i].cut_hi;
+        end
+        if (low < 0) low = 0;
+        if (high > 255) high = 255;
+        for (int storage = low / 16; storage <= high / 16; storage++) begin
+          light_check(storage);
+          cut_frames++;
+        end
+        repeats++;
+        reg_write(ADDR_STA_CTRL, 32'h2);
+        wait_engine();
+      end else begin
+        light_check(k % 16);
+      end
+      if (k > ack_cycles + FILL_STEPS + ENGINE_SLACK + 2) span = k + 1;
+      else if (k == 450) begin
+        fail("the fill sweep did not reach the end of STA_BUSY");
+        return;
+      end
+    end
+    $display("core reset in each of %0d cycles of a fill (cfg_ack %0d cycles after the request), %0d written again",
+             span, ack_cycles, repeats);
+    $display("%0d light frames over rows that a cut fill may have left either way", cut_frames);
+    for (int storage = 0; storage < 16; storage++) light_check(storage);
+    read_row(PIXELS - 1, 15, row);
+    if (row[31:0] != fill_word(span - 1)) fail("the last fill of the sweep is not in the rows");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1614,7 +1962,9 @@ module kagera_pnt_tb;
   // run control
   //--------------------------------------------------------------------------
   initial begin : watchdog
-    #200000.0;
+    real limit = 200000.0;
+    if ($test$plusargs("test=core_reset")) limit = 800000.0;
+    #(limit);
     fail("watchdog: the run did not finish");
     finish_run();
   end
