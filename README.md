@@ -28,16 +28,24 @@ after derate.
 ## Status
 
 `PIPES` is 3 since commit 4f8f33e.
-The newest partition build (release-16d) went through detailed route, eco,
-cleanup, GDS and views with no router violation and with setup and hold met
-on the extracted route.
-Its sign-off has not run, and the top has run only on abstract views of
-the partition.
-Nothing at three pipes is signed off yet.
+Nothing at three pipes is signed off yet, and no run of record (one clean
+`make signoff` at one commit) exists at three pipes.
 
-Every run in the table below came before commit da11e0f, which changed the
-state engine (state access kept through a core reset), so none of them used
-the RTL as it stands.
+The newest partition build, release-16d, went through detailed route, eco,
+cleanup, GDS and views with no router violation, and its sign-off
+(signoff-part-16d) passed 27 items and failed only the partition's static
+drop, 1.22% on VSS against 1% at the port strip's edge, and the record item,
+which compares with the four-pipe figures until a run with `--record`
+replaces them.
+The top on that partition's real views (top-16d) routed clean and met
+timing, and its sign-off (signoff-top-16d) failed only on items that follow
+from the partition's result and the old records, with the drop item open
+as a `tool:` row.
+The project's own scripts (flat-16d) pass, except flat hold at FF on the
+`out_data` ports by 4.7 ps.
+These runs came before commit da11e0f, which changed the state engine (state
+access kept through a core reset).
+
 The routed and signed-off results of the earlier four-pipe build, up to
 commit 863221f, are kept in [Runs](runs/runs.rst), section "Results before
 the fences", and every run named here has its record in that document.
@@ -61,7 +69,18 @@ the fences", and every run named here has its record in that document.
 | partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in three rounds; extracted setup +5.8 ps at SS, hold +8.3 ps at FF; hold buffers 7.5% of cell area; tap to latest flop 384.8 ps before derate | release-16d (eco of 4b46c15) |
 | top at global route, abstract views of the partition after its clock tree | no overflow, timing met | no overflow; setup +13.3 ps at SS with the scan ports (+220.3 ps in, +52.7 ps out); hold +9.0 ps at FF; hold buffers 7.6%; H-tree taps at 159.9 to 160.3 ps before derate | top-abstract-16d (c5fd658), on release-16d |
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
-| routed and signed off | `SIGNOFF PASS` at both levels | not yet at three pipes: release-16d's sign-off and the top on its real views have not run | release-16d |
+| top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation; setup +5.0 ps at SS with the scan ports; hold +9.8 ps at FF; hold buffers 5.4%; H-tree taps 173.3 to 175.1 ps | top-16d (4b46c15), on release-16d |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 passed; ir 1.22% on VSS against 1%; record against the four-pipe figures; setup +2.5 ps, hold +6.7 ps, die area 22,325 um^2 against 22,330 | signoff-part-16d (4b46c15) |
+| top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF FAIL`: 26 passed; slack only on the scan pending row removed since; levels (the partition's FAIL); record; ir open at 4.36% and 4.69% | signoff-top-16d (4b46c15) |
+| flat timing, SS, TT and FF, func and shift | met | met but func at FF hold, -4.7 ps on `out_data`; spine-to-partition hold +9.6 ps | flat-16d (4b46c15) |
+| insertion delay, SS derated | at most 595 ps | 582.4 ps | flat-16d |
+| skew over every flop and SRAM | at most 100 ps | 88.7 ps | flat-16d |
+| H-tree tap spread, extracted | at most 15 ps | 1.9 ps | flat-16d |
+| partition tap to latest flop, before derate | share of 280 ps | 378.7 to 379.4 ps (port to taps 175.3 ps against 260) | flat-16d |
+| hold buffers, top and partition | at most 10% | 5.4% and 7.7% | flat-16d |
+| SLVT share, top and partition | at most 25% | 20.2% and 13.4% | flat-16d |
+| static drop, project's check | at most 2% | 0.46% and 0.47% at the partitions, 0.82% and 0.91% at the top's cells | flat-16d |
+| scan shift through every chain | all 18 | all 18 | flat-16d |
 
 SRAM figures rest on a typical-only model and are estimates.
 
@@ -73,26 +92,25 @@ Closed at three pipes:
 - `PIPES` = 3, set by the first synthesis as the count nearest 24,000 cells a partition
 - the reference model and the self-checking testbench, passing with 100% line and branch coverage and mutants above their bars (mutants-p3)
 - the partition to GDS and views with a fence per pipe, timing met on the extracted route (release-16d)
-- the top to global route on abstract views of that partition, timing met with the scan ports (top-abstract-16d)
+- the top to GDS on that partition's real views, timing met with the scan ports, hold buffers 5.4% (top-16d)
+- the scan ports in func under an honest bound, met at both levels and flat (signoff-top-16d, flat-16d)
+- input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
+- a hand-off folder by `make handoff` and the integration notes (handoff-16d)
 - CI, passing from a fresh clone (ci-ef1bc88)
 
 Open, each with its figure and run:
 
-- partition tap to latest flop at 384.8 ps before derate against its 280 ps share (release-16d)
-- partition hold buffers at 7.5% of cell area against the planned 5% (release-16d)
+- no run of record at three pipes: rec17, a clean `make signoff` at f954e2c, was stopped in the partition's cleanup stage, whose first round went from 1 router violation to 408 (51 after ten passes)
+- the partition's static drop (`pnt_partition:ir`): 1.22% on VSS against 1% at the port strip's clock root (signoff-part-16d); two strap trials did not route (ir17, ir17b)
+- flat hold at FF (`flat_timing`): -4.7 ps on `out_data`, against a reference register inside partition 7 (flat-16d)
+- the sign-off's static drop at the top (`kagera_pnt:ir`, a `tool:` row): 4.36% and 4.69% at the partitions against 2%, where the project's check reads 0.46% and 0.47% (signoff-top-16d, flat-16d)
+- the record items of both levels compare with the four-pipe figures until a run with `--record` writes the three-pipe ones
+- partition tap to latest flop at 378.7 to 379.4 ps before derate against its 280 ps share, within the insertion cap only because the top's port to tap is 175.3 ps (flat-16d)
+- partition hold buffers at 7.7% of cell area against the planned 5% (flat-16d)
 - partition global route below its own targets: setup -24.0 ps against +30 ps, left to the eco (release-16d)
-- sign-off at three pipes: neither level has run `signoff run`, nor have the project's own scripts
-- a clean `make` from an empty build folder at the current commit (release-16d ran `make pnt_partition` from a fresh clone at 11d3349, with three later global route commits)
-- scan ports' func budget (`kagera_pnt:slack` in signoff/pending): -184.0 ps at SS at four pipes (signoff-top-14), met on abstract views at three (top-abstract-16d)
-- flat timing (`flat_timing` in signoff/pending): -169.7 ps at SS, on the scan ports alone, at four pipes (flat-14)
-- the sign-off's static drop (`kagera_pnt:ir`, a `tool:` row): 4.1% and 4.4% at the partitions against 2%, where the project's check reads 0.35% and 0.34% (signoff-top-14, flat-14, four pipes)
-- a `STA_CTRL` access repeated after a core reset (design review A3): the RTL changed at da11e0f, and no bench has run on it
-- the register port's wait for the old acknowledge cannot be shown by a test at the specified clock ratio, and a bench fault that removes it was not caught
-- mutants: one survivor at the top, a clock gate held open that only `make check-gating` catches (mutants-p3), and four in the partition's control logic (80%, signoff-part-7a671c7)
-- the partition's global route stage starts its last incremental route after the timing repair, so the global router may never route the repair's hold buffers (the detailed router routes them clean)
-- at four pipes, the partition's tap to latest flop took 280.2 to 280.8 ps against 280, made up by the top's 198.9 ps port to tap (flat-14)
-- at four pipes, the top's eco inserted 279 hold buffers, 9.4% of the top's cell area against 10% (release-14)
-- at four pipes, the views' 100 ps limit on each data pin cost the spine 743 cells (18,258 in release-11 against 17,515 in release-10)
+- the detailed route of one database differed between two trees at the same commit and thread count (release-16d, rec17), so a build is not repeatable from global route on
+- every figure above came before commit da11e0f (state engine), and the partition's mutant draw in signoff-part-16d left six survivors within the bars, one of them a datapath bit of `product_low_e8` not seen before
+- the H-tree script reads its database from a fixed path and assumes two columns of four partitions; it has not yet built a second outline
 - the partition's cleanup stage failed on release-8b's eco (37 router violations, DRT-1231), and ran clean on its one repair in release-16d
 - repeated code in the eco, cleanup and stage scripts of both levels
 
@@ -105,6 +123,7 @@ are listed in [signoff/pending](signoff/pending).
 |---|---|
 | [Kagera-PNT interface](doc/interface.rst) | the specification: ports, arithmetic, registers, hazards and resets |
 | [Kagera-PNT design plan](doc/plan.rst) | units, pipeline, memories, sizes, floorplan, clocks, power and budgets |
+| [Kagera-PNT integration notes](doc/integration.rst) | what chip integration receives: hand-off files, outline, pins, clock entry, port budgets, resets, scan, supplies |
 | [Design review](doc/design_review.rst) | the review findings, their fixes and the runs that cover them |
 | [Runs](runs/runs.rst) | the table of runs and a record of each run that decided something |
 
