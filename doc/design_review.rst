@@ -188,10 +188,11 @@ Bench runs are named by their plusargs (``test=...``).
        reset values of ``STA_PIXEL`` and ``STA_WDATA``, so a repeated fill
        writes zeros into every row.
      - medium
-     - None yet: the outcome is specified and software must load the state
-       again after such a reset. Keeping those registers through a core
-       reset would make the repeat harmless; it is listed as open.
-     - ``test=core_reset`` (the model follows the specified outcome)
+     - ``STA_PIXEL`` and ``STA_WDATA`` are kept through a core reset
+       (commit da11e0f, after freeze, with this finding as its reason), so a
+       repeated access is the one asked for. The interface document now
+       settles a reset during an access in flight (see R6).
+     - ``test=core_reset``
    * - A4
      - With SLVT clock buffers the SRAMs came at 218 to 259 ps and the flops
        at 231 to 274 ps at the clock tree stage, so the latest SRAM leads
@@ -298,3 +299,44 @@ Bench runs are named by their plusargs (``test=...``).
      - low
      - Corrected in the plan.
      - none needed
+   * - R6
+     - A core reset in any cycle of a state access or a fill: a fill cut
+       short leaves the rows above some address old, and an access whose
+       ``STA_CTRL`` transfer had been acknowledged is not repeated.
+     - medium
+     - The interface document gives the outcome of each step and what
+       software does after such a reset (write ``STA_CTRL`` again, which now
+       repeats the same access).
+     - ``test=core_reset``: a core reset in each cycle of a load, a read and
+       a fill, rows read back against their old or new contents; it fails
+       on the state engine before da11e0f (zeros at pixel 0, cell 0)
+   * - R7
+     - Three mutants survive at the partition: the SRAM wrapper's chip
+       enable guard in shift, since the document left the rows undefined
+       after a shift, and the resets of ``valid_e3`` and ``valid_e4``, which
+       no port shows while the reset tree holds each pipe in reset for two
+       cycles or more.
+     - low
+     - The interface document now says that a shift leaves every row as it
+       was and a capture cycle may write any row. The valid bits' equivalence
+       is to be proved (see the README's open items).
+     - ``test=engine`` (a shift over known rows, read back after a reset)
+   * - R8
+     - The ``clk_cfg`` side's wait for the old acknowledge cannot be shown at
+       the specified clock ratio, and a bench fault that removes it was not
+       caught.
+     - low
+     - None in the design; the bench now holds ``cfg_ack`` to come at least
+       four ``clk_cfg`` edges after a request, and only for a request that
+       an edge has taken.
+     - the bench's port checks; an inside assertion and a stress run at a
+       ratio outside the specification are open
+   * - R9
+     - The README carried 452 lines of run provenance, so what is closed and
+       open could not be read in one screen.
+     - low
+     - The README holds the design, a picture, the targets against measured
+       figures, the closed and open items and the build; the provenance is
+       in the runs document.
+     - none needed
+
