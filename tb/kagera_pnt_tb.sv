@@ -1660,6 +1660,17 @@ module kagera_pnt_tb;
       for (int part = 1; part < PARTITIONS; part++)
         read_row(pixel_at(word, PIPES * part + (part + word) % PIPES), 2, row);
     end
+
+    // Rejected dark samples at s = 0, so that the clip level k2*Ve reaches
+    // the variance step to its last bit. With k2 = 9.0 bit 5 of k2*Ve is
+    // bit 1 of Ve, which no other run sets in a clipped sample.
+    reg_write(ADDR_SHIFT, 32'h000);
+    fill_rows(gain_row(16000, 1602, 0, 16000, 1603, 0, 16000, 1606, 0));
+    for (int x = 0; x < PIXELS; x++) source.samples[x] = sample((x / LANES) % 3, 1100 + x % 7);
+    source.push_frame(4, 1);
+    source.push_idle(20);
+    wait_stream();
+    for (int lane = 0; lane < 6; lane++) read_row(pixel_at(lane % 3, lane), 4, row);
   endtask
 
   // Light frames whose squared deviations sit a step or two either side of
