@@ -153,3 +153,39 @@ check-case-%:
 	else \
 	  tail -5 $(checks)/cases/$*.log; echo "$*: rejected, but not for '$(expect_$*)'"; exit 1; \
 	fi
+
+# Register port stress: back-to-back accesses through the bridge, with a core
+# clock of 27.7 ns. That ratio is outside the specification (clk_core runs at
+# 1.125 GHz) and is used so that the core's acknowledge is still high when the
+# next request waits, which makes the wait decide every access. The run at
+# 0.889 ns is the specified ratio. A copy with the wait removed must trip the
+# bench's assertion.
+cfg_wait := $(checks)/cfg_wait
+cfg_wait_expect := request forwarded while the old acknowledge is high
+cfg_wait_build = mkdir -p $(1)/rtl && cp rtl/pnt_sync.sv rtl/pnt_cfg_bridge.sv $(1)/rtl/ && \
+  $(if $(2),patch -s -d $(1) -p1 < $(2) &&) \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert -j 2 \
+  --top-module cfg_wait_tb -Mdir $(1)/obj -o bench $(1)/rtl/pnt_sync.sv $(1)/rtl/pnt_cfg_bridge.sv \
+  tests/cfg_wait_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+cfg_wait_run = timeout 120 $(1)/obj/bench $(2) > $(1)/$(3).log 2>&1
+
+.PHONY: check-cfg-wait
+check-cfg-wait:
+	@rm -rf $(cfg_wait)
+	@$(call cfg_wait_build,$(cfg_wait)/design)
+	@$(call cfg_wait_build,$(cfg_wait)/ack_wait_removed,tests/cases/ack_wait_removed.patch)
+	@for run in slow_core:+core_ps=27700 specified:+core_ps=889; do \
+	  if $(call cfg_wait_run,$(cfg_wait)/design,$${run#*:},$${run%%:*}); then \
+	    grep -h '^cfg_wait: clk_core' $(cfg_wait)/design/$${run%%:*}.log; \
+	  else \
+	    tail -12 $(cfg_wait)/design/$${run%%:*}.log; echo "check-cfg-wait: FAIL on the design"; exit 1; \
+	  fi; \
+	done
+	@if $(call cfg_wait_run,$(cfg_wait)/ack_wait_removed,+core_ps=27700,slow_core); then \
+	  echo "ack_wait_removed: accepted, but it must be rejected (see $(cfg_wait)/ack_wait_removed/slow_core.log)"; exit 1; \
+	elif grep -q '$(cfg_wait_expect)' $(cfg_wait)/ack_wait_removed/slow_core.log; then \
+	  echo "ack_wait_removed: rejected, $$(grep -m1 '$(cfg_wait_expect)' $(cfg_wait)/ack_wait_removed/slow_core.log)"; \
+	else \
+	  tail -5 $(cfg_wait)/ack_wait_removed/slow_core.log; echo "ack_wait_removed: rejected, but not for '$(cfg_wait_expect)'"; exit 1; \
+	fi
+	@echo "check-cfg-wait: PASS"
