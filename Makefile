@@ -22,7 +22,7 @@ signoff_flags ?=
 all: signoff
 
 # checks of every landing
-ci: ci-bench xcheck pnt_partition-place ci-gate check-floorplan-pnt_partition ci-cases ci-early
+ci: ci-bench xcheck pnt_partition-place ci-gate check-floorplan-pnt_partition ci-cases ci-early check-cfg-wait
 
 # the bad inputs that need no more than the placed partition
 ci_cases := sram_turned cell_in_halo flat_late_clock_timing flat_late_clock_clocks flat_unstitched \

@@ -329,8 +329,11 @@ Bench runs are named by their plusargs (``test=...``).
      - None in the design; the bench now holds ``cfg_ack`` to come at least
        four ``clk_cfg`` edges after a request, and only for a request that
        an edge has taken.
-     - the bench's port checks; an inside assertion and a stress run at a
-       ratio outside the specification are open
+     - the bench's port checks, and ``make check-cfg-wait``: an assertion
+       inside the bridge that no request is forwarded while the old
+       acknowledge is high, at the specified ratio and at a 27.7 ns core
+       clock (outside the specification, listed as such), where a copy with
+       the wait removed is caught
    * - R9
      - The README carried 452 lines of run provenance, so what is closed and
        open could not be read in one screen.
