@@ -96,7 +96,7 @@ Closed at three pipes:
 - the scan ports in func under an honest bound, met at both levels and flat (signoff-top-16d, flat-16d)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
 - a hand-off folder by `make handoff` and the integration notes (handoff-16d)
-- CI, passing from a fresh clone in 11 min 16 s (ci-f28945d)
+- CI, passing from a fresh clone in 9 min 31 s (ci-eedab0c)
 
 Open, each with its figure and run:
 
