@@ -110,6 +110,7 @@ Open, each with its figure and run:
 - partition global route below its own targets: setup -24.0 ps against +30 ps, left to the eco (release-16d)
 - the detailed route of one database differed between two trees at the same commit and thread count (release-16d, rec17), so a build is not repeatable from global route on
 - every routed figure above came before commit da11e0f (state engine); the partition's mutant draw in signoff-part-16d left six survivors within the bars, of which the datapath bit of `product_low_e8` is caught by `test=extremes` since 8621b5b, and the valid-bit resets still have no proof of equivalence
+- `test=engine` skips its row check after a scan shift on a netlist with stitched chains, whose first edges after the shift capture shifted contents, and gate-level simulation has not run on the new bench
 - the H-tree script reads its database from a fixed path and assumes two columns of four partitions; it has not yet built a second outline
 - the partition's cleanup stage failed on release-8b's eco (37 router violations, DRT-1231), and ran clean on its one repair in release-16d
 - repeated code in the eco, cleanup and stage scripts of both levels
