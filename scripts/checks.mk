@@ -189,3 +189,35 @@ check-cfg-wait:
 	  tail -5 $(cfg_wait)/ack_wait_removed/slow_core.log; echo "ack_wait_removed: rejected, but not for '$(cfg_wait_expect)'"; exit 1; \
 	fi
 	@echo "check-cfg-wait: PASS"
+
+# Valid-bit resets: the partition against each lost-reset mutant that the
+# sign-off's mutant draw leaves (rtl/pnt_pipe.sv line and pipe), proved equal
+# at every output under the reset length that pnt_reset guarantees. The
+# _short tasks allow a reset of 1 cycle and must fail. A proof takes 8 to 15
+# minutes on one core, so make -j 2 is worth it.
+formal := $(checks)/formal
+formal_mutants := valid_e4:190:0 valid_e3:92:2
+formal_proofs := $(foreach mutant,$(formal_mutants),$(word 1,$(subst :, ,$(mutant))))
+formal_tasks := $(addprefix formal-,$(formal_proofs) $(addsuffix _short,$(formal_proofs)))
+.PHONY: check-formal formal-sources $(formal_tasks)
+
+check-formal: $(formal_tasks)
+	@echo "check-formal: $(words $(formal_proofs)) proofs passed, $(words $(formal_proofs)) short-reset cases failed"
+
+formal-sources:
+	@rm -rf $(formal) && mkdir -p $(formal)
+	@$(foreach mutant,$(formal_mutants),python3 formal/make_mutant.py $(word 2,$(subst :, ,$(mutant))) \
+	  $(word 3,$(subst :, ,$(mutant))) $(formal)/src/$(word 1,$(subst :, ,$(mutant))) &&) true
+
+# sby writes its verdict to the task folder's status file; anything but the
+# expected one (an undecided proof, a time-out, an error) fails the target.
+$(formal_tasks): formal-%: formal-sources
+	@FORMAL_SRC=$(formal)/src timeout 5400 sby -f formal/valid_reset.sby $* -d $(formal)/$* > $(formal)/$*.log 2>&1; \
+	  verdict=$$(cut -d' ' -f1 $(formal)/$*/status 2>/dev/null); \
+	  expected=$(if $(filter %_short,$*),FAIL,PASS); \
+	  grep -h 'summary: *failed assertion' $(formal)/$*.log | sed 's/.*summary: */$*: /'; \
+	  if [ "$$verdict" = "$$expected" ]; then \
+	    echo "$*: $$verdict as expected, $$(grep -o 'Elapsed clock time.*' $(formal)/$*.log | head -1)"; \
+	  else \
+	    tail -5 $(formal)/$*.log; echo "$*: $${verdict:-no verdict}, expected $$expected"; exit 1; \
+	  fi
