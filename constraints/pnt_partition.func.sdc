@@ -9,7 +9,7 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # The scan enable is static in functional operation, so it is held low
-# here as in the hardware. The shift mode holds it high.
+# here as in the hardware. The shift mode leaves it free and times it.
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load
@@ -29,13 +29,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set core [at_mean_arrival clk_core]
 
 # spine inputs: samples, settings, state access and the registered reset
-# Every spine input is launched by a top register that the top clocks at
-# the partition's mean register clock, and that register's clock-to-output
-# alone takes at least 20 ps at FF, derated early (design plan, Spine
-# transit), so the data cannot change sooner after the mean.
+# The samples, the settings and the state request's valid are launched by
+# the top's input registers, which the top's tree clocks ahead of the
+# partition's mean register clock by its input lead of 40 ps, padded in
+# steps of 16 ps, so up to 48 ps ahead (design plan, Clock tree). Their
+# clock-to-output takes at least 22 ps at FF, derated early, so the data
+# can change 26 ps before the mean; the budget of 40 ps before it leaves
+# 14 ps for the spread within an input group. The other spine inputs are
+# launched by top registers clocked at the mean and change no sooner than
+# 20 ps after it (design plan, Spine transit).
+set early_hold_budget -40
 set spine_hold_budget 20
-set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
-set_input_delay {*}$core -max 450 $spine_inputs
+set early_inputs [get_ports -filter "direction == input" {smp_* par_* sta_valid}]
+set spine_inputs [get_ports -filter "direction == input" {rst_core_n sta_write sta_select sta_all sta_pipe* sta_bank sta_row* sta_wdata*}]
+set_input_delay {*}$core -max 450 [concat $early_inputs $spine_inputs]
+set_input_delay {*}$core -min $early_hold_budget $early_inputs
 set_input_delay {*}$core -min $spine_hold_budget $spine_inputs
 
 # spine outputs: results and state read-back
@@ -44,6 +52,9 @@ set_output_delay {*}$core -max 450 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 
 # scan
+# With the scan enable held low these delays time only the scan inputs and
+# outputs here. The layout flow lifts the case analysis for its hold repair,
+# and the shift mode times the enable at the same budget.
 set scan_budget [expr {0.4 * $period}]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]

@@ -8,9 +8,9 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Shift holds the scan enable high, which selects SI at every scan flop,
-# opens every clock gate and keeps the SRAMs deselected.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free: its switch between shift and capture is
+# timed at this mode's period to every scan flop and clock gate, as any
+# other input at its budget, and the functional paths are timed too.
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
@@ -29,15 +29,19 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set core [at_mean_arrival clk_core]
 
 # every port at 40% of the shift period
-# The spine inputs change no sooner than 20 ps after the mean register
-# clock, as in the functional mode: their launching registers are clocked
-# at that mean, and their clock-to-output takes at least that at FF.
+# The spine inputs' hold budgets are the functional mode's (pnt_partition
+# func SDC): 40 ps before the mean register clock for the samples, the
+# settings and the state request's valid, which the top's input registers
+# launch, and 20 ps after it for the rest.
 set budget [expr {0.4 * $period}]
+set early_hold_budget -40
 set spine_hold_budget 20
-set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
+set early_inputs [get_ports -filter "direction == input" {smp_* par_* sta_valid}]
+set spine_inputs [get_ports -filter "direction == input" {rst_core_n sta_write sta_select sta_all sta_pipe* sta_bank sta_row* sta_wdata*}]
 set inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_* scan_*}]
 set_input_delay {*}$core -max $budget $inputs
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" scan_*]
+set_input_delay {*}$core -min $early_hold_budget $early_inputs
 set_input_delay {*}$core -min $spine_hold_budget $spine_inputs
 set outputs [get_ports -filter "direction == output" {res_* sta_* scan_*}]
 set_output_delay {*}$core -max $budget $outputs
