@@ -11,7 +11,7 @@ set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
 
 # The scan enable is static in functional operation, so it is held low
-# here as in the hardware. The shift mode holds it high.
+# here as in the hardware. The shift mode leaves it free and times it.
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load
@@ -77,8 +77,9 @@ set_input_delay {*}$cfg -min 0 [get_ports {scan_in[17]}]
 set_output_delay {*}$cfg -max 1 [get_ports {scan_out[17]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[17]}]
 
-# The scan enable is held low above, and keeps the budget of every other
-# port, 40% of the period.
+# The scan enable is held low above, so these delays time nothing in this
+# mode. They serve the layout flow, which lifts the case analysis for its
+# hold repair; the shift mode times the enable at 40% of its period.
 set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

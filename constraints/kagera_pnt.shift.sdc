@@ -10,9 +10,10 @@ create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
 
-# Shift holds the scan enable high, which selects SI at every scan flop,
-# opens every clock gate and keeps the SRAMs deselected.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free: its switch between shift and capture is
+# timed at this mode's period to every scan flop and clock gate, in both
+# levels, as any other input at its budget, and the functional paths are
+# timed too.
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
