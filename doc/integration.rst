@@ -418,8 +418,8 @@ Register port crossing
 The register port is a four-phase handshake on ``clk_cfg`` (Kagera-PNT
 interface, section Register port).
 The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
-and holds all four until ``cfg_ack`` is high, and an access takes about four
-``clk_cfg`` cycles.
+and holds all four until ``cfg_ack`` is high, and that section gives when
+``cfg_ack`` rises and falls.
 Inside, the registered request enters ``clk_core`` through a two-flop
 synchronizer and qualifies the bundle, which is held for at least that long
 and bounded by one core period from its ``clk_cfg`` register.

@@ -259,14 +259,21 @@ back with the other two gain states and the flag byte unchanged:
 11. ``V' = Ve + ((e + rv) >>> (s + 4))``, then limited to 1 to 65535.
 12. ``N' = min(N + 1, 63)`` if ``hit``, else ``N' = N``.
 
-Adding ``rv`` and ``rp`` before the shifts makes both steps unbiased, so the
-pedestal and variance settle on the true mean and variance and a small
-variance does not decay.
+Adding ``rv`` and ``rp`` before the shifts makes the rounding of both steps
+unbiased, so a small variance does not decay.
 The variance step shifts by ``s + 4`` because ``e`` has four more fraction bits
 than ``V``.
 The lower limit of 1 keeps the clip level above zero, so a variance that has
 fallen to its smallest code grows again on clipped samples whenever ``k2`` is
 above 1.
+
+The clip biases the variance low.
+It settles where the mean of ``c`` is ``16*Ve``, which for Gaussian noise is
+0.99, 0.90 and 0.54 of the true variance at ``k2`` = 9, 4 and 2.
+At ``k2`` = 1 ``e`` is never positive and the variance falls to code 1.
+A step of the mean well beyond the clip level makes every sample a hit, and the
+pedestal holds until the variance, which then grows by ``(k2 - 1)/2^s`` of
+itself per dark frame, lets samples through again.
 
 A dark sample that updates (gain code 0 to 2, bad-pixel flag clear, no
 collision) and has ``hit`` set is rejected: its pedestal is left alone, its
@@ -386,7 +393,7 @@ arming rule, are not checked.
 the short frame are processed as usual and the next valid cycle starts word 0.
 Gain code 3 and bad pixels are part of normal traffic and set no status bit.
 A status bit is set at most 12 cycles after the cycle that presents its
-cause.
+cause (for ``GAP_ODD``, the first valid cycle after the gap).
 
 Registers
 ---------
@@ -494,12 +501,15 @@ The engine reaches the memory only when it is idle.
 It issues a pending access in the first cycle in which ``in_valid`` is low and
 has been low in each of the 8 cycles before, so its slot meets neither a read
 nor a write-back of the stream.
-Cycles are counted from the rise of ``rst_core_n``, so the first access after
-a core reset waits for at least 9 low cycles after it.
+Low cycles are counted once the engine has left reset, from the cycle that
+ends at the fourth ``clk_core`` edge after ``rst_core_n`` rises (the fifth when
+the reset synchronizer resolves late), so the first access after a core reset
+is issued no sooner than 12 cycles after the rise.
 ``STA_BUSY`` falls at most 16 cycles after the cycle in which the access (or
 the last step of a fill) was issued.
 Each step of a fill is such an access, so a fill that meets a burst waits for
 its end and then goes on.
+A fill issues one step in every cycle that meets this rule.
 During a long burst a pending access waits, and ``STA_BUSY`` stays high.
 Samples may arrive in any cycle after the access is issued and are processed
 as usual; a load issued before a sample of the same row is presented is seen by
@@ -524,14 +534,16 @@ The register port is a four-phase handshake on ``clk_cfg``:
    For a read, ``cfg_rdata`` is valid from the cycle in which ``cfg_ack`` is
    high.
 3. The host lowers ``cfg_req``.
-4. The design lowers ``cfg_ack`` in the next cycles, and the host may raise
-   the next request once ``cfg_ack`` is low.
+4. The design lowers ``cfg_ack`` at the first edge that samples ``cfg_req``
+   low, and the host may raise the next request once ``cfg_ack`` is low.
 
 Inputs are allowed to change anywhere within the port's budget of 4 ns after
 the ``clk_cfg`` edge.
 ``cfg_rdata`` holds the data of the last read until the next read is
 acknowledged; writes leave it as it is.
-An access takes about 4 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
+At the specified clocks the design sets ``cfg_ack`` at the third ``clk_cfg``
+edge after the edge that registers the request.
+``clk_cfg`` may stop while ``cfg_req`` and ``cfg_ack`` are both low.
 
 The design registers the request and its bundle in ``clk_cfg`` flip-flops,
 forwards the registered request to ``clk_core`` through a two-flop
@@ -558,9 +570,10 @@ its own domain, through a two-flop synchronizer.
      - Keeps
    * - ``rst_core_n``
      - 64 ``clk_core`` cycles
-     - the sample pipeline, the LFSRs, the register map except the four
-       named under Keeps, the reject counters, the state engine and the
-       ``clk_core`` side of the register port
+     - the sample pipeline, the LFSRs, the register map except
+       ``STA_PIXEL`` and ``STA_WDATA0`` to ``STA_WDATA3``, the reject
+       counters, the state engine and the ``clk_core`` side of the register
+       port
      - the state rows, ``STA_PIXEL``, ``STA_WDATA0`` to ``STA_WDATA3``, and
        the ``clk_cfg`` side of the register port
    * - ``rst_cfg_n``
@@ -578,8 +591,8 @@ Both may be asserted together and in any order.
 Core reset
 ~~~~~~~~~~
 
-While the core is in reset, samples are ignored, ``out_valid`` is 0, no
-register access is performed and none is acknowledged.
+While the core is in reset, samples are ignored, ``out_valid`` is 0, and no
+register access that reaches the core in reset is performed or acknowledged.
 The flip-flops have synchronous resets, so ``out_valid`` falls at the second
 ``clk_core`` edge after ``rst_core_n`` falls.
 After ``rst_core_n`` rises the core needs up to 6 cycles to leave reset.
@@ -606,7 +619,9 @@ For a register access, by the phase that the reset meets:
    * - performed, acknowledge not yet seen by the ``clk_cfg`` side
      - the access is performed once more after the core leaves reset, and
        acknowledged; a read returns the value of either access
-   * - acknowledge seen by the ``clk_cfg`` side
+   * - acknowledge seen by the ``clk_cfg`` side, which includes one that its
+       synchronizer took before the core reset cleared it (``cfg_ack`` may
+       then rise while the core is in reset)
      - the transfer ends normally
 
 A write that is performed again re-applies its value to the register that the
@@ -652,6 +667,9 @@ later.
      - the core performs the access once; no ``cfg_ack`` is given
    * - ``cfg_ack`` high
      - ``cfg_ack`` falls; the access was performed once
+
+If the core is also in reset, a forwarded request is performed once when the
+core leaves reset before it sees the request fall, and otherwise not at all.
 
 After the reset, the ``clk_cfg`` side forwards a new request only once the
 core's acknowledge of any earlier one has fallen, so an old acknowledge can

@@ -178,9 +178,13 @@ With a plain shift, each step loses its low bits, so the pedestal stops short
 of the truth and a small variance decays to zero.
 We add uniform random bits from a per-pipe LFSR below the shifted point
 before each shift, which makes the expected step exact.
-For example, at ``s`` = 8 and a true variance of 4 ADU squared held at
-code 64, ``e`` averages to zero and each step is ``floor((e + rv) / 4096)``
-with ``rv`` uniform in 0 to 4095, so its mean is zero as well.
+For example, at ``s`` = 8 and a variance held where ``e`` averages to zero,
+each step is ``floor((e + rv) / 4096)`` with ``rv`` uniform in 0 to 4095, so
+its mean is zero as well.
+The dither removes only the rounding bias.
+The clip at ``k2`` times the variance still holds the variance below the true
+one, by the factors that the interface document gives in section Per-sample
+computation.
 The LFSR is 32 bits wide and advances once per dark sample, so a pixel sees a
 fresh word every frame.
 The variance is kept at code 1 or more, so a quiet pixel whose variance falls
