@@ -256,7 +256,7 @@ block accepts from the chip (inputs) or leaves to it (outputs).
      - ``clk_cfg``
      - 4,000 / 0
      - 4,000 / 0
-   * - ``scan_en`` (in), held at 0 in ``func`` and at 1 in ``shift``
+   * - ``scan_en`` (in), held at 0 in ``func`` and timed in ``shift``
      - ``clk_core``
      - 355.5 / 0
      - 4,000 / 0
@@ -281,6 +281,9 @@ The ``func`` clock periods are 888.8 ps for ``clk_core`` and 10 ns for
 ``clk_cfg``, and both are 10 ns in ``shift``.
 The scan data ports carry nothing while ``scan_en`` is 0, so in ``func``
 they take 1 ps, and their budget of 40% of the period applies in ``shift``.
+``scan_en`` is held at 0 in ``func``, so its ``func`` budget times nothing.
+In ``shift`` it is free, and its paths to every scan flop and clock gate,
+in the block and in the partitions, are timed at its budget.
 A reset is bounded by one period of its clock from the pin to its
 synchronizer, with no clock latency counted and no hold check.
 
@@ -321,13 +324,16 @@ band (Kagera-PNT design plan, section Spine transit).
    * - left to the partition, 888.8 - 450 - 27 ps of setup uncertainty
      - 411.8 ps
 
-For hold, every spine input is launched by a top register that the top
-clocks at the partition's mean register clock, and its clock-to-output
-alone takes at least 22 ps at FF with the early derate, so the spine inputs
-are given 20 ps.
+For hold, the samples, the settings and ``sta_valid`` are launched by the
+top's input registers, which the top's tree clocks up to 48 ps before the
+partition's mean register clock (its input lead of 40 ps and half a padding
+step).
+Their clock-to-output takes at least 22 ps at FF with the early derate, so
+they can change 26 ps before the mean, and they are given 40 ps before it.
+The other spine inputs are launched by top registers clocked at the mean,
+so they change no sooner than 20 ps after it and are given that.
 The partition clocks its input boundary registers 15 ps before its other
-registers, so that they meet that hold with no buffers at the pins, and any
-hold buffers go on the paths from the boundary registers into the pipes.
+registers, and its hold repair adds what the early inputs need on top.
 The outputs keep a hold budget of 0 ps.
 The values below are external delays in ps against the partition's mean
 register clock.
@@ -342,15 +348,19 @@ register clock.
    * - samples (in)
      - ``smp_valid``, ``smp_cell``, ``smp_dark``, ``smp_word``,
        ``smp_data``
-     - 450 / 20
-     - 4,000 / 20
+     - 450 / -40
+     - 4,000 / -40
    * - settings (in)
      - ``par_k2``, ``par_shift``
-     - 450 / 20
-     - 4,000 / 20
+     - 450 / -40
+     - 4,000 / -40
+   * - state request (in)
+     - ``sta_valid``
+     - 450 / -40
+     - 4,000 / -40
    * - state access (in)
-     - ``sta_valid``, ``sta_write``, ``sta_select``, ``sta_all``,
-       ``sta_pipe``, ``sta_bank``, ``sta_row``, ``sta_wdata``
+     - ``sta_write``, ``sta_select``, ``sta_all``, ``sta_pipe``,
+       ``sta_bank``, ``sta_row``, ``sta_wdata``
      - 450 / 20
      - 4,000 / 20
    * - reset (in)
@@ -435,6 +445,8 @@ Scan
 
 The block has 18 scan chains, which shift at 100 MHz on both clocks with
 ``scan_en`` at 1.
+The switch of ``scan_en`` between shift and capture is timed in ``shift``
+at its budget.
 While ``scan_en`` is 1 the SRAMs' chip enables are held low, so a shift
 leaves every state row as it was.
 A capture cycle (``scan_en`` at 0 between shifts) runs the design from the

@@ -451,11 +451,14 @@ about 300 ps at SS.
 The partition's port budgets are therefore an input delay and an output delay
 of 450 ps on every functional port, against the mean clock arrival at the
 partition's registers.
-For hold, every spine input is launched by a top register that the top
-clocks at the partition's mean register clock (Clock tree), and that
-register's clock-to-output alone takes 28 ps or more at FF (22 ps with the
-early derate, for the smallest scan flop), so the partition's spine inputs
-change no sooner than 20 ps after the mean, in both modes.
+For hold, the samples, the settings and ``sta_valid`` are launched by the
+top's input registers, which the top clocks ahead of the rest (Clock tree),
+up to 48 ps before the partition's mean register clock.
+Their clock-to-output takes 28 ps or more at FF (22 ps with the early
+derate, for the smallest scan flop), so they can change 26 ps before the
+mean, and the partition gives them a hold budget of 40 ps before it.
+The other spine inputs are launched by top registers clocked at the mean,
+so they change no sooner than 20 ps after it, in both modes.
 With a hold budget of 0 ps, the repairs packed 532 hold buffers into the
 6 by 9 um at the port strip's bottom corner, beside the input pins, and
 the global route after them overflowed there (run record "Release 7").
@@ -525,7 +528,11 @@ Clocks and modes
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
 cells and nets.
-In ``shift`` ``scan_en`` is 1; the ICG test enable is ``scan_en``.
+In ``func`` ``scan_en`` is held at 0.
+In ``shift`` it is left free, so its switch between shift and capture is
+timed at 100 MHz to every scan flop and clock gate, at 40% of the period and
+a hold budget of 0 ps at the mean register clock; the ICG test enable is
+``scan_en``.
 
 The pipe stage registers are on clock gates, and each gated clock pulses at an
 edge exactly when its stage takes valid work: a valid sample at E3, E4 and E6
@@ -641,8 +648,9 @@ top-abstract-16d).
 
 The boundary registers that take a partition input come 15 ps ahead of the
 registers' target.
-Every spine input changes no sooner than 20 ps after the mean register
-clock (Spine transit).
+The samples, the settings and ``sta_valid`` may change 40 ps before the
+mean register clock, and the other spine inputs no sooner than 20 ps after
+it (Spine transit).
 At FF the 5% late derate puts the clock of a register clocked at the mean
 some 9 ps later, and the 8 ps of hold uncertainty and the flop's hold time
 come on top, so such a register needs buffers at its input.
@@ -653,8 +661,8 @@ to the pipes, which run 20 um or more through the lane band and have room for
 any buffers they need.
 Flat timing reads these inputs some 7 ps worse than the partition alone,
 because the launching spine register's own clock below its row node, about
-145 ps at FF, comes early by its 5% derate, which the 20 ps budget leaves
-out; the lead covers that too.
+145 ps at FF, comes early by its 5% derate, which the budgets leave out;
+the lead covers that too.
 The output registers keep the registers' target, because their hold
 against the spine's 0 ps budget would lose what the lead gains.
 
@@ -791,8 +799,9 @@ Budgets
    * - register port
      - 4 ns each way
    * - partition functional ports
-     - 450 ps each way (Spine transit); the spine inputs' hold budget
-       20 ps after the mean register clock
+     - 450 ps each way (Spine transit); hold budgets of 40 ps before the
+       mean register clock for the samples, settings and ``sta_valid``,
+       and 20 ps after it for the other spine inputs
    * - cells
      - planned 24,000 per partition and 12,000 at the top; the sign-off
        limits set twice each, and allow 1.5 times that after synthesis
