@@ -318,9 +318,13 @@ Bench runs are named by their plusargs (``test=...``).
        cycles or more.
      - low
      - The interface document now says that a shift leaves every row as it
-       was and a capture cycle may write any row. The valid bits' equivalence
-       is to be proved (see the README's open items).
-     - ``test=engine`` (a shift over known rows, read back after a reset)
+       was and a capture cycle may write any row. The partition with either
+       reset removed is proved equal to the partition as written at every
+       output by induction, under the two-cycle minimum reset of the reset
+       tree, with the memories cut out and the clock gates read as enables.
+     - ``test=engine`` (a shift over known rows, read back after a reset);
+       ``make check-formal``, whose one-cycle reset cases fail on
+       ``res_valid``
    * - R8
      - The ``clk_cfg`` side's wait for the old acknowledge cannot be shown at
        the specified clock ratio, and a bench fault that removes it was not
