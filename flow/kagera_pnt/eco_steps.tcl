@@ -45,7 +45,7 @@ proc eco_extracted {name} {
 }
 
 # The repairs see the shift paths too, with the scan enable free. Its own
-# setup is left out, since it is static in both modes.
+# setup is left out, since it switches only at the shift period.
 proc eco_repair_mode {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]

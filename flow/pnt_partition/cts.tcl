@@ -247,8 +247,9 @@ estimate_parasitics -placement
 stage_reports cts_built
 unset_case_analysis [get_ports scan_en]
 
-# The scan enable is static in both signed-off modes, so the repair leaves
-# out its setup paths to every flop and clock gate. Their hold stays.
+# The scan enable is held low in func and switches only at the shift
+# period, so the repair, at the func period, leaves out its setup paths to
+# every flop and clock gate. Their hold stays.
 set_false_path -setup -from [get_ports scan_en]
 
 # Hold is repaired with a margin for the top's flat timing, which reads

@@ -12,8 +12,9 @@ read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 
-# The scan enable is static in both signed-off modes, so the repair leaves
-# out its setup paths to every flop and clock gate. Their hold stays.
+# The scan enable is held low in func and switches only at the shift
+# period, so the repair, at the func period, leaves out its setup paths to
+# every flop and clock gate. Their hold stays.
 set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
