@@ -62,6 +62,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_reset",
+      "+test=bundle_reset",
       "+test=extremes",
       "+test=converge",
       "+test=stream_errors"

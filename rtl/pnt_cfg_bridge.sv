@@ -119,6 +119,15 @@ module pnt_cfg_bridge (
     end
   end
 
+  // Every capture must see a bundle that has been still for the two core
+  // cycles before it. Icarus, which runs the four-state check, reads no
+  // concurrent assertion.
+`ifndef __ICARUS__
+  bundle_still: assert property (@(posedge clk_core)
+    capture |-> $stable({request_we, request_addr, request_wdata})
+                && $past($stable({request_we, request_addr, request_wdata})));
+`endif
+
   // read data, no reset
   always_ff @(posedge clk_core) begin
     if (perform & ~core_we) begin

@@ -365,20 +365,28 @@ module kagera_pnt_tb;
   endtask
 
   // resets
-  task automatic core_reset_pulse(int cycles);
-    off_edges();
+  function automatic void core_reset_low();
     rst_core_n = 1'b0;
     rst_low_cycle = 1;
     have_last_out = 0;
     hold_from = 1 << 30;
     core_reset_fall = $realtime;
     foreach (models[i]) models[i].reset_asserted(core_cycle);
-    #(cycles * core_period + 0.37 * core_period);
-    off_edges();
+  endfunction
+
+  function automatic void core_reset_high();
     rst_core_n = 1'b1;
     core_reset_rise = $realtime;
     core_release = core_cycle + 1;
     hold_from = core_release + LEAVE_CYCLES;
+  endfunction
+
+  task automatic core_reset_pulse(int cycles);
+    off_edges();
+    core_reset_low();
+    #(cycles * core_period + 0.37 * core_period);
+    off_edges();
+    core_reset_high();
   endtask
 
   real cfg_reset_fall = -1.0;
@@ -1557,6 +1565,100 @@ module kagera_pnt_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // register port reset that withdraws a request as the core leaves reset
+  //--------------------------------------------------------------------------
+  // Time from t to the first clk_core edge after it
+  function automatic real core_edge_after(real t);
+    int k = int'($floor((t - CORE_START) / core_period)) + 1;
+    return CORE_START + k * core_period - t;
+  endfunction
+
+  // A write of 3 to STA_WDATA3 is registered while the core is in reset,
+  // and the register port reset clears it at the clk_cfg edge end_edge. The
+  // core's registered reset first reads 1 at the clk_core edge lead edges
+  // after the first one past end_edge, which comes early to late ns after
+  // end_edge. The write must be done once with its own bundle, or not at
+  // all, and it must be done when the core left reset before end_edge. The
+  // bridge's assertion bundle_still checks the bundle at each capture.
+  task automatic bundle_case(int lead, real early, real late, bit [31:0] previous);
+    bit [15:0] addr = ADDR_STA_WDATA0 + 16'd3;
+    real end_edge, leave_edge, rise_at;
+    bit [31:0] value;
+
+    reg_write(addr, previous);
+
+    // both resets, then the register port leaves reset alone
+    off_edges();
+    core_reset_low();
+    rst_cfg_n = 1'b0;
+    cfg_req = 1'b0;
+    #(5 * CFG_PERIOD);
+    off_edges();
+    rst_cfg_n = 1'b1;
+
+    // the request in the first cycle that the port serves
+    repeat (2) @(posedge clk_cfg);
+    #0.3;
+    xfer_active = 1;
+    xfer_we = 1;
+    cfg_we = 1'b1;
+    cfg_addr = addr;
+    cfg_wdata = 32'd3;
+    cfg_req = 1'b1;
+    post_open_all(cycle_at($realtime), 1'b1, addr, 32'd3);
+    @(posedge clk_cfg);
+
+    // The reset synchronizer of clk_core takes three edges, so rst_core_n
+    // rises three and a half core cycles ahead of the edge that leaves reset.
+    end_edge = cfg_edge_time + CFG_PERIOD;
+    while (core_edge_after(end_edge) < early || core_edge_after(end_edge) >= late) end_edge += CFG_PERIOD;
+    leave_edge = end_edge + core_edge_after(end_edge) + lead * core_period;
+    rise_at = leave_edge - 3.5 * core_period;
+    fork
+      begin
+        #(end_edge - 6.0 - $realtime);
+        rst_cfg_n = 1'b0;
+        cfg_req = 1'b0;
+        xfer_active = 0;
+      end
+      begin
+        #(rise_at - $realtime);
+        core_reset_high();
+      end
+    join
+    #(end_edge + 4 * CFG_PERIOD + 0.3 - $realtime);
+    off_edges();
+    rst_cfg_n = 1'b1;
+    wait_until_cycle(core_release + LEAVE_CYCLES + 24);
+    post_abort_all(core_cycle, (lead < 0) ? ABORT_ONCE : ABORT_EITHER);
+
+    reg_read(addr, value);
+    $display("bundle_reset: core out of reset %0s%0.3f ns from the clk_cfg edge at %0.3f ns, write %0s",
+             (leave_edge < end_edge) ? "" : "+", leave_edge - end_edge, end_edge, (value == 32'd3) ? "done" : "not done");
+    if (value != 32'd3 && value != previous)
+      fail($sformatf("STA_WDATA3 reads 0x%08h after a withdrawn write of 3 over 0x%08h", value, previous));
+    else if (lead < 0 && value != 32'd3)
+      fail("a write that the core saw before the register port reset was not done");
+  endtask
+
+  task automatic test_bundle_reset();
+    real quarter = core_period / 4.0;
+    bit [31:0] value;
+    int count = 0;
+
+    // the reported case, 228 ps after the edge, then each quarter of the core period
+    for (int lead = 0; lead < 2; lead++) bundle_case(lead, 0.224, 0.232, 32'h5A5A0000 + 32'(count++));
+    for (int window = 0; window < 4; window++)
+      for (int lead = -2; lead <= 3; lead++)
+        bundle_case(lead, window * quarter, (window + 1) * quarter, 32'h5A5A0000 + 32'(count++));
+
+    reg_write(ADDR_K2, 32'h77);
+    reg_read(ADDR_K2, value);
+    if (value != 32'h77) fail("K2 does not take a write after the sweep");
+    read_all_registers();
+  endtask
+
+  //--------------------------------------------------------------------------
   // extremes: full scale, variance ceiling, gain code 3, bad pixels, reject
   // count at 63
   //--------------------------------------------------------------------------
@@ -2004,6 +2106,7 @@ module kagera_pnt_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "both_reset": test_both_reset();
+      "bundle_reset": test_bundle_reset();
       "extremes": test_extremes();
       "converge": test_converge();
       "stream_errors": test_stream_errors();
