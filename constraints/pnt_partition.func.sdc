@@ -29,21 +29,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set core [at_mean_arrival clk_core]
 
 # spine inputs: samples, settings, state access and the registered reset
-# The samples, the settings and the state request's valid are launched by
-# the top's input registers, which the top's tree clocks ahead of the
-# partition's mean register clock by its input lead of 40 ps, padded in
-# steps of 16 ps, so up to 48 ps ahead (design plan, Clock tree). Their
-# clock-to-output takes at least 22 ps at FF, derated early, so the data
-# can change 26 ps before the mean; the budget of 40 ps before it leaves
-# 14 ps for the spread within an input group. The other spine inputs are
-# launched by top registers clocked at the mean and change no sooner than
-# 20 ps after it (design plan, Spine transit).
-set early_hold_budget -40
-set spine_hold_budget 20
-set early_inputs [get_ports -filter "direction == input" {smp_* par_* sta_valid}]
-set spine_inputs [get_ports -filter "direction == input" {rst_core_n sta_write sta_select sta_all sta_pipe* sta_bank sta_row* sta_wdata*}]
-set_input_delay {*}$core -max 450 [concat $early_inputs $spine_inputs]
-set_input_delay {*}$core -min $early_hold_budget $early_inputs
+# Every spine input is launched by a top register that the top's tree
+# clocks at the partition's mean register clock, its input registers
+# included, each group to within half a 16 ps pad (design plan, Clock
+# tree). Clock-to-output takes at least 22 ps at FF, derated early, so the
+# data changes no sooner than 14 ps after the mean, and the budget leaves
+# 4 ps of that for the spread within a group.
+set spine_hold_budget 10
+set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
+set_input_delay {*}$core -max 450 $spine_inputs
 set_input_delay {*}$core -min $spine_hold_budget $spine_inputs
 
 # spine outputs: results and state read-back

@@ -29,19 +29,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set core [at_mean_arrival clk_core]
 
 # every port at 40% of the shift period
-# The spine inputs' hold budgets are the functional mode's (pnt_partition
-# func SDC): 40 ps before the mean register clock for the samples, the
-# settings and the state request's valid, which the top's input registers
-# launch, and 20 ps after it for the rest.
 set budget [expr {0.4 * $period}]
-set early_hold_budget -40
-set spine_hold_budget 20
-set early_inputs [get_ports -filter "direction == input" {smp_* par_* sta_valid}]
-set spine_inputs [get_ports -filter "direction == input" {rst_core_n sta_write sta_select sta_all sta_pipe* sta_bank sta_row* sta_wdata*}]
+
+# The spine inputs keep the functional mode's hold budget of 10 ps after
+# the mean register clock (pnt_partition func SDC).
+set spine_hold_budget 10
+set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
 set inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_* scan_*}]
 set_input_delay {*}$core -max $budget $inputs
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" scan_*]
-set_input_delay {*}$core -min $early_hold_budget $early_inputs
 set_input_delay {*}$core -min $spine_hold_budget $spine_inputs
 set outputs [get_ports -filter "direction == output" {res_* sta_* scan_*}]
 set_output_delay {*}$core -max $budget $outputs

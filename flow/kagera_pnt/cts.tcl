@@ -69,8 +69,8 @@ proc region {y} {
 }
 
 # The input registers, reached from the in_* ports through at most four
-# levels of logic, form groups of their own, clocked ahead of the rest by
-# the input lead. Grouped with the other registers of the bottom band, the
+# levels of logic, form groups of their own, padded to the common target
+# less the input lead. Grouped with the other registers of the bottom band, the
 # input registers at the band's middle kept the common target (a group of
 # 622 registers, top-abstract-16).
 set input_registers {}

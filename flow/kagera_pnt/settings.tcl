@@ -133,11 +133,12 @@ set spine_cap_margin 40.0
 set spine_pad_buffer BUFx4f_ASAP7_75t_SL
 set spine_pad_step 16.0
 # The groups of the input registers are padded to this much before the
-# rest (ps): with the in_* ports' hold budget of 0 ps at the mean register
-# clock, registers clocked at the mean took 759 hold buffer chains
-# (top-abstract-16, 7.3% of the cell area), and with a lead of 25 ps, which
-# the 16 ps pads made about 16, still 457.
-set input_lead 40.0
+# rest (ps). Those registers launch the samples, the settings and the state
+# request's valid into the partitions, whose hold budget counts from the
+# mean register clock, so they take no lead. The in_* ports' hold against
+# them costs hold buffer chains (759 in top-abstract-16, 7.3% of the cell
+# area, against 457 at a lead of 25 ps).
+set input_lead 0.0
 set clock_leaf_reach 50.0
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL

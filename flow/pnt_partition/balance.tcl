@@ -105,9 +105,8 @@ proc trunk_arrival {net x y reach} {
 }
 
 # The boundary registers of the spine inputs, which are clocked ahead of
-# the rest, since those inputs may change 40 ps before the mean register
-# clock (the samples, the settings and the state request's valid) or 20 ps
-# after it (the rest). The scan enable and the scan inputs are left out.
+# the rest, since those inputs change as little as 10 ps after the mean
+# register clock. The scan enable and the scan inputs are left out.
 # They are found from each port through at most four levels of logic.
 proc find_input_registers {} {
   set ::input_registers {}
