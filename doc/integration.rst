@@ -324,16 +324,15 @@ band (Kagera-PNT design plan, section Spine transit).
    * - left to the partition, 888.8 - 450 - 27 ps of setup uncertainty
      - 411.8 ps
 
-For hold, the samples, the settings and ``sta_valid`` are launched by the
-top's input registers, which the top's tree clocks up to 48 ps before the
-partition's mean register clock (its input lead of 40 ps and half a padding
-step).
-Their clock-to-output takes at least 22 ps at FF with the early derate, so
-they can change 26 ps before the mean, and they are given 40 ps before it.
-The other spine inputs are launched by top registers clocked at the mean,
-so they change no sooner than 20 ps after it and are given that.
+For hold, every spine input is launched by a top register that the top's
+tree clocks at the partition's mean register clock, to within half a 16 ps
+pad, the input registers included.
+Its clock-to-output takes at least 22 ps at FF with the early derate, so the
+spine inputs change no sooner than 14 ps after the mean, and they are given
+10 ps.
 The partition clocks its input boundary registers 15 ps before its other
-registers, and its hold repair adds what the early inputs need on top.
+registers, so that they meet that hold with no buffers at the pins, and any
+hold buffers go on the paths from the boundary registers into the pipes.
 The outputs keep a hold budget of 0 ps.
 The values below are external delays in ps against the partition's mean
 register clock.
@@ -348,25 +347,21 @@ register clock.
    * - samples (in)
      - ``smp_valid``, ``smp_cell``, ``smp_dark``, ``smp_word``,
        ``smp_data``
-     - 450 / -40
-     - 4,000 / -40
+     - 450 / 10
+     - 4,000 / 10
    * - settings (in)
      - ``par_k2``, ``par_shift``
-     - 450 / -40
-     - 4,000 / -40
-   * - state request (in)
-     - ``sta_valid``
-     - 450 / -40
-     - 4,000 / -40
+     - 450 / 10
+     - 4,000 / 10
    * - state access (in)
-     - ``sta_write``, ``sta_select``, ``sta_all``, ``sta_pipe``,
-       ``sta_bank``, ``sta_row``, ``sta_wdata``
-     - 450 / 20
-     - 4,000 / 20
+     - ``sta_valid``, ``sta_write``, ``sta_select``, ``sta_all``,
+       ``sta_pipe``, ``sta_bank``, ``sta_row``, ``sta_wdata``
+     - 450 / 10
+     - 4,000 / 10
    * - reset (in)
      - ``rst_core_n``, registered in the top
-     - 450 / 20
-     - 4,000 / 20
+     - 450 / 10
+     - 4,000 / 10
    * - results (out)
      - ``res_valid``, ``res_data``, ``res_reject``, ``res_collide``
      - 450 / 0

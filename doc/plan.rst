@@ -451,14 +451,13 @@ about 300 ps at SS.
 The partition's port budgets are therefore an input delay and an output delay
 of 450 ps on every functional port, against the mean clock arrival at the
 partition's registers.
-For hold, the samples, the settings and ``sta_valid`` are launched by the
-top's input registers, which the top clocks ahead of the rest (Clock tree),
-up to 48 ps before the partition's mean register clock.
-Their clock-to-output takes 28 ps or more at FF (22 ps with the early
-derate, for the smallest scan flop), so they can change 26 ps before the
-mean, and the partition gives them a hold budget of 40 ps before it.
-The other spine inputs are launched by top registers clocked at the mean,
-so they change no sooner than 20 ps after it, in both modes.
+For hold, every spine input is launched by a top register that the top
+clocks at the partition's mean register clock (Clock tree), to within half a
+16 ps pad, and that register's clock-to-output takes 28 ps or more at FF
+(22 ps with the early derate, for the smallest scan flop).
+The spine inputs therefore change no sooner than 14 ps after the mean, and
+the partition gives them a hold budget of 10 ps, in both modes, leaving
+4 ps for the spread of the registers within a group.
 With a hold budget of 0 ps, the repairs packed 532 hold buffers into the
 6 by 9 um at the port strip's bottom corner, beside the input pins, and
 the global route after them overflowed there (run record "Release 7").
@@ -640,17 +639,22 @@ reaches the taps in 160 ps before derate on abstract views of the partition
 555 ps, or 583 ps derated, within the cap of 595 ps but with little room.
 
 The top's input registers form groups of their own in the bottom band,
-padded to 40 ps before the other registers.
-Against the in_* ports' hold budget of 0 ps at the mean register clock,
-registers clocked at the mean took 759 hold buffer chains (7.3% of the
-top's cell area), and at a lead of about 30 ps still 417 (7.6%,
-top-abstract-16d).
+padded to the same target as the other registers.
+They launch the samples, the settings and ``sta_valid`` into the
+partitions, whose hold budget counts from the mean register clock, so they
+take no lead.
+Against the in_* ports' hold budget of 0 ps at the mean register clock they
+need hold buffer chains, 759 in top-abstract-16 (7.3% of the top's cell
+area).
+A lead of 40 ps saved most of those, but then those partition inputs could
+change 26 ps before the mean, and a partition closed against that took 418
+more hold buffers at its port strip, where its global route stage could not
+legalize them (run record "Run of record, attempt 1").
 
 The boundary registers that take a partition input come 15 ps ahead of the
 registers' target.
-The samples, the settings and ``sta_valid`` may change 40 ps before the
-mean register clock, and the other spine inputs no sooner than 20 ps after
-it (Spine transit).
+Every spine input changes no sooner than 10 ps after the mean register
+clock (Spine transit).
 At FF the 5% late derate puts the clock of a register clocked at the mean
 some 9 ps later, and the 8 ps of hold uncertainty and the flop's hold time
 come on top, so such a register needs buffers at its input.
@@ -799,9 +803,8 @@ Budgets
    * - register port
      - 4 ns each way
    * - partition functional ports
-     - 450 ps each way (Spine transit); hold budgets of 40 ps before the
-       mean register clock for the samples, settings and ``sta_valid``,
-       and 20 ps after it for the other spine inputs
+     - 450 ps each way (Spine transit); the spine inputs' hold budget
+       10 ps after the mean register clock
    * - cells
      - planned 24,000 per partition and 12,000 at the top; the sign-off
        limits set twice each, and allow 1.5 times that after synthesis
