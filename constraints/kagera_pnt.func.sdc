@@ -88,16 +88,18 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set cfg_request [get_cells u_cfg_bridge/request*]
 set core_return [get_cells {u_cfg_bridge/core_ack* u_cfg_bridge/core_rdata*}]
 
-# The request enters clk_core through a synchronizer, and its bundle is held
-# for that long before the synchronized request captures it. One core
+# The request enters clk_core through a synchronizer. Its bundle has no reset
+# and loads only as the request rises, so it is still for that long before
+# the synchronized request captures it, through either reset. One core
 # period keeps the bundle ahead of its request.
 set_max_delay $core_period -ignore_clock_latency -from $cfg_request -to [get_clocks clk_core]
 # Asynchronous crossing, no hold relation between the clocks.
 set_false_path -hold -from $cfg_request -to [get_clocks clk_core]
 
-# The acknowledge enters clk_cfg through a synchronizer, and the read data is
-# taken at least two cfg cycles after it launches, so any bound under one cfg
-# period is safe. One core period keeps both directions alike.
+# The acknowledge enters clk_cfg through a synchronizer. The read data loads
+# with it and is taken at least two cfg cycles later, and a core reset of the
+# specified length cannot repeat the read in between, so any bound under one
+# cfg period is safe. One core period keeps both directions alike.
 set_max_delay $core_period -ignore_clock_latency -from $core_return -to [get_clocks clk_cfg]
 # Asynchronous crossing, no hold relation between the clocks.
 set_false_path -hold -from $core_return -to [get_clocks clk_cfg]

@@ -74,16 +74,18 @@ set crossing_bound 888.8
 set cfg_request [get_cells u_cfg_bridge/request*]
 set core_return [get_cells {u_cfg_bridge/core_ack* u_cfg_bridge/core_rdata*}]
 
-# The request enters clk_core through a synchronizer, and its bundle is held
-# for that long before the synchronized request captures it. The functional
+# The request enters clk_core through a synchronizer. Its bundle has no reset
+# and loads only as the request rises, so it is still for that long before
+# the synchronized request captures it, through either reset. The functional
 # core period keeps the bundle ahead of its request in this mode too.
 set_max_delay $crossing_bound -ignore_clock_latency -from $cfg_request -to [get_clocks clk_core]
 # Asynchronous crossing, no hold relation between the clocks.
 set_false_path -hold -from $cfg_request -to [get_clocks clk_core]
 
-# The acknowledge enters clk_cfg through a synchronizer, and the read data is
-# taken at least two cfg cycles after it launches, so any bound under one cfg
-# period is safe. The functional core period keeps both directions alike.
+# The acknowledge enters clk_cfg through a synchronizer. The read data loads
+# with it and is taken at least two cfg cycles later, and a core reset of the
+# specified length cannot repeat the read in between, so any bound under one
+# cfg period is safe. The functional core period keeps both directions alike.
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_return -to [get_clocks clk_cfg]
 # Asynchronous crossing, no hold relation between the clocks.
 set_false_path -hold -from $core_return -to [get_clocks clk_cfg]

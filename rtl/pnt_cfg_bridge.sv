@@ -56,12 +56,11 @@ module pnt_cfg_bridge (
     end
   end
 
+  // The bundle has no reset and loads only as a request rises, so a register
+  // port reset that withdraws a request leaves it still while the core may
+  // yet capture that request.
   always_ff @(posedge clk_cfg) begin
-    if (!cfg_reset_n) begin
-      request_we <= 1'b0;
-      request_addr <= 16'd0;
-      request_wdata <= 32'd0;
-    end else if (start) begin
+    if (cfg_reset_n && start) begin
       request_we <= cfg_we;
       request_addr <= cfg_addr;
       request_wdata <= cfg_wdata;
@@ -109,8 +108,9 @@ module pnt_cfg_bridge (
     end
   end
 
-  // The bundle has been stable for a synchronizer delay when it is captured.
-  // The constraints hold it to a maximum delay of one core period.
+  // The bundle has been still for at least a synchronizer delay when it is
+  // captured, in reset too. The constraints hold it to a maximum delay of one
+  // core period.
   always_ff @(posedge clk_core) begin
     if (capture) begin
       core_we <= request_we;

@@ -1584,6 +1584,7 @@ module kagera_pnt_tb;
     bit [15:0] addr = ADDR_STA_WDATA0 + 16'd3;
     real end_edge, leave_edge, rise_at;
     bit [31:0] value;
+    string offset;
 
     reg_write(addr, previous);
 
@@ -1630,11 +1631,24 @@ module kagera_pnt_tb;
     off_edges();
     rst_cfg_n = 1'b1;
     wait_until_cycle(core_release + LEAVE_CYCLES + 24);
-    post_abort_all(core_cycle, (lead < 0) ? ABORT_ONCE : ABORT_EITHER);
 
-    reg_read(addr, value);
-    $display("bundle_reset: core out of reset %0s%0.3f ns from the clk_cfg edge at %0.3f ns, write %0s",
-             (leave_edge < end_edge) ? "" : "+", leave_edge - end_edge, end_edge, (value == 32'd3) ? "done" : "not done");
+    // The model merges outcomes that differ only in STA_WDATA3, so where the
+    // write may or may not be done the bench reads the register unchecked
+    // and writes the value it finds, which leaves it as it is.
+    if (lead < 0) begin
+      post_abort_all(core_cycle, ABORT_ONCE);
+      reg_read(addr, value);
+    end else begin
+      post_abort_all(core_cycle, ABORT_NONE);
+      set_checking(0);
+      reg_read(addr, value);
+      set_checking(1);
+      reg_write(addr, value);
+    end
+    offset = $sformatf("%0.3f", leave_edge - end_edge);
+    if (leave_edge > end_edge) offset = {"+", offset};
+    $display("bundle_reset: core out of reset %s ns from the clk_cfg edge at %0.3f ns, write %0s", offset, end_edge,
+             (value == 32'd3) ? "done" : "not done");
     if (value != 32'd3 && value != previous)
       fail($sformatf("STA_WDATA3 reads 0x%08h after a withdrawn write of 3 over 0x%08h", value, previous));
     else if (lead < 0 && value != 32'd3)
