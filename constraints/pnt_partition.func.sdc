@@ -33,9 +33,10 @@ set core [at_mean_arrival clk_core]
 # clocks at the partition's mean register clock, its input registers
 # included, each group to within half a 16 ps pad (design plan, Clock
 # tree). Clock-to-output takes at least 22 ps at FF, derated early, so the
-# data changes no sooner than 14 ps after the mean, and the budget leaves
-# 4 ps of that for the spread within a group.
-set spine_hold_budget 10
+# data leaves the register no sooner than 14 ps after the mean. The budget
+# of 20 ps counts on 6 ps or more of spine transit to the pin, which the
+# top's sign-off times against this block's hold arcs, as does flat timing.
+set spine_hold_budget 20
 set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
 set_input_delay {*}$core -max 450 $spine_inputs
 set_input_delay {*}$core -min $spine_hold_budget $spine_inputs

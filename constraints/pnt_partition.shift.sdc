@@ -31,9 +31,9 @@ set core [at_mean_arrival clk_core]
 # every port at 40% of the shift period
 set budget [expr {0.4 * $period}]
 
-# The spine inputs keep the functional mode's hold budget of 10 ps after
+# The spine inputs keep the functional mode's hold budget of 20 ps after
 # the mean register clock (pnt_partition func SDC).
-set spine_hold_budget 10
+set spine_hold_budget 20
 set spine_inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_*}]
 set inputs [get_ports -filter "direction == input" {rst_core_n smp_* par_* sta_* scan_*}]
 set_input_delay {*}$core -max $budget $inputs

@@ -20,16 +20,16 @@ name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
 
 # port budgets from the spine transit (design plan, Spine transit): the
-# spine inputs change no sooner than 10 ps after the mean register clock
+# spine inputs change no sooner than 20 ps after the mean register clock
 [[timing.port]]
 name = ["smp_*", "par_*", "sta_valid", "sta_write", "sta_select", "sta_all", "sta_pipe*", "sta_bank", "sta_row*", "sta_wdata*", "rst_core_n"]
 modes = ["func"]
-input_ns = [0.010, 0.450]
+input_ns = [0.020, 0.450]
 
 [[timing.port]]
 name = ["smp_*", "par_*", "sta_valid", "sta_write", "sta_select", "sta_all", "sta_pipe*", "sta_bank", "sta_row*", "sta_wdata*", "rst_core_n"]
 modes = ["shift"]
-input_ns = [0.010, 4.0]
+input_ns = [0.020, 4.0]
 
 [[timing.port]]
 name = ["res_*", "sta_rdata*", "sta_rvalid"]

@@ -105,7 +105,7 @@ proc trunk_arrival {net x y reach} {
 }
 
 # The boundary registers of the spine inputs, which are clocked ahead of
-# the rest, since those inputs change as little as 10 ps after the mean
+# the rest, since those inputs change as little as 20 ps after the mean
 # register clock. The scan enable and the scan inputs are left out.
 # They are found from each port through at most four levels of logic.
 proc find_input_registers {} {
