@@ -327,9 +327,12 @@ band (Kagera-PNT design plan, section Spine transit).
 For hold, every spine input is launched by a top register that the top's
 tree clocks at the partition's mean register clock, to within half a 16 ps
 pad, the input registers included.
-Its clock-to-output takes at least 22 ps at FF with the early derate, so the
-spine inputs change no sooner than 14 ps after the mean, and they are given
-10 ps.
+Its clock-to-output takes at least 22 ps at FF with the early derate, so a
+spine input leaves its register no sooner than 14 ps after the mean.
+The spine inputs are given 20 ps, which counts on 6 ps or more of the
+spine's own transit to the pin.
+The top's sign-off times that transit against the partition's hold arcs,
+and flat timing across both levels times it again.
 The partition clocks its input boundary registers 15 ps before its other
 registers, so that they meet that hold with no buffers at the pins, and any
 hold buffers go on the paths from the boundary registers into the pipes.
@@ -347,21 +350,21 @@ register clock.
    * - samples (in)
      - ``smp_valid``, ``smp_cell``, ``smp_dark``, ``smp_word``,
        ``smp_data``
-     - 450 / 10
-     - 4,000 / 10
+     - 450 / 20
+     - 4,000 / 20
    * - settings (in)
      - ``par_k2``, ``par_shift``
-     - 450 / 10
-     - 4,000 / 10
+     - 450 / 20
+     - 4,000 / 20
    * - state access (in)
      - ``sta_valid``, ``sta_write``, ``sta_select``, ``sta_all``,
        ``sta_pipe``, ``sta_bank``, ``sta_row``, ``sta_wdata``
-     - 450 / 10
-     - 4,000 / 10
+     - 450 / 20
+     - 4,000 / 20
    * - reset (in)
      - ``rst_core_n``, registered in the top
-     - 450 / 10
-     - 4,000 / 10
+     - 450 / 20
+     - 4,000 / 20
    * - results (out)
      - ``res_valid``, ``res_data``, ``res_reject``, ``res_collide``
      - 450 / 0

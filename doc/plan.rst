@@ -455,9 +455,15 @@ For hold, every spine input is launched by a top register that the top
 clocks at the partition's mean register clock (Clock tree), to within half a
 16 ps pad, and that register's clock-to-output takes 28 ps or more at FF
 (22 ps with the early derate, for the smallest scan flop).
-The spine inputs therefore change no sooner than 14 ps after the mean, and
-the partition gives them a hold budget of 10 ps, in both modes, leaving
-4 ps for the spread of the registers within a group.
+A spine input therefore leaves its register no sooner than 14 ps after the
+mean.
+The partition gives the spine inputs a hold budget of 20 ps, in both modes,
+which counts on 6 ps or more of the spine's own transit to the pin.
+The top's sign-off times that transit against the partition's hold arcs,
+and flat timing times it across both levels.
+A budget of 10 ps took 201 more hold buffers in the partition's clock tree
+stage, and its global route stage could not legalize the repair's buffers
+in the pipe fences (run record "Run of record, attempts").
 With a hold budget of 0 ps, the repairs packed 532 hold buffers into the
 6 by 9 um at the port strip's bottom corner, beside the input pins, and
 the global route after them overflowed there (run record "Release 7").
@@ -649,12 +655,12 @@ area).
 A lead of 40 ps saved most of those, but then those partition inputs could
 change 26 ps before the mean, and a partition closed against that took 418
 more hold buffers at its port strip, where its global route stage could not
-legalize them (run record "Run of record, attempt 1").
+legalize them (run record "Run of record, attempts").
 
 The boundary registers that take a partition input come 15 ps ahead of the
 registers' target.
-Every spine input changes no sooner than 10 ps after the mean register
-clock (Spine transit).
+Every spine input changes no sooner than 20 ps after the mean register
+clock at the partition's pin (Spine transit).
 At FF the 5% late derate puts the clock of a register clocked at the mean
 some 9 ps later, and the 8 ps of hold uncertainty and the flop's hold time
 come on top, so such a register needs buffers at its input.
@@ -804,7 +810,7 @@ Budgets
      - 4 ns each way
    * - partition functional ports
      - 450 ps each way (Spine transit); the spine inputs' hold budget
-       10 ps after the mean register clock
+       20 ps after the mean register clock
    * - cells
      - planned 24,000 per partition and 12,000 at the top; the sign-off
        limits set twice each, and allow 1.5 times that after synthesis
