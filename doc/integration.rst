@@ -429,10 +429,17 @@ The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 and holds all four until ``cfg_ack`` is high, and that section gives when
 ``cfg_ack`` rises and falls.
 Inside, the registered request enters ``clk_core`` through a two-flop
-synchronizer and qualifies the bundle, which is held for at least that long
-and bounded by one core period from its ``clk_cfg`` register.
+synchronizer and qualifies the bundle, which is bounded by one core period
+from its ``clk_cfg`` register.
+The bundle registers have no reset and load only as a request is
+registered, so the bundle has been still for at least the synchronizer's
+delay at any capture, through either reset.
 The acknowledge returns through two flops and qualifies the read data, which
-is bounded alike.
+is loaded with the acknowledge and taken at least two ``clk_cfg`` cycles
+later.
+That holds for core resets of the specified length; a shorter one after
+the acknowledge has been taken can repeat the access and change the read
+data as ``clk_cfg`` takes it.
 Every path across the crossing lies inside the block, so the chip sees none
 of it and needs no exception for it.
 The register map is given in the Kagera-PNT interface document, section

@@ -554,6 +554,10 @@ synchronizer, and the ``clk_cfg`` side then takes the read data and raises
 ``cfg_ack``.
 A new request is forwarded only after the ``clk_core`` side has lowered its
 acknowledge of the previous one.
+The bundle flip-flops have no reset and load only when a request is
+registered, so a register port reset clears the request but not the bundle,
+and the core performs a request that it has seen with the bundle that the
+host gave.
 
 Resets
 ------
@@ -578,12 +582,14 @@ its own domain, through a two-flop synchronizer.
        the ``clk_cfg`` side of the register port
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
-     - the ``clk_cfg`` side of the register port, ``cfg_ack`` and
-       ``cfg_rdata`` (to 0)
+     - the ``clk_cfg`` side of the register port except the request bundle,
+       ``cfg_ack`` and ``cfg_rdata`` (to 0)
      - everything in ``clk_core``
 
 The core reset is long enough for the reset to reach every partition and for
 the ``clk_cfg`` side to see the core's acknowledge fall.
+A shorter core reset, after the ``clk_cfg`` side has taken the acknowledge,
+can let the core perform the access again while the request is still high.
 The register port reset is long enough for the core to see the forwarded
 request fall.
 Both may be asserted together and in any order.
