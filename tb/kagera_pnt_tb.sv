@@ -393,10 +393,20 @@ module kagera_pnt_tb;
 
   bit hold_request = 0;
 
+  // A host that drops its request at the reset is free to drive another
+  // bundle at once. The bridge must keep the one it registered, because the
+  // core can still capture the withdrawn request for a few core edges.
+  function automatic void withdraw_request();
+    cfg_req = 1'b0;
+    cfg_we = ~cfg_we;
+    cfg_addr = cfg_addr ^ 16'h1;
+    cfg_wdata = ~cfg_wdata;
+  endfunction
+
   task automatic cfg_reset_pulse(int cycles);
     off_edges();
     rst_cfg_n = 1'b0;
-    if (!hold_request) cfg_req = 1'b0;
+    if (!hold_request) withdraw_request();
     cfg_reset_fall = $realtime;
     #(cycles * CFG_PERIOD + 0.3);
     off_edges();
@@ -1579,9 +1589,14 @@ module kagera_pnt_tb;
   // after the first one past end_edge, which comes early to late ns after
   // end_edge. The write must be done once with its own bundle, or not at
   // all, and it must be done when the core left reset before end_edge. The
-  // bridge's assertion bundle_still checks the bundle at each capture.
+  // bridge's assertion bundle_still checks the bundle at each capture. As the
+  // reset falls the host turns the bundle into a write of ~3 to STA_WDATA2,
+  // which must never be done.
+  localparam bit [31:0] NEIGHBOUR_VALUE = 32'h0000_0D02;
+
   task automatic bundle_case(int lead, real early, real late, bit [31:0] previous);
     bit [15:0] addr = ADDR_STA_WDATA0 + 16'd3;
+    bit [15:0] neighbour = ADDR_STA_WDATA0 + 16'd2;
     real end_edge, leave_edge, rise_at;
     bit [31:0] value;
     string offset;
@@ -1620,6 +1635,8 @@ module kagera_pnt_tb;
         #(end_edge - 6.0 - $realtime);
         rst_cfg_n = 1'b0;
         cfg_req = 1'b0;
+        cfg_addr = neighbour;
+        cfg_wdata = ~32'd3;
         xfer_active = 0;
       end
       begin
@@ -1653,12 +1670,18 @@ module kagera_pnt_tb;
       fail($sformatf("STA_WDATA3 reads 0x%08h after a withdrawn write of 3 over 0x%08h", value, previous));
     else if (lead < 0 && value != 32'd3)
       fail("a write that the core saw before the register port reset was not done");
+
+    reg_read(neighbour, value);
+    if (value != NEIGHBOUR_VALUE)
+      fail($sformatf("STA_WDATA2 reads 0x%08h, the bundle driven after the register port reset was written", value));
   endtask
 
   task automatic test_bundle_reset();
     real quarter = core_period / 4.0;
     bit [31:0] value;
     int count = 0;
+
+    reg_write(ADDR_STA_WDATA0 + 16'd2, NEIGHBOUR_VALUE);
 
     // the reported case, 228 ps after the edge, then each quarter of the core period
     for (int lead = 0; lead < 2; lead++) bundle_case(lead, 0.224, 0.232, 32'h5A5A0000 + 32'(count++));
