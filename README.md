@@ -28,27 +28,32 @@ after derate.
 ## Status
 
 `PIPES` is 3 since commit 4f8f33e.
-Nothing at three pipes is signed off yet, and no run of record (one clean
+Nothing at three pipes is signed off, and no run of record (one clean
 `make signoff` at one commit) exists at three pipes.
 
-The newest partition build, release-16d, went through detailed route, eco,
-cleanup, GDS and views with no router violation, and its sign-off
-(signoff-part-16d) passed 27 items and failed only the partition's static
-drop, 1.22% on VSS against 1% at the port strip's edge, and the record item,
-which compares with the four-pipe figures until a run with `--record`
-replaces them.
-The top on that partition's real views (top-16d) routed clean and met
-timing, and its sign-off (signoff-top-16d) failed only on items that follow
-from the partition's result and the old records, with the drop item open
-as a `tool:` row.
-The project's own scripts (flat-16d) pass, except flat hold at FF on the
-`out_data` ports by 4.7 ps.
-These runs came before commit da11e0f, which changed the state engine (state
-access kept through a core reset).
+The RTL, constraints and documents now carry three changes that no layout
+has yet been built with:
 
-The routed and signed-off results of the earlier four-pipe build, up to
-commit 863221f, are kept in [Runs](runs/runs.rst), section "Results before
-the fences", and every run named here has its record in that document.
+- the register port's request bundle has no reset, so a register port reset
+  that withdraws a forwarded request can no longer change the bundle while
+  the core may still capture it (8d14096, with `test=bundle_reset`);
+- `scan_en` is timed in `shift` at both levels, no longer held at 1
+  (a6cf663, 80cb3e8);
+- the top's tree clocks its input registers, which launch the samples, the
+  settings and `sta_valid` into the partitions, at the common target and
+  not 40 ps ahead, so the partition's spine hold budget of 20 ps after the
+  mean register clock rests on registers clocked at the mean (5564d3f,
+  cab177d).
+
+Run rec25, `make pnt_partition` at cab177d from an empty build folder on a
+new machine, repeated release-16d's figures through global route and routed
+with no violation, but the eco's second round did not converge: its route
+of 1,894 nets was still at 2,799 violations after five passes, and it was
+stopped.
+A second tree gave a byte-identical detailed route, so this commit's
+partition route is repeatable here.
+The layout, sign-off and flat figures below are therefore those of
+release-16d and top-16d, built before these changes (and before da11e0f).
 
 ## Targets and measured results
 
@@ -56,11 +61,12 @@ the fences", and every run named here has its record in that document.
 |---|---|---|---|
 | cells a partition at synthesis, `PIPES` nearest the estimate | nearest 24,000 | 23,433 with three pipes (22,302 without buffers and macros), 30,963 with four | release-15 (4f8f33e), trial-ae22e42 |
 | cells at the top at synthesis | estimate 12,000 | 8,073 (7,465 without buffers and partitions) | top-abstract-15 (4f8f33e) |
-| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | mutants-p3 (working tree, model and bench of 5279788) |
-| input to output latency | 12 cycles | 11 cycles | mutants-p3 |
-| bench runs on RTL | all pass | all eleven | mutants-p3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants-p3 |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | mutants-p3 |
+| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | ci-6720a5b (6720a5b) |
+| input to output latency | 12 cycles | 11 cycles | ci-6720a5b |
+| bench runs on RTL | all pass | all sixteen | ci-6720a5b |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one equivalent), 100% (20 of 20) | ci-6720a5b |
+| RTL coverage (lines, branches) | 90%, 90% | 100% (471 of 471), 100% (141 of 141) | ci-6720a5b |
+| valid-bit lost-reset mutants of the partition | proved equal or caught | proved equal by induction under the 2-cycle minimum reset; both fail with a 1-cycle reset | formal-169c92f (`make check-formal`, 169c92f) |
 | partition starting utilization, aspect | 53%, 1.6 | 52.6%, 1.585 | floorplan-15 (4f8f33e, flow files of 2933a4d) |
 | placed setup at SS, within 5% of the period | WNS -44 ps or better | partition +137.0 ps; top +47.2 ps on abstract views of release-15 | release-16d (11d3349), top-abstract-15 (4f8f33e) |
 | partition after its clock tree | setup and hold met, tap share 280 ps | setup +19.5 ps at SS, hold +7.7 ps at FF, tap to latest flop 316.2 ps before derate | release-16d (11d3349) |
@@ -90,16 +96,24 @@ Closed at three pipes:
 
 - the specification, the design plan with its sizes derived for three pipes, and the review table
 - `PIPES` = 3, set by the first synthesis as the count nearest 24,000 cells a partition
-- the reference model and the self-checking testbench, passing with 100% line and branch coverage and mutants above their bars (mutants-p3)
+- the reference model and the self-checking testbench, passing with 100% line and branch coverage and mutants above their bars (ci-6720a5b)
+- the register port bundle held through a register port reset, with `test=bundle_reset`, which fails on the bridge before 8d14096 on its assertion `bundle_still` and catches the mutant that reloads the bundle every cycle (6720a5b)
+- the valid-bit resets of the partition's pipes, proved by `make check-formal` (formal-169c92f)
+- the interface document's statements on the variance's clip bias, the core reset, `cfg_ack` timing, `clk_cfg` stopping, `GAP_ODD` and both resets together, taken from the design (a1fe9fd, ff36c01)
 - the partition to GDS and views with a fence per pipe, timing met on the extracted route (release-16d)
 - the top to GDS on that partition's real views, timing met with the scan ports, hold buffers 5.4% (top-16d)
 - the scan ports in func under an honest bound, met at both levels and flat (signoff-top-16d, flat-16d)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
 - a hand-off folder by `make handoff` and the integration notes (handoff-16d)
-- CI, passing from a fresh clone in 9 min 31 s (ci-eedab0c)
+- CI, passing from a fresh clone in 21 min 2 s on six cores beside a layout run (ci-6720a5b)
 
 Open, each with its figure and run:
 
+- no layout of the current RTL and constraints: the partition's eco does not converge at cab177d (rec25, second round at 2,799 router violations after five passes, 241 of its 568 new cells in the port strip); so the bundle mend, `scan_en` timed in `shift`, and the spine hold budget with the top's input registers at the mean are not yet laid out or signed off at either level or flat, and the top's hold buffers without the input lead are not yet measured on a layout
+- two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
+- the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
+- a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
+- the bench's sixteen runs take 43 to 48 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks
 - no run of record at three pipes: rec17, a clean `make signoff` at f954e2c, was stopped in the partition's cleanup stage, whose first round went from 1 router violation to 408 (51 after ten passes)
 - the partition's static drop (`pnt_partition:ir`): 1.22% on VSS against 1% at the port strip's clock root (signoff-part-16d); two strap trials did not route (ir17, ir17b)
 - flat hold at FF (`flat_timing`): -4.7 ps on `out_data`, against a reference register inside partition 7 (flat-16d)
@@ -108,8 +122,8 @@ Open, each with its figure and run:
 - partition tap to latest flop at 378.7 to 379.4 ps before derate against its 280 ps share, within the insertion cap only because the top's port to tap is 175.3 ps (flat-16d)
 - partition hold buffers at 7.7% of cell area against the planned 5% (flat-16d)
 - partition global route below its own targets: setup -24.0 ps against +30 ps, left to the eco (release-16d)
-- the detailed route of one database differed between two trees at the same commit and thread count (release-16d, rec17), so a build is not repeatable from global route on
-- every routed figure above came before commit da11e0f (state engine); the partition's mutant draw in signoff-part-16d left six survivors within the bars, of which the datapath bit of `product_low_e8` is caught by `test=extremes` since 8621b5b, and the valid-bit resets still have no proof of equivalence
+- the detailed route of one database differed between two trees at the same commit and thread count on the earlier machine (release-16d, rec17), while on this one two trees gave a byte-identical route (rec25)
+- every routed figure above came before commit da11e0f (state engine); the partition's mutant draw in signoff-part-16d left six survivors within the bars, of which the datapath bit of `product_low_e8` is caught by `test=extremes` since 8621b5b and the valid-bit resets are proved by `make check-formal` (with the memories cut out and the clock gates read as enables), and the top's draw leaves the result clock gate of partition 7 held open, which only the gating check catches
 - `test=engine` skips its row check after a scan shift on a netlist with stitched chains, whose first edges after the shift capture shifted contents, and gate-level simulation has not run on the new bench
 - the H-tree script reads its database from a fixed path and assumes two columns of four partitions; it has not yet built a second outline
 - the partition's cleanup stage failed on release-8b's eco (37 router violations, DRT-1231), and ran clean on its one repair in release-16d
@@ -135,6 +149,7 @@ network:
 
 - `signoff`, the project's sign-off command (`signoff help`); only its
   `SIGNOFF PASS` counts as signed off,
+- SBY with Yices and ABC for `make check-formal`,
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   OpenSTA and Yosys with `read_slang`,
 - Verilator, Icarus Verilog, KLayout, Python 3, Tcl, make and git.
