@@ -74,6 +74,7 @@ release-16d and top-16d, built before these changes (and before da11e0f).
 | partition detailed route | no violation | none after 6 passes; on its extraction setup -23.1 ps at SS, hold -18.3 ps at FF | release-16d (11d3349) |
 | partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in three rounds; extracted setup +5.8 ps at SS, hold +8.3 ps at FF; hold buffers 7.5% of cell area; tap to latest flop 384.8 ps before derate | release-16d (eco of 4b46c15) |
 | top at global route, abstract views of the partition after its clock tree | no overflow, timing met | no overflow; setup +13.3 ps at SS with the scan ports (+220.3 ps in, +52.7 ps out); hold +9.0 ps at FF; hold buffers 7.6%; H-tree taps at 159.9 to 160.3 ps before derate | top-abstract-16d (c5fd658), on release-16d |
+| top at global route, abstract views of the partition's global route, input registers at the common target | no overflow, timing met, hold buffers at most 10% | no overflow; setup +11.9 ps at SS; hold +4.4 ps at FF; spine-to-partition hold +23.2 ps (`smp_*`), +28.8 ps (`par_*`), +18.8 ps (`sta_*`) on the views' arcs; hold buffers 8.4%; H-tree taps 159.9 to 160.2 ps | top-abstract-25 (6720a5b), on rec25 |
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation; setup +5.0 ps at SS with the scan ports; hold +9.8 ps at FF; hold buffers 5.4%; H-tree taps 173.3 to 175.1 ps | top-16d (4b46c15), on release-16d |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 passed; ir 1.22% on VSS against 1%; record against the four-pipe figures; setup +2.5 ps, hold +6.7 ps, die area 22,325 um^2 against 22,330 | signoff-part-16d (4b46c15) |
@@ -109,7 +110,7 @@ Closed at three pipes:
 
 Open, each with its figure and run:
 
-- no layout of the current RTL and constraints: the partition's eco does not converge at cab177d (rec25, second round at 2,799 router violations after five passes, 241 of its 568 new cells in the port strip); so the bundle mend, `scan_en` timed in `shift`, and the spine hold budget with the top's input registers at the mean are not yet laid out or signed off at either level or flat, and the top's hold buffers without the input lead are not yet measured on a layout
+- no layout of the current RTL and constraints: the partition's eco does not converge at cab177d (rec25, second round at 2,799 router violations after five passes, 241 of its 568 new cells in the port strip); so the bundle mend, `scan_en` timed in `shift`, and the spine hold budget with the top's input registers at the mean are not yet laid out or signed off at either level or flat, and the top's hold buffers without the input lead are measured only at global route on abstract views (8.4%, top-abstract-25)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
