@@ -111,6 +111,7 @@ Closed at three pipes:
 Open, each with its figure and run:
 
 - no layout of the current RTL and constraints: the partition's eco does not converge at cab177d (rec25, second round at 2,799 router violations after five passes, 241 of its 568 new cells in the port strip); so the bundle mend, `scan_en` timed in `shift`, and the spine hold budget with the top's input registers at the mean are not yet laid out or signed off at either level or flat, and the top's hold buffers without the input lead are measured only at global route on abstract views (8.4%, top-abstract-25)
+- the stalled eco route lies wholly in the port strip's pin corner (x 0 to 10 um, y 0 to 30 um, 1,707 violations at the tenth pass of a second run); moving the repairs' new cells out of the strip did not help (rec25c), so the cause is not yet found
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
