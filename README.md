@@ -50,6 +50,11 @@ new machine, repeated release-16d's figures through global route and routed
 with no violation, but the eco's second round did not converge: its route
 of 1,894 nets was still at 2,799 violations after five passes, and it was
 stopped.
+Its violations lie in the port strip's pin corner, and moving the repairs'
+new cells out of the strip did not help (rec25c).
+The top reached global route on abstract views of that partition, with its
+input registers at the common target, with no overflow, setup +11.9 ps,
+hold +4.4 ps and hold buffers at 8.4% (top-abstract-25).
 A second tree gave a byte-identical detailed route, so this commit's
 partition route is repeatable here.
 The layout, sign-off and flat figures below are therefore those of
