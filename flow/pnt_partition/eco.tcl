@@ -13,6 +13,11 @@ read_sdc constraints/$design.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+# The hold repairs here may use the kit's delay cells, which the list bars
+# with every other *xp* cell: HB4xp67 gives about 34 ps at FF, where BUFx2
+# gives 13, for 1.4 times its area, so that a path short of 20 to 30 ps
+# takes one new cell and one new net rather than two or three.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 foreach {layer adjustment} {M2 0.25 M3 0.10 M4 0.25 M5 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -40,6 +45,36 @@ proc extracted {odb} {
 proc repair_mode {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+}
+
+# A hold buffer already on a path short of its hold margin becomes the delay
+# cell of its own width (BUFx2 to HB2xp67, about 5 ps more at FF), in place:
+# no new cell, no new net and no legalization. After the first round's
+# route the clock has moved, and the spine inputs' capture registers stand
+# up to 41 ps after the mean that their budget counts from: in run rec26b,
+# 153 spine inputs lost up to 12 ps there and its second round put 159 new
+# cells in the port strip, whose pin corner then stalled the route at 333
+# violations. On that round's start the swaps (352) left 206 endpoints to
+# the repair, which put 1 of its 194 new cells in the strip. Returns the
+# number of cells swapped.
+proc swap_hold_delays {margin} {
+  set swapped 0
+  set seen {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || ![string match hold* $name]} continue
+      dict set seen $name 1
+      if {![regexp {^BUFx2_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} continue
+      replace_cell $name [lindex [get_lib_cells */HB2xp67_ASAP7_75t_$vt] 0]
+      incr swapped
+    }
+  }
+  return $swapped
 }
 
 proc electrical_violators {} {
@@ -116,9 +151,9 @@ proc layout_state {} {
 # against the latest cell without pads, as before, it found none: every
 # cell of release-16d's tree had pads, and the stage stopped.
 # One round: the repairs, legalization of the new and resized cells alone,
-# the wires taken out of every net whose pins changed or moved (of every
-# net, for a whole route), global routing of the changed nets, fill and
-# detailed routing.
+# the wires taken out (of every net in the first round; of every signal net
+# and of each clock net whose pins changed or moved in the later ones),
+# global routing of the changed nets, fill and detailed routing.
 proc eco_round {round hold_margin whole} {
   global build reports detailed_route_passes design
   set block [ord::get_db_block]
@@ -136,6 +171,8 @@ proc eco_round {round hold_margin whole} {
   repair_mode
   repair_design -slew_margin 15 -cap_margin 10 -verbose
   set split [split_far_sinks 66.0]
+  set swapped [swap_hold_delays $hold_margin]
+  puts "round $round: $swapped hold buffers swapped for delay cells in place"
   repair_timing -hold -hold_margin $hold_margin -verbose
   if {[worst_slack -corner slow -max] < 0} {
     repair_timing -setup -setup_margin 5 -verbose
@@ -203,7 +240,13 @@ proc eco_round {round hold_margin whole} {
 
   # A cell placed beside a routed pin can take its access point. The
   # router then stops on that pin (DRT-1231) once it rips up the net, so
-  # the nets of the neighbours are routed again as well.
+  # the nets of the neighbours are routed again as well. Signal nets are
+  # all routed again in every round: routed alone, the 1,894 changed nets
+  # of run rec25's second round stalled at about 2,800 violations in the
+  # port strip's pin corner, eight minutes a pass, where the first round's
+  # route of every net went from 7,542 violations to none in eight passes.
+  # Clock wires stay after the first round unless their pins changed or
+  # moved, so that the routed clock that the repairs timed holds.
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -216,7 +259,8 @@ proc eco_round {round hold_margin whole} {
       if {[dict exists $touched $inst] || [dict exists $beside $inst]} { set moved 1 }
     }
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    if {$whole || $moved || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+    set signal [expr {[$net getSigType] ne "CLOCK"}]
+    if {$whole || $signal || $moved || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
@@ -294,10 +338,11 @@ set before_violators [electrical_violators]
 # the block, and the router, given only their nets, stopped again and again
 # on pins without access point of routed nets that it ripped up nearby. So
 # that round routes the whole block in detail, on the global routes kept
-# for every net that didn't change. The second one repairs what the new
-# wires broke, and routes only its own nets, and a third runs when the
-# second leaves a miss: in run eco-7aaf260 the second round's route left
-# two pins of a 70 um net at 391 and 397 ps of slew.
+# for every net that didn't change, with the clock rebalanced first. The
+# second one repairs what the new wires broke and keeps the clock's wires,
+# and a third runs when the second leaves a miss: in run eco-7aaf260 the
+# second round's route left two pins of a 70 um net at 391 and 397 ps of
+# slew.
 set hold_margin 10
 set rounds {}
 foreach {round whole} {1 1 2 0 3 0} {
