@@ -151,9 +151,9 @@ proc layout_state {} {
 # against the latest cell without pads, as before, it found none: every
 # cell of release-16d's tree had pads, and the stage stopped.
 # One round: the repairs, legalization of the new and resized cells alone,
-# the wires taken out (of every net in the first round; of every signal net
-# and of each clock net whose pins changed or moved in the later ones),
-# global routing of the changed nets, fill and detailed routing.
+# the wires taken out of every net whose pins changed or moved (of every
+# net, for a whole route), global routing of the changed nets, fill and
+# detailed routing.
 proc eco_round {round hold_margin whole} {
   global build reports detailed_route_passes design
   set block [ord::get_db_block]
@@ -240,13 +240,7 @@ proc eco_round {round hold_margin whole} {
 
   # A cell placed beside a routed pin can take its access point. The
   # router then stops on that pin (DRT-1231) once it rips up the net, so
-  # the nets of the neighbours are routed again as well. Signal nets are
-  # all routed again in every round: routed alone, the 1,894 changed nets
-  # of run rec25's second round stalled at about 2,800 violations in the
-  # port strip's pin corner, eight minutes a pass, where the first round's
-  # route of every net went from 7,542 violations to none in eight passes.
-  # Clock wires stay after the first round unless their pins changed or
-  # moved, so that the routed clock that the repairs timed holds.
+  # the nets of the neighbours are routed again as well.
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -259,8 +253,7 @@ proc eco_round {round hold_margin whole} {
       if {[dict exists $touched $inst] || [dict exists $beside $inst]} { set moved 1 }
     }
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    set signal [expr {[$net getSigType] ne "CLOCK"}]
-    if {$whole || $signal || $moved || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+    if {$whole || $moved || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
@@ -338,11 +331,10 @@ set before_violators [electrical_violators]
 # the block, and the router, given only their nets, stopped again and again
 # on pins without access point of routed nets that it ripped up nearby. So
 # that round routes the whole block in detail, on the global routes kept
-# for every net that didn't change, with the clock rebalanced first. The
-# second one repairs what the new wires broke and keeps the clock's wires,
-# and a third runs when the second leaves a miss: in run eco-7aaf260 the
-# second round's route left two pins of a 70 um net at 391 and 397 ps of
-# slew.
+# for every net that didn't change. The second one repairs what the new
+# wires broke, and routes only its own nets, and a third runs when the
+# second leaves a miss: in run eco-7aaf260 the second round's route left
+# two pins of a 70 um net at 391 and 397 ps of slew.
 set hold_margin 10
 set rounds {}
 foreach {round whole} {1 1 2 0 3 0} {
