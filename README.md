@@ -23,7 +23,7 @@ The plan gives 260 ps from the clock port to the tap and 280 ps from the tap
 to the latest flop before derate, under an insertion cap of 595 ps at SS
 after derate.
 
-![Partition at three pipes after its eco and cleanup, run release-16d](runs/pictures/pnt_partition_final_release-16d.png)
+![Partition at three pipes after its eco, run rec26g](runs/pictures/pnt_partition_eco_rec26g.png)
 
 ## Status
 
@@ -31,8 +31,7 @@ after derate.
 Nothing at three pipes is signed off, and no run of record (one clean
 `make signoff` at one commit) exists at three pipes.
 
-The RTL, constraints and documents now carry three changes that no layout
-has yet been built with:
+The RTL, constraints and documents carry three changes:
 
 - the register port's request bundle has no reset, so a register port reset
   that withdraws a forwarded request can no longer change the bundle while
@@ -45,20 +44,21 @@ has yet been built with:
   mean register clock rests on registers clocked at the mean (5564d3f,
   cab177d).
 
-Run rec25, `make pnt_partition` at cab177d from an empty build folder on a
-new machine, repeated release-16d's figures through global route and routed
-with no violation, but the eco's second round did not converge: its route
-of 1,894 nets was still at 2,799 violations after five passes, and it was
-stopped.
-Its violations lie in the port strip's pin corner, and moving the repairs'
-new cells out of the strip did not help (rec25c).
-The top reached global route on abstract views of that partition, with its
-input registers at the common target, with no overflow, setup +11.9 ps,
-hold +4.4 ps and hold buffers at 8.4% (top-abstract-25).
-A second tree gave a byte-identical detailed route, so this commit's
-partition route is repeatable here.
-The layout, sign-off and flat figures below are therefore those of
-release-16d and top-16d, built before these changes (and before da11e0f).
+The partition is laid out with them (run rec26 at 362b821).
+Its eco had stalled in the port strip's pin corner (rec25): the first
+round's route moved the clock, the spine inputs lost up to 12 ps of hold,
+and the second round put a new buffer and net at each of some 150 input
+pins.
+The eco now swaps the hold buffers already on a short path for delay cells
+of the same width in place, and every round routed clean (rec26g).
+The partition's sign-off on that layout (signoff-part-26) fails on slew at
+six pins and on the gate-level runs, which stop at 1 ns on the bridge's
+assertion under random initial values, with its drop open; slack passed
+in both modes, `scan_en` timed in `shift` among them.
+The top on its views reached global route with every spine-to-partition
+hold met by 25 ps or more; its detailed route, GDS, sign-off and the flat
+scripts had not ended when this was written, so the top and flat figures
+below are still those of top-16d and flat-16d, built before these changes.
 
 ## Targets and measured results
 
@@ -76,13 +76,14 @@ release-16d and top-16d, built before these changes (and before da11e0f).
 | placed setup at SS, within 5% of the period | WNS -44 ps or better | partition +137.0 ps; top +47.2 ps on abstract views of release-15 | release-16d (11d3349), top-abstract-15 (4f8f33e) |
 | partition after its clock tree | setup and hold met, tap share 280 ps | setup +19.5 ps at SS, hold +7.7 ps at FF, tap to latest flop 316.2 ps before derate | release-16d (11d3349) |
 | partition at global route | no overflow, timing met | no overflow at 25% reserve; setup -24.0 ps at SS, hold +5.5 ps at FF; hold buffers 6.0%; tap to latest flop 395.3 ps before derate | release-16d (stage of 4c36a05, bb096dd, 5a6c416) |
-| partition detailed route | no violation | none after 6 passes; on its extraction setup -23.1 ps at SS, hold -18.3 ps at FF | release-16d (11d3349) |
-| partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in three rounds; extracted setup +5.8 ps at SS, hold +8.3 ps at FF; hold buffers 7.5% of cell area; tap to latest flop 384.8 ps before derate | release-16d (eco of 4b46c15) |
+| partition detailed route | no violation | none; on its extraction setup -17.1 ps at SS, hold -18.5 ps at FF | rec25 (cab177d) |
+| partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in three eco rounds or the cleanup; extracted setup +24.9 ps at SS, hold +7.3 ps at FF; hold buffers 7.6% of cell area; tap to latest flop 397.1 ps before derate | rec26g (eco of 362b821), rec26 (cleanup, 362b821) |
 | top at global route, abstract views of the partition after its clock tree | no overflow, timing met | no overflow; setup +13.3 ps at SS with the scan ports (+220.3 ps in, +52.7 ps out); hold +9.0 ps at FF; hold buffers 7.6%; H-tree taps at 159.9 to 160.3 ps before derate | top-abstract-16d (c5fd658), on release-16d |
 | top at global route, abstract views of the partition's global route, input registers at the common target | no overflow, timing met, hold buffers at most 10% | no overflow; setup +11.9 ps at SS; hold +4.4 ps at FF; spine-to-partition hold +23.2 ps (`smp_*`), +28.8 ps (`par_*`), +18.8 ps (`sta_*`) on the views' arcs; hold buffers 8.4%; H-tree taps 159.9 to 160.2 ps | top-abstract-25 (6720a5b), on rec25 |
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
+| top at global route on the partition's real views | no overflow, timing met | no overflow; setup +7.1 ps at SS; hold +6.0 ps at FF; spine-to-partition hold +25.0 ps (`smp_*`), +28.3 ps (`par_*`), +28.1 ps (`sta_*`); hold buffers 7.7%; H-tree taps 160.1 ps | rec26 (362b821), on signoff-part-26's views |
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation; setup +5.0 ps at SS with the scan ports; hold +9.8 ps at FF; hold buffers 5.4%; H-tree taps 173.3 to 175.1 ps | top-16d (4b46c15), on release-16d |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 passed; ir 1.22% on VSS against 1%; record against the four-pipe figures; setup +2.5 ps, hold +6.7 ps, die area 22,325 um^2 against 22,330 | signoff-part-16d (4b46c15) |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 passed; gatesim (all 22 runs stop at 1 ns on the bridge's assertion `bundle_still`) and electrical (slew over 320 ps at four pins at SS, two clock pins at FF) failed; ir open at 1.18% on VSS and 1.08% on VDD against 1%; setup +24.9 ps, hold +7.3 ps; three-pipe record written | signoff-part-26 (362b821) |
 | top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF FAIL`: 26 passed; slack only on the scan pending row removed since; levels (the partition's FAIL); record; ir open at 4.36% and 4.69% | signoff-top-16d (4b46c15) |
 | flat timing, SS, TT and FF, func and shift | met | met but func at FF hold, -4.7 ps on `out_data`; spine-to-partition hold +9.6 ps | flat-16d (4b46c15) |
 | insertion delay, SS derated | at most 595 ps | 582.4 ps | flat-16d |
@@ -106,31 +107,33 @@ Closed at three pipes:
 - the register port bundle held through a register port reset, with `test=bundle_reset`, which fails on the bridge before 8d14096 on its assertion `bundle_still` and catches the mutant that reloads the bundle every cycle (6720a5b)
 - the valid-bit resets of the partition's pipes, proved by `make check-formal` (formal-169c92f)
 - the interface document's statements on the variance's clip bias, the core reset, `cfg_ack` timing, `clk_cfg` stopping, `GAP_ODD` and both resets together, taken from the design (a1fe9fd, ff36c01)
-- the partition to GDS and views with a fence per pipe, timing met on the extracted route (release-16d)
+- the partition to GDS and views with the three changes, every eco round and the cleanup routed clean, timing met on the extracted route (rec26g, rec26)
 - the top to GDS on that partition's real views, timing met with the scan ports, hold buffers 5.4% (top-16d)
 - the scan ports in func under an honest bound, met at both levels and flat (signoff-top-16d, flat-16d)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
 - a hand-off folder by `make handoff` and the integration notes (handoff-16d)
-- CI, passing from a fresh clone in 21 min 2 s on six cores beside a layout run (ci-6720a5b)
+- CI, passing from a fresh clone in 23 min 47 s at low priority beside two layout runs (ci-5ac8085; later commits change the eco stage and records only)
 
 Open, each with its figure and run:
 
-- no layout of the current RTL and constraints: the partition's eco does not converge at cab177d (rec25, second round at 2,799 router violations after five passes, 241 of its 568 new cells in the port strip); so the bundle mend, `scan_en` timed in `shift`, and the spine hold budget with the top's input registers at the mean are not yet laid out or signed off at either level or flat, and the top's hold buffers without the input lead are measured only at global route on abstract views (8.4%, top-abstract-25)
-- the stalled eco route lies wholly in the port strip's pin corner (x 0 to 10 um, y 0 to 30 um, 1,707 violations at the tenth pass of a second run); moving the repairs' new cells out of the strip did not help (rec25c), so the cause is not yet found
+- the top with the three changes is laid out only to global route (rec26), so the bundle mend, `scan_en` timed in `shift` and the spine hold budget are not yet signed off at the top or flat; top and flat figures are those of top-16d and flat-16d
+- the partition's gate-level runs (`pnt_partition:gatesim`): all 22 stop at 1 ns on the bridge assertion `bundle_still`, which is armed from time zero while the gate-level bench starts from random and all-ones register values; the assertion needs arming once the register port has been reset (signoff-part-26)
+- the partition's slew (`pnt_partition:electrical`): four pins over 320 ps at SS (worst 357.8 ps) and two clock pins at FF (`clkbranch_3/A` 333.0 ps, `clkfoot_6/A` 321.2 ps), which the cleanup's slew repair does not reach (signoff-part-26)
+- the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
 - the bench's sixteen runs take 43 to 48 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks
 - no run of record at three pipes: rec17, a clean `make signoff` at f954e2c, was stopped in the partition's cleanup stage, whose first round went from 1 router violation to 408 (51 after ten passes)
-- the partition's static drop (`pnt_partition:ir`): 1.22% on VSS against 1% at the port strip's clock root (signoff-part-16d); two strap trials did not route (ir17, ir17b)
+- the partition's static drop (`pnt_partition:ir`): 1.18% on VSS and 1.08% on VDD against 1% at the port strip's edge (signoff-part-26); two strap trials did not route (ir17, ir17b)
 - flat hold at FF (`flat_timing`): -4.7 ps on `out_data`, against a reference register inside partition 7 (flat-16d)
 - the sign-off's static drop at the top (`kagera_pnt:ir`, a `tool:` row): 4.36% and 4.69% at the partitions against 2%, where the project's check reads 0.46% and 0.47% (signoff-top-16d, flat-16d)
-- the record items of both levels compare with the four-pipe figures until a run with `--record` writes the three-pipe ones
+- the top's record items compare with the four-pipe figures until a top run with `--record` writes the three-pipe ones; the partition's were written by signoff-part-26
 - partition tap to latest flop at 378.7 to 379.4 ps before derate against its 280 ps share, within the insertion cap only because the top's port to tap is 175.3 ps (flat-16d)
 - partition hold buffers at 7.7% of cell area against the planned 5% (flat-16d)
-- partition global route below its own targets: setup -24.0 ps against +30 ps, left to the eco (release-16d)
+- partition global route below its own targets: setup -24.0 ps against +30 ps, left to the eco (release-16d, repeated by rec25)
 - the detailed route of one database differed between two trees at the same commit and thread count on the earlier machine (release-16d, rec17), while on this one two trees gave a byte-identical route (rec25)
-- every routed figure above came before commit da11e0f (state engine); the partition's mutant draw in signoff-part-16d left six survivors within the bars, of which the datapath bit of `product_low_e8` is caught by `test=extremes` since 8621b5b and the valid-bit resets are proved by `make check-formal` (with the memories cut out and the clock gates read as enables), and the top's draw leaves the result clock gate of partition 7 held open, which only the gating check catches
+- every top and flat routed figure above came before commit da11e0f (state engine); the partition's mutant draw in signoff-part-16d left six survivors within the bars, of which the datapath bit of `product_low_e8` is caught by `test=extremes` since 8621b5b and the valid-bit resets are proved by `make check-formal` (with the memories cut out and the clock gates read as enables), and the top's draw leaves the result clock gate of partition 7 held open, which only the gating check catches
 - `test=engine` skips its row check after a scan shift on a netlist with stitched chains, whose first edges after the shift capture shifted contents, and gate-level simulation has not run on the new bench
 - the H-tree script reads its database from a fixed path and assumes two columns of four partitions; it has not yet built a second outline
 - the partition's cleanup stage failed on release-8b's eco (37 router violations, DRT-1231), and ran clean on its one repair in release-16d
