@@ -120,10 +120,16 @@ module pnt_cfg_bridge (
   end
 
   // Every capture must see a bundle that has been still for the two core
-  // cycles before it. Icarus, which runs the four-state check, reads no
-  // concurrent assertion.
+  // cycles before it, once the register port has been reset: from power-up
+  // until then the request, its synchronizer and the bundle hold arbitrary
+  // values, and the core, in reset, performs nothing. Icarus, which runs the
+  // four-state check, reads no concurrent assertion.
 `ifndef __ICARUS__
-  bundle_still: assert property (@(posedge clk_core)
+  logic bundle_defined = 1'b0;
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_reset_n) bundle_defined <= 1'b1;
+  end
+  bundle_still: assert property (@(posedge clk_core) disable iff (!bundle_defined)
     capture |-> $stable({request_we, request_addr, request_wdata})
                 && $past($stable({request_we, request_addr, request_wdata})));
 `endif
