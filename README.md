@@ -52,9 +52,12 @@ pins.
 The eco now swaps the hold buffers already on a short path for delay cells
 of the same width in place, and every round routed clean (rec26g).
 The partition's sign-off on that layout (signoff-part-26) fails on slew at
-six pins and on the gate-level runs, which stop at 1 ns on the bridge's
+six pins and on the gate-level runs, which stopped at 1 ns on the bridge's
 assertion under random initial values, with its drop open; slack passed
 in both modes, `scan_en` timed in `shift` among them.
+Commit f5762ea arms that assertion once the register port has been reset,
+and on rec26's netlists all 22 gate-level runs and the bench then pass
+(gatesim-26).
 The top on its views reached global route with every spine-to-partition
 hold met by 25 ps or more; its detailed route, GDS, sign-off and the flat
 scripts had not ended when this was written, so the top and flat figures
@@ -83,7 +86,7 @@ below are still those of top-16d and flat-16d, built before these changes.
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
 | top at global route on the partition's real views | no overflow, timing met | no overflow; setup +7.1 ps at SS; hold +6.0 ps at FF; spine-to-partition hold +25.0 ps (`smp_*`), +28.3 ps (`par_*`), +28.1 ps (`sta_*`); hold buffers 7.7%; H-tree taps 160.1 ps | rec26 (362b821), on signoff-part-26's views |
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation; setup +5.0 ps at SS with the scan ports; hold +9.8 ps at FF; hold buffers 5.4%; H-tree taps 173.3 to 175.1 ps | top-16d (4b46c15), on release-16d |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 passed; gatesim (all 22 runs stop at 1 ns on the bridge's assertion `bundle_still`) and electrical (slew over 320 ps at four pins at SS, two clock pins at FF) failed; ir open at 1.18% on VSS and 1.08% on VDD against 1%; setup +24.9 ps, hold +7.3 ps; three-pipe record written | signoff-part-26 (362b821) |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 passed; gatesim (all 22 runs stopped at 1 ns on the bridge's assertion `bundle_still`; all pass with it armed after a register port reset, gatesim-26) and electrical (slew over 320 ps at four pins at SS, two clock pins at FF) failed; ir open at 1.18% on VSS and 1.08% on VDD against 1%; setup +24.9 ps, hold +7.3 ps; three-pipe record written | signoff-part-26 (362b821) |
 | top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF FAIL`: 26 passed; slack only on the scan pending row removed since; levels (the partition's FAIL); record; ir open at 4.36% and 4.69% | signoff-top-16d (4b46c15) |
 | flat timing, SS, TT and FF, func and shift | met | met but func at FF hold, -4.7 ps on `out_data`; spine-to-partition hold +9.6 ps | flat-16d (4b46c15) |
 | insertion delay, SS derated | at most 595 ps | 582.4 ps | flat-16d |
@@ -117,7 +120,7 @@ Closed at three pipes:
 Open, each with its figure and run:
 
 - the top with the three changes is laid out only to global route (rec26), so the bundle mend, `scan_en` timed in `shift` and the spine hold budget are not yet signed off at the top or flat; top and flat figures are those of top-16d and flat-16d
-- the partition's gate-level runs (`pnt_partition:gatesim`): all 22 stop at 1 ns on the bridge assertion `bundle_still`, which is armed from time zero while the gate-level bench starts from random and all-ones register values; the assertion needs arming once the register port has been reset (signoff-part-26)
+- the bridge assertion's arming (f5762ea) has not yet run in the mutant draw or CI, nor `test=bundle_reset` on the bridge before its mend; the gate-level runs pass with it on rec26's netlists (gatesim-26), which the sign-off read under commit 362b821's pending row
 - the partition's slew (`pnt_partition:electrical`): four pins over 320 ps at SS (worst 357.8 ps) and two clock pins at FF (`clkbranch_3/A` 333.0 ps, `clkfoot_6/A` 321.2 ps), which the cleanup's slew repair does not reach (signoff-part-26)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
