@@ -120,7 +120,7 @@ Closed at three pipes:
 Open, each with its figure and run:
 
 - the top with the three changes is laid out only to global route (rec26), so the bundle mend, `scan_en` timed in `shift` and the spine hold budget are not yet signed off at the top or flat; top and flat figures are those of top-16d and flat-16d
-- the bridge assertion's arming (f5762ea) has not yet run in the mutant draw or CI, nor `test=bundle_reset` on the bridge before its mend; the gate-level runs pass with it on rec26's netlists (gatesim-26), which the sign-off read under commit 362b821's pending row
+- the bridge assertion's arming (f5762ea) has not yet run in the mutant draw or CI; the gate-level runs pass with it on rec26's netlists (gatesim-26), and on the bridge before its mend `test=bundle_reset` and `test=both_reset` still fail on it (bundle-before-26)
 - the partition's slew (`pnt_partition:electrical`): four pins over 320 ps at SS (worst 357.8 ps) and two clock pins at FF (`clkbranch_3/A` 333.0 ps, `clkfoot_6/A` 321.2 ps), which the cleanup's slew repair does not reach (signoff-part-26)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
