@@ -1767,6 +1767,47 @@ module kagera_pnt_tb;
     threshold_sweep();
     clip_levels();
     update_corners();
+    large_offsets();
+  endtask
+
+  // Dark updates with Ve << s from 2^27 to 2^31, where the variance offset
+  // Ve << (s + 4) reaches the top bits of the 36-bit square and product and
+  // the carry rows have bit 35 set: for Ve << s from 2^28 to 2^29 it is set
+  // in every sample. Half the samples lie within 40 ADU of the pedestal and
+  // are not hits, half are 300 ADU off and saturate, so both the square and
+  // the clip product update the variance, each with and without a carry
+  // from bit 17 into its high half. Six rows of each frame are read back,
+  // and a light frame 20 ADU beyond each gain's clip level, below that of
+  // the largest variance, shows every pixel's new variance in its hit flag.
+  task automatic large_offsets();
+    row_t row;
+    bit [31:0] shifts[3] = '{32'hDEF, 32'hDEF, 32'hFCF};
+    int variances[3][3] = '{'{12000, 20000, 40000}, '{5000, 40000, 65535}, '{30000, 65535, 65535}};
+    reg_write(ADDR_K2, 32'h90);
+    foreach (shifts[f]) begin
+      reg_write(ADDR_SHIFT, shifts[f]);
+      fill_rows(gain_row(16000, variances[f][0], 0, 16000, variances[f][1], 0, 16000, variances[f][2], 0));
+      for (int x = 0; x < PIXELS; x++) begin
+        int gain = (x / LANES + x) % 3;
+        int off = (x % 2) ? rand_below(81) - 40 : ((x % 4 == 0) ? 300 : -300);
+        source.samples[x] = sample(gain, 1000 + off);
+      end
+      source.push_frame(5, 1);
+      source.push_idle(20);
+      wait_stream();
+      for (int word = 0; word < 3; word++) begin
+        read_row(pixel_at(word, word), 5, row);
+        read_row(pixel_at(word + 3, 23 - word), 5, row);
+      end
+      for (int x = 0; x < PIXELS; x++) begin
+        int gain = (x / LANES + x) % 3;
+        int off = int'($sqrt(9.0 * variances[f][gain] / 16.0)) + 20;
+        source.samples[x] = sample(gain, 1000 + ((x % 2) ? off : -off));
+      end
+      source.push_frame(5, 0);
+      source.push_idle(20);
+      wait_stream();
+    end
   endtask
 
   // Dark updates near the corners of the update path. Pedestals ending in
