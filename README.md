@@ -23,49 +23,39 @@ The plan gives 260 ps from the clock port to the tap and 280 ps from the tap
 to the latest flop before derate, under an insertion cap of 595 ps at SS
 after derate.
 
-![Partition at three pipes after its eco, run rec26g](runs/pictures/pnt_partition_eco_rec26g.png)
+![Partition at three pipes after its eco, run rec30](runs/pictures/pnt_partition_eco_rec30.png)
 
 ## Status
 
 `PIPES` is 3 since commit 4f8f33e.
 Nothing at three pipes is signed off, and no run of record (one clean
-`make signoff` at one commit) exists at three pipes.
+`make signoff` at one commit that passes) exists at three pipes.
 
-The RTL, constraints and documents carry three changes:
+The last finished partition layout is rec30, built by `make signoff` from
+an empty build on this machine (synthesis to the clock tree at 00f77df,
+the rest at d35bd90, whose changes leave those stages' inputs as they
+were).
+Its global route repeats rec29's exactly; the eco and cleanup end at setup
++19.1 ps at SS and hold +6.8 ps at FF, with hold buffers 6.9% of cell area.
+Its sign-off, signoff-part-30, passed every item but ir, 1.244% on VSS
+against 1% (a pending row), and failed clocks only on the pending row of
+the clock slew at TT, which read 59.641 ps against 60 ps on this layout
+(61.1 ps on rec29c); the row is gone since da735f2.
+The top's last finished layout is top-27 (49026ac, on rec26's partition);
+its layout on rec30's views is being built.
 
-- the register port's request bundle has no reset, so a register port reset
-  that withdraws a forwarded request can no longer change the bundle while
-  the core may still capture it (8d14096, with `test=bundle_reset`);
-- `scan_en` is timed in `shift` at both levels, no longer held at 1
-  (a6cf663, 80cb3e8);
-- the top's tree clocks its input registers, which launch the samples, the
-  settings and `sta_valid` into the partitions, at the common target and
-  not 40 ps ahead, so the partition's spine hold budget of 20 ps after the
-  mean register clock rests on registers clocked at the mean (5564d3f,
-  cab177d).
+Since the last top sign-off:
 
-Both levels are laid out with them: the partition in run rec26 (362b821,
-its stages unchanged since), the top on its views in run top-27 (49026ac).
-The eco swaps the hold buffers already on a short path for delay cells of
-the same width in place, and every round routed clean (rec26g).
-The partition's sign-off at 49026ac (signoff-part-27) is `SIGNOFF OPEN`,
-open only on its two pending rows: slew over 320 ps at six pins and the
-static drop at 1.18%; every gate-level run passes with the bridge's
-assertion armed once the register port has been reset (f5762ea), and slack
-passes in both modes, `scan_en` timed in `shift` among them.
-The top's sign-off on top-27 (signoff-top-27) is `SIGNOFF OPEN`, 27 items
-passed and open only on the drop's `tool:` row and on the partition's open
-level; slack passes in both modes (setup +5.2 ps at SS, hold +10.1 ps at
-FF), the clocks, slew, gate-level runs, mutants and the deck pass, and its
-three-pipe figures are recorded.
-The project's flat scripts on both (flat-27) meet spine-to-partition hold
-by 17.1 ps and time `scan_en` in `shift`, and miss flat hold at FF by
-0.8 ps on `out_data` and the insertion cap by 0.5 ps, both pending rows.
-A cleanup stage that also reaches the six slew pins was tried twice and
-did not land: rec27s left three router violations, and rec28 routed clean
-with no pin over the limit but broke the deck's rule against clock wires
-of an even multiple of the minimum width on M4 and M5.
-CI passes at 49026ac (ci-49026ac).
+- the bench's `test=extremes` runs dark updates with `Ve << s` from 2^27 to
+  2^31, where both trees' carry rows have bit 35 set; dropping that bit
+  from any of the four high halves at E8 passed every run before and fails
+  it now (8f655d1, carry-mutants-lo);
+- the partition's global route stage routes the whole block again when the
+  incremental route after the repairs leaves overflow, as a clean checkout
+  at 00f77df did on other machines (43 overflow); on this machine the
+  stage repeats rec29 and the full route does not run, and a probe that
+  forces it ended without overflow (d35bd90, grt-full-probe);
+- CI passes at d35bd90 (ci-d35bd90).
 
 ## Targets and measured results
 
@@ -73,24 +63,24 @@ CI passes at 49026ac (ci-49026ac).
 |---|---|---|---|
 | cells a partition at synthesis, `PIPES` nearest the estimate | nearest 24,000 | 23,433 with three pipes (22,302 without buffers and macros), 30,963 with four | release-15 (4f8f33e), trial-ae22e42 |
 | cells at the top at synthesis | estimate 12,000 | 8,073 (7,465 without buffers and partitions) | top-abstract-15 (4f8f33e) |
-| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | ci-49026ac (49026ac) |
-| input to output latency | 12 cycles | 11 cycles | ci-49026ac |
-| bench runs on RTL | all pass | all sixteen | ci-49026ac |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one equivalent), 100% (20 of 20) | ci-49026ac |
-| RTL coverage (lines, branches) | 90%, 90% | 100% (474 of 474), 100% (143 of 143) | ci-49026ac |
+| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | ci-d35bd90 (d35bd90) |
+| input to output latency | 12 cycles | 11 cycles | ci-d35bd90 |
+| bench runs on RTL | all pass | all sixteen | ci-d35bd90 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one equivalent), 100% (20 of 20) | ci-d35bd90 |
+| RTL coverage (lines, branches) | 90%, 90% | 100% (474 of 474), 100% (143 of 143) | ci-d35bd90 |
 | valid-bit lost-reset mutants of the partition | proved equal or caught | proved equal by induction under the 2-cycle minimum reset; both fail with a 1-cycle reset | formal-169c92f (`make check-formal`, 169c92f) |
 | partition starting utilization, aspect | 53%, 1.6 | 52.6%, 1.585 | floorplan-15 (4f8f33e, flow files of 2933a4d) |
 | placed setup at SS, within 5% of the period | WNS -44 ps or better | partition +137.0 ps; top +47.2 ps on abstract views of release-15 | release-16d (11d3349), top-abstract-15 (4f8f33e) |
 | partition after its clock tree | setup and hold met, tap share 280 ps | setup +19.5 ps at SS, hold +7.7 ps at FF, tap to latest flop 316.2 ps before derate | release-16d (11d3349) |
-| partition at global route | no overflow, timing met | no overflow at 25% reserve; setup -24.0 ps at SS, hold +5.5 ps at FF; hold buffers 6.0%; tap to latest flop 395.3 ps before derate | release-16d (stage of 4c36a05, bb096dd, 5a6c416) |
-| partition detailed route | no violation | none; on its extraction setup -17.1 ps at SS, hold -18.5 ps at FF | rec25 (cab177d) |
-| partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in three eco rounds or the cleanup; extracted setup +24.9 ps at SS, hold +7.3 ps at FF; hold buffers 7.6% of cell area; tap to latest flop 397.1 ps before derate | rec26g (eco of 362b821), rec26 (cleanup, 362b821) |
+| partition at global route | no overflow, timing met | no overflow at 25% reserve, first or after the repairs; setup +24.0 ps at SS, hold -22.7 ps at FF (left to the eco); hold buffers 5.1%; tap to latest flop 400.3 ps before derate | rec30 (d35bd90) |
+| partition detailed route | no violation | none; on its extraction setup +46.5 ps at SS, hold -15.0 ps at FF | rec30 (d35bd90) |
+| partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in the eco or the cleanup; extracted setup +19.1 ps at SS, hold +6.8 ps at FF; hold buffers 6.9% of cell area; SLVT 12.1% of cells; tap to latest flop 372.0 ps before derate (over) | rec30 (d35bd90) |
 | top at global route, abstract views of the partition after its clock tree | no overflow, timing met | no overflow; setup +13.3 ps at SS with the scan ports (+220.3 ps in, +52.7 ps out); hold +9.0 ps at FF; hold buffers 7.6%; H-tree taps at 159.9 to 160.3 ps before derate | top-abstract-16d (c5fd658), on release-16d |
 | top at global route, abstract views of the partition's global route, input registers at the common target | no overflow, timing met, hold buffers at most 10% | no overflow; setup +11.9 ps at SS; hold +4.4 ps at FF; spine-to-partition hold +23.2 ps (`smp_*`), +28.8 ps (`par_*`), +18.8 ps (`sta_*`) on the views' arcs; hold buffers 8.4%; H-tree taps 159.9 to 160.2 ps | top-abstract-25 (6720a5b), on rec25 |
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
 | top at global route on the partition's real views | no overflow, timing met | no overflow; setup +7.1 ps at SS; hold +6.0 ps at FF; spine-to-partition hold +25.0 ps (`smp_*`), +28.3 ps (`par_*`), +28.1 ps (`sta_*`); hold buffers 7.7%; H-tree taps 160.1 ps | rec26 (362b821), on signoff-part-26's views |
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation after the eco; setup +5.2 ps at SS with the scan ports; hold +10.0 ps at FF; spine-to-partition hold +15.5 ps (`smp_*`), +24.3 ps (`par_*`), +27.0 ps (`sta_*`); hold buffers 8.3%; H-tree taps 174.0 to 175.6 ps | top-27 (49026ac), on rec26's partition |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 26 passed; open on its two pending rows, electrical (slew over 320 ps at four pins at SS, two clock pins at FF) and ir (1.18% on VSS and 1.08% on VDD against 1%); all 22 gate-level runs pass; setup +24.9 ps, hold +7.3 ps; `scan_en` met in `shift`; three-pipe record written | signoff-part-27 (49026ac, rec26's layout) |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 passed; clocks failed only on its pending row, whose slew at TT read 59.641 ps against 60 ps; ir open on its pending row (1.244% on VSS against 1%, VDD 0.817%); electrical, all 22 gate-level runs, the deck and the mutant draw pass; setup +19.1 ps at SS, hold +7.7 ps at FF; `scan_en` met in `shift`; figures written to the record | signoff-part-30 (d35bd90, rec30's layout) |
 | top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF OPEN`: 27 passed; open on ir (`tool:` row, 4.36% and 4.69%) and levels (the partition's `SIGNOFF OPEN`); setup +5.2 ps at SS, hold +10.1 ps at FF in both modes; three-pipe record written | signoff-top-27 (49026ac, on top-27) |
 | flat timing, SS, TT and FF, func and shift | met | met but hold at FF in both modes, -0.8 ps on `out_data`; spine-to-partition hold +17.1 ps; `scan_en` met in `shift` | flat-27 (49026ac, rec26 and top-27) |
 | insertion delay, SS derated | at most 595 ps | 595.5 ps (over) | flat-27 |
@@ -114,31 +104,34 @@ Closed at three pipes:
 - the register port bundle held through a register port reset, with `test=bundle_reset`, which fails on the bridge before 8d14096 on its assertion `bundle_still` and catches the mutant that reloads the bundle every cycle (6720a5b)
 - the valid-bit resets of the partition's pipes, proved by `make check-formal` (formal-169c92f)
 - the interface document's statements on the variance's clip bias, the core reset, `cfg_ack` timing, `clk_cfg` stopping, `GAP_ODD` and both resets together, taken from the design (a1fe9fd, ff36c01)
-- the partition to GDS and views with the three changes, every eco round and the cleanup routed clean, timing met on the extracted route (rec26g, rec26)
+- the partition to GDS and views by `make signoff` from an empty build, every eco round and the cleanup routed clean, timing met on the extracted route (rec30)
+- the partition's slew within 320 ps at every pin and corner (signoff-part-29, signoff-part-30), and its register clock slew at TT within 60 ps (59.641 ps, signoff-part-30)
+- the bench's dark updates with the variance offset in the top bits of both trees, which catch a carry row's bit 35 dropped from any high half (8f655d1, carry-mutants-lo)
 - the top to GDS on that partition's real views, timing met with the scan ports, hold buffers 8.3% (top-27)
 - the scan ports in func under an honest bound, and `scan_en` timed in `shift`, met at both levels and flat (signoff-part-27, signoff-top-27, flat-27)
 - the bridge assertion armed once the register port has been reset: every gate-level run passes (signoff-part-27), the mutant draw and CI pass with it (ci-49026ac), and on the bridge before its mend `test=bundle_reset` and `test=both_reset` still fail on it (bundle-before-26)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
 - a hand-off folder by `make handoff` and the integration notes (handoff-16d; written again, 29 files, in flat-27)
-- CI, passing from a fresh clone in 25 min 53 s at the lowest priority beside layout and sign-off runs (ci-49026ac)
+- CI, passing from a fresh clone in 24 min 11 s at the lowest priority beside layout runs (ci-d35bd90)
 
 Open, each with its figure and run:
 
-- the partition's slew (`pnt_partition:electrical`): four pins over 320 ps at SS (worst 357.8 ps) behind a delay cell on a 94 um net, and two clock pins at FF (`clkbranch_3/A` 333.0 ps, `clkfoot_6/A` 321.2 ps) on a first-level clock net that the router lays partly on M2 and M3, which the cleanup's slew repair does not reach (signoff-part-27); a BUFx2 in place of the delay cell and wider clock wires cleared every pin but left three router violations (rec27s), and in the stage itself twice the width on M3 to M5 cleared every pin and routed clean but broke the deck's even-width rule on M4 and M5 (rec28, 14 markers, not landed); three times the width on M4 and M5 passed the deck, routing, slack and slew in a partial sign-off (rec28b, not landed, no top)
+- the partition's register clock slew at TT passes by 0.36 ps (59.641 ps against 60 ps on rec30) on the leaf net `clknet_leaf_4_gen_pipe[1].u_pipe/clk_e9`, already on the largest buffer, and read 61.1 ps on rec29c, whose global route was the same; splitting the net's loads is not yet tried
+- the partition's global route on other machines: at 00f77df and eight threads the repairs' incremental route left 43 overflow (32104 cells against this machine's 32045), and which step first differs there is not known; since d35bd90 the stage then routes the whole block again, which only a forced probe has run (grt-full-probe, no overflow)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
-- the bench's sixteen runs take 43 to 48 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks
-- no run of record at three pipes: rec17, a clean `make signoff` at f954e2c, was stopped in the partition's cleanup stage, whose first round went from 1 router violation to 408 (51 after ten passes)
-- the partition's static drop (`pnt_partition:ir`): 1.18% on VSS and 1.08% on VDD against 1% at the port strip's edge (signoff-part-26); two strap trials did not route (ir17, ir17b)
+- the bench's sixteen runs take 46 to 53 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks (bench-lo, ci-d35bd90, signoff-part-30)
+- no run of record at three pipes: rec30, a clean `make signoff` at d35bd90, built the partition and stopped at its sign-off, which failed on the pending row of the clock slew that the layout had met; the top and the sign-offs go on by hand from there
+- the partition's static drop (`pnt_partition:ir`): 1.244% on VSS against 1% at `clkpad_110` in the pin corner, VDD 0.817% (signoff-part-30); two strap trials did not route (ir17, ir17b)
 - flat hold at FF (`flat_timing`): -0.8 ps on `out_data` in both modes, against a reference register inside partition 2 (flat-27)
 - the insertion delay (`clock_figures`): 595.5 ps late and derated against 595 ps (flat-27)
 - the sign-off's static drop at the top (`kagera_pnt:ir`, a `tool:` row, tried again with signoff 1.6d): 4.36% and 4.69% at the partitions against 2%, where the project's check reads 0.457% and 0.467% (signoff-top-27); the top's `levels` item stays open with the partition's rows
 - partition tap to latest flop at 390.8 to 391.4 ps before derate against its 280 ps share, with the top's port to tap at 175.8 ps against 260 (flat-27)
 - partition hold buffers at 7.8% of cell area against the planned 5% (flat-27)
 - partition global route below its own targets: setup -24.0 ps against +30 ps, left to the eco (release-16d, repeated by rec25)
-- the detailed route of one database differed between two trees at the same commit and thread count on the earlier machine (release-16d, rec17), while on this one two trees gave a byte-identical route (rec25)
+- the detailed route is not repeatable: from the same global route, rec29 and rec30 read setup +48.3 and +46.5 ps and hold -16.4 and -15.0 ps on their extraction, as release-16d and rec17 differed on an earlier machine
 - the partition's mutant draw in signoff-part-16d left six survivors within the bars, of which the datapath bit of `product_low_e8` is caught by `test=extremes` since 8621b5b and the valid-bit resets are proved by `make check-formal` (with the memories cut out and the clock gates read as enables), and the top's draw leaves the result clock gate of partition 7 held open, which only the gating check catches
 - `test=engine` skips its row check after a scan shift on a netlist with stitched chains, whose first edges after the shift capture shifted contents, and gate-level simulation has not run on the new bench
 - the H-tree script reads its database from a fixed path and assumes two columns of four partitions; it has not yet built a second outline
