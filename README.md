@@ -37,10 +37,12 @@ the rest at d35bd90, whose changes leave those stages' inputs as they
 were).
 Its global route repeats rec29's exactly; the eco and cleanup end at setup
 +19.1 ps at SS and hold +6.8 ps at FF, with hold buffers 6.9% of cell area.
-Its sign-off, signoff-part-30, passed every item but ir, 1.244% on VSS
-against 1% (a pending row), and failed clocks only on the pending row of
-the clock slew at TT, which read 59.641 ps against 60 ps on this layout
-(61.1 ps on rec29c); the row is gone since da735f2.
+Its sign-off in that `make signoff`, signoff-part-30, passed every item but
+ir, 1.244% on VSS against 1% (a pending row), and failed clocks only on the
+pending row of the clock slew at TT, which read 59.641 ps against 60 ps on
+this layout (61.1 ps on rec29c), which stopped the make there.
+With the row gone (da735f2) the same sign-off, signoff-part-30b, is
+`SIGNOFF OPEN`, 27 passed, open only on ir.
 The top's last finished layout is top-27 (49026ac, on rec26's partition);
 its layout on rec30's views is being built.
 
@@ -80,7 +82,7 @@ Since the last top sign-off:
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
 | top at global route on the partition's real views | no overflow, timing met | no overflow; setup +7.1 ps at SS; hold +6.0 ps at FF; spine-to-partition hold +25.0 ps (`smp_*`), +28.3 ps (`par_*`), +28.1 ps (`sta_*`); hold buffers 7.7%; H-tree taps 160.1 ps | rec26 (362b821), on signoff-part-26's views |
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation after the eco; setup +5.2 ps at SS with the scan ports; hold +10.0 ps at FF; spine-to-partition hold +15.5 ps (`smp_*`), +24.3 ps (`par_*`), +27.0 ps (`sta_*`); hold buffers 8.3%; H-tree taps 174.0 to 175.6 ps | top-27 (49026ac), on rec26's partition |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 passed; clocks failed only on its pending row, whose slew at TT read 59.641 ps against 60 ps; ir open on its pending row (1.244% on VSS against 1%, VDD 0.817%); electrical, all 22 gate-level runs, the deck and the mutant draw pass; setup +19.1 ps at SS, hold +7.7 ps at FF; `scan_en` met in `shift`; figures written to the record | signoff-part-30 (d35bd90, rec30's layout) |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 passed; open only on ir, its pending row (1.244% on VSS against 1%, VDD 0.817%); clock slew at TT 59.641 ps against 60 ps; electrical, all 22 gate-level runs, the deck and the mutant draw pass; setup +19.1 ps at SS, hold +7.7 ps at FF; `scan_en` met in `shift`; figures written to the record | signoff-part-30b (da735f2, rec30's layout); signoff-part-30 in `make signoff` failed clocks only on the row then pending |
 | top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF OPEN`: 27 passed; open on ir (`tool:` row, 4.36% and 4.69%) and levels (the partition's `SIGNOFF OPEN`); setup +5.2 ps at SS, hold +10.1 ps at FF in both modes; three-pipe record written | signoff-top-27 (49026ac, on top-27) |
 | flat timing, SS, TT and FF, func and shift | met | met but hold at FF in both modes, -0.8 ps on `out_data`; spine-to-partition hold +17.1 ps; `scan_en` met in `shift` | flat-27 (49026ac, rec26 and top-27) |
 | insertion delay, SS derated | at most 595 ps | 595.5 ps (over) | flat-27 |
