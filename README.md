@@ -43,8 +43,12 @@ pending row of the clock slew at TT, which read 59.641 ps against 60 ps on
 this layout (61.1 ps on rec29c), which stopped the make there.
 With the row gone (da735f2) the same sign-off, signoff-part-30b, is
 `SIGNOFF OPEN`, 27 passed, open only on ir.
-The top's last finished layout is top-27 (49026ac, on rec26's partition);
-its layout on rec30's views is being built.
+The top's last finished layout is top-27 (49026ac, on rec26's partition).
+Its layout on rec30's views, top-30, routed with 1 router violation, and
+its eco, whose extraction read setup -27.5 ps at SS and hold -11.1 ps at FF
+before it, left 4 router violations after its two cleanup rounds; its
+resize, final files, sign-off and the flat scripts had not finished at
+this record.
 
 Since the last top sign-off:
 
@@ -118,6 +122,7 @@ Closed at three pipes:
 
 Open, each with its figure and run:
 
+- the top on rec30's views (top-30): 4 router violations left after the eco's two cleanup rounds, and no sign-off or flat figures yet
 - the partition's register clock slew at TT passes by 0.36 ps (59.641 ps against 60 ps on rec30) on the leaf net `clknet_leaf_4_gen_pipe[1].u_pipe/clk_e9`, already on the largest buffer, and read 61.1 ps on rec29c, whose global route was the same; splitting the net's loads is not yet tried
 - the partition's global route on other machines: at 00f77df and eight threads the repairs' incremental route left 43 overflow (32104 cells against this machine's 32045), and which step first differs there is not known; since d35bd90 the stage then routes the whole block again, which only a forced probe has run (grt-full-probe, no overflow)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
