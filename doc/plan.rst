@@ -689,8 +689,9 @@ the cleanup stage lists them again from the final wires
 (``cleanup_clock_layers.txt``), so their delay and slew are timed on the
 wires they have.
 The global route stage ends with the incremental route of the hold
-repair's buffers and never routes the whole block again, and a route with
-overflow after the repairs stops the stage.
+repair's buffers; where that route leaves overflow, the stage routes the
+whole block again with the first route's 30 congestion passes, and only
+overflow after that stops the stage.
 A clock net with a pin over the 320 ps slew limit after the eco takes a
 wide rule in the cleanup stage, twice the minimum width on M3, three times
 on M4 and M5 (the deck forbids an even multiple there) and twice the

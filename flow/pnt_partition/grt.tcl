@@ -152,8 +152,7 @@ detailed_placement
 # other. Where it leaves overflow, the whole block is routed again with the
 # first route's congestion passes. That full route can move clock trunk
 # nets onto M2 and M3 (release-15: the clock root), which the list below
-# reports. On other machines, at the same commit and eight threads, the
-# repairs left 43 overflow here, where this machine's left none (rec29).
+# reports.
 file delete $reports/grt_congestion_repair_timing.rpt
 tee -variable congestion [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion_repair_timing.rpt]

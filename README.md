@@ -113,7 +113,7 @@ Closed at three pipes:
 - the partition to GDS and views by `make signoff` from an empty build, every eco round and the cleanup routed clean, timing met on the extracted route (rec30)
 - the partition's slew within 320 ps at every pin and corner (signoff-part-29, signoff-part-30), and its register clock slew at TT within 60 ps (59.641 ps, signoff-part-30)
 - the bench's dark updates with the variance offset in the top bits of both trees, which catch a carry row's bit 35 dropped from any high half (8f655d1, carry-mutants-lo)
-- the top to GDS on that partition's real views, timing met with the scan ports, hold buffers 8.3% (top-27)
+- the top to GDS on rec26's partition views, timing met with the scan ports, hold buffers 8.3% (top-27)
 - the scan ports in func under an honest bound, and `scan_en` timed in `shift`, met at both levels and flat (signoff-part-27, signoff-top-27, flat-27)
 - the bridge assertion armed once the register port has been reset: every gate-level run passes (signoff-part-27), the mutant draw and CI pass with it (ci-49026ac), and on the bridge before its mend `test=bundle_reset` and `test=both_reset` still fail on it (bundle-before-26)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
