@@ -621,6 +621,11 @@ full.
 A late cell moves only to a trunk net with a load in the lane band or in its
 own channel or strip, since a wire to another channel would run down to the
 band and up again.
+The tree builder's clusters of 30 registers run along a pipe's fence, so a
+leaf net whose registers span more than 50 um of half perimeter is split in
+two along its longer side before the balancing, the second half on a copy
+of its buffer, which keeps the wire of each leaf net short enough for the
+60 ps clock slew limit at TT.
 Each SRAM takes its own buffer in its channel beside its clock pin, at the
 top of the pin edge, balanced to 40 ps before the registers, which eases
 the 50 ps hold of its inputs.
@@ -689,9 +694,8 @@ the cleanup stage lists them again from the final wires
 (``cleanup_clock_layers.txt``), so their delay and slew are timed on the
 wires they have.
 The global route stage ends with the incremental route of the hold
-repair's buffers; where that route leaves overflow, the stage routes the
-whole block again with the first route's 30 congestion passes, and only
-overflow after that stops the stage.
+repair's buffers and then routes the whole block again with the first
+route's 30 congestion passes; overflow after that stops the stage.
 A clock net with a pin over the 320 ps slew limit after the eco takes a
 wide rule in the cleanup stage, twice the minimum width on M3, three times
 on M4 and M5 (the deck forbids an even multiple there) and twice the
@@ -750,6 +754,11 @@ The port strip's rows end 1 um short of the first column's SRAM, whose
 first VDD strap stands over the macro, so the strip has a pair of its own
 near its right end, 10.5 um from the edge; it ends at the SRAMs' bottom,
 so that its via stacks stay out of the pin corner below.
+The strip's left part lies up to 5.9 um from its nearest strap, over M1 and
+M2 rails 18 nm wide, so no clock buffer or clock gate stays there: the
+clock tree stage moves any whose centre lies further than half the strap
+pitch from either rail's strap across to the nearest strap pair at the same
+height, the clock roots beside the clock pin among them.
 Its supply pins are the M5 straps.
 The top has rails in the spine and bands, M6 and M7 straps that land on the
 partition pins, and an M8 and M9 mesh fed from bumps.

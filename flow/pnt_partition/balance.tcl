@@ -417,3 +417,107 @@ proc rebalance_routed {max_trim} {
     input [expr {$target - $input_lead}]] 6.0 [[ord::get_db] findMaster $clock_pad_buffer] 14.0 $max_trim 1]
   return [list $pads $target]
 }
+
+# Clock cells to the straps. The M1 and M2 rails are 18 nm wide, and the
+# port strip's left part lies up to 5.9 um from its nearest strap, where a
+# pad chain in front of a leaf buffer at the pins read the block's largest
+# static drop (1.24% on VSS, signoff-part-30), as the clock root's delay
+# buffer beside the clock pin did before (1.18%, signoff-part-27). A clock
+# buffer or gate whose centre lies further than half the strap pitch from both
+# rails' M5 straps at its height moves across to the nearest such strap,
+# at the same height; the legalizer then places it. Returns the count.
+proc clock_cells_to_straps {} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu [expr {$::strap_pitch / 2.0}]]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+        lappend straps [list $net_name [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  if {![llength $straps]} { error "no M5 strap found for the clock cells" }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set net [clock_output $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    set far 0
+    foreach net_name {VDD VSS} {
+      set best ""
+      foreach strap $straps {
+        lassign $strap name x y0 y1
+        if {$name ne $net_name || $cy < $y0 || $cy > $y1} continue
+        if {$best eq "" || abs($x - $cx) < abs($best - $cx)} { set best $x }
+      }
+      if {$best eq "" || abs($best - $cx) > $limit} { set far 1 }
+      if {$best ne ""} { lappend nearest $best }
+    }
+    if {!$far || ![llength $nearest]} continue
+    set target [expr {([tcl::mathfunc::min {*}$nearest] + [tcl::mathfunc::max {*}$nearest]) / 2}]
+    if {abs($target - $cx) > 2 * $limit} continue
+    $inst setLocation [expr {$target - [$box getDX] / 2}] [$box yMin]
+    incr moved
+  }
+  return $moved
+}
+
+# Leaf nets split. The tree builder's clusters of 30 registers run along a
+# pipe's fence, and a leaf net whose registers spanned 64 um (75 um of
+# half perimeter) read 59.6 ps of clock slew at TT behind the largest
+# buffer in rec30, its wire making most of it. A leaf net whose registers
+# span more than max_span um of half perimeter is split in two along its
+# longer side, the second half taking a copy of its buffer on the same
+# input net, and each buffer goes to its half's centre. Returns the count.
+proc split_long_leaves {max_span} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $max_span]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      if {[[$iterm getMTerm] getName] ni {CLK clk} || [regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set sinks {}
+        break
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $sinks] < 4} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit} continue
+    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set name [$driver getName]_split
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach sink [lrange $sinks $half end] {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+    }
+    if {[$driver getGroup] ne "NULL"} { [$driver getGroup] addInst $buffer }
+    foreach {inst part} [list $driver [lrange $sinks 0 [expr {$half - 1}]] $buffer [lrange $sinks $half end]] {
+      set cx [expr {round([tcl::mathfunc::double [expr [join [lmap sink $part {lindex $sink 1}] +]]] / [llength $part])}]
+      set cy [expr {round([tcl::mathfunc::double [expr [join [lmap sink $part {lindex $sink 2}] +]]] / [llength $part])}]
+      $inst setLocation [expr {$cx - [[$inst getMaster] getWidth] / 2}] [expr {$cy - [[$inst getMaster] getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    incr split
+  }
+  return $split
+}

@@ -35,7 +35,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers 
   -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
 
 # The tree builder puts its roots at the centre of their sinks, which leaves
-# the port's driving cell on the trunk wire. The roots go next to the pin.
+# the port's driving cell on the trunk wire. The roots go next to the pin,
+# and from there across to the port strip's strap pair with the other
+# clock cells (clock_cells_to_straps).
 set clock_port [$block findBTerm clk_core]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -51,9 +53,12 @@ detailed_placement
 # The registers' median arrival with the tree as built is the first target,
 # once no clock net runs between two dead ends.
 source flow/pnt_partition/balance.tcl
+# A leaf net whose registers span more than 50 um of half perimeter is split.
+puts "leaf nets split: [split_long_leaves 50.0]"
 corridor_setup
 set ::clock_feet 0
 puts "clock nets split at the corridors' feet: [clock_corridor_feet [$db findMaster $clock_branch_buffer]] buffers"
+puts "clock cells moved to the straps: [clock_cells_to_straps]"
 join_regions
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -151,6 +156,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$added == 0} break
 }
 puts "unloaded clock buffers removed: [remove_unloaded_clock_buffers]"
+puts "clock cells moved to the straps: [clock_cells_to_straps]"
+join_regions
+detailed_placement
 
 # The chains are stitched again now that the clock arrivals are known. From
 # the scan input, each step goes to the flop that is nearest, counting 4 um

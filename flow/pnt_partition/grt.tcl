@@ -147,35 +147,26 @@ set_fences $fences
 global_route -start_incremental
 join_regions
 detailed_placement
-# The hold buffers are routed by this last incremental route, which routes
-# only the nets that the repairs and the legalizer changed and rips up no
-# other. Where it leaves overflow, the whole block is routed again with the
-# first route's congestion passes. That full route can move clock trunk
-# nets onto M2 and M3 (release-15: the clock root), which the list below
-# reports.
+# The incremental route takes the hold buffers, and then the whole block is
+# routed again with the first route's congestion passes, so that the route
+# after the repairs does not rest on how the incremental route left each
+# net. That full route can move clock trunk nets onto M2 and M3
+# (release-15: the clock root), which the list below reports.
 file delete $reports/grt_congestion_repair_timing.rpt
 tee -variable congestion [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion_repair_timing.rpt]
 set repair_overflow [total_overflow $congestion $reports/grt_congestion_repair_timing.rpt]
-set overflow $repair_overflow
-if {$repair_overflow > 0} {
-  puts "the incremental route after the repairs leaves $repair_overflow overflow: the block is routed again"
-  file delete $reports/grt_congestion_full.rpt
-  tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_full.rpt \
-    -congestion_iterations 30 -allow_congestion -verbose]
-  set overflow [total_overflow $congestion $reports/grt_congestion_full.rpt]
-}
+file delete $reports/grt_congestion_full.rpt
+tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_full.rpt \
+  -congestion_iterations 30 -allow_congestion -verbose]
+set overflow [total_overflow $congestion $reports/grt_congestion_full.rpt]
 check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
 stage_reports grt
 set summary [open $reports/grt_summary.txt a]
-if {$repair_overflow > 0} {
-  puts $summary "global route overflow      $initial_overflow first, $repair_overflow after the repairs, $overflow after the block's route again"
-} else {
-  puts $summary "global route overflow      $initial_overflow first, $overflow after the repairs"
-}
+puts $summary "global route overflow      $initial_overflow first, $repair_overflow after the repairs, $overflow after the block's route again"
 
 # Clock nets that drive only clock buffers keep to the clock layers. Each
 # pin is allowed 3 um of guides below them for its access.
