@@ -471,8 +471,10 @@ proc clock_cells_to_straps {} {
 # Leaf nets split. The tree builder's clusters of 30 registers run along a
 # pipe's fence, and a leaf net whose registers spanned 64 um (75 um of
 # half perimeter) read 59.6 ps of clock slew at TT behind the largest
-# buffer in rec30, its wire making most of it. A leaf net whose registers
-# span more than max_span um of half perimeter is split in two along its
+# buffer in rec30, its wire making most of it, and in rec31, with the nets
+# of registers alone split, a net of 7 registers and an inverter over 51 um
+# read 59.6 ps. A leaf net, one that drives no buffer or clock gate, whose
+# loads span more than max_span um of half perimeter is split in two along its
 # longer side, the second half taking a copy of its buffer on the same
 # input net, and each buffer goes to its half's centre. Returns the count.
 proc split_long_leaves {max_span} {
@@ -485,7 +487,7 @@ proc split_long_leaves {max_span} {
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-      if {[[$iterm getMTerm] getName] ni {CLK clk} || [regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
         set sinks {}
         break
       }
