@@ -31,24 +31,33 @@ after derate.
 Nothing at three pipes is signed off, and no run of record (one clean
 `make signoff` at one commit that passes) exists at three pipes.
 
-The last finished partition layout is rec30, built by `make signoff` from
-an empty build on this machine (synthesis to the clock tree at 00f77df,
-the rest at d35bd90, whose changes leave those stages' inputs as they
-were).
-Its global route repeats rec29's exactly; the eco and cleanup end at setup
-+19.1 ps at SS and hold +6.8 ps at FF, with hold buffers 6.9% of cell area.
-Its sign-off in that `make signoff`, signoff-part-30, passed every item but
-ir, 1.244% on VSS against 1% (a pending row), and failed clocks only on the
-pending row of the clock slew at TT, which read 59.641 ps against 60 ps on
-this layout (61.1 ps on rec29c), which stopped the make there.
-With the row gone (da735f2) the same sign-off, signoff-part-30b, is
-`SIGNOFF OPEN`, 27 passed, open only on ir.
+The last partition layout with GDS and views is rec30, built by `make
+signoff` from an empty build (synthesis to the clock tree at 00f77df, the
+rest at d35bd90); its sign-off, signoff-part-30b, is `SIGNOFF OPEN`, 27
+passed, open only on ir (1.244% on VSS).
 The top's last finished layout is top-27 (49026ac, on rec26's partition).
-Its layout on rec30's views, top-30, routed with 1 router violation, and
-its eco, whose extraction read setup -27.5 ps at SS and hold -11.1 ps at FF
-before it, left 4 router violations after its two cleanup rounds; its
-resize, final files, sign-off and the flat scripts had not finished at
-this record.
+The top on rec30's views, top-30, left 4 router violations after its eco
+and did not finish.
+
+Since then the partition's clock tree stage moves the clock cells out of
+the port strip's far part to its straps and splits long leaf nets, and its
+global route stage always routes the whole block again after the repairs
+(cccaf23, 03ca391).
+Run rec31, those stages at cccaf23 from the clock tree to the cleanup, has
+no router violation, setup +35.6 ps at SS and hold +7.4 ps at FF; its
+sign-off without a record, signoff-part-31, passes 27 items, reads the
+static drop at 0.689% (VDD) and 0.651% (VSS) and the register clock slew
+at TT at 59.57 ps, and fails only ir on the pending row of the drop, which
+is now gone.
+rec31 was stopped after its cleanup for the leaf split of 03ca391 and has
+no views; rec32, the partition at 03ca391 from the clock tree, was running
+at this record.
+
+The partition's global route stage does not repeat: the same stages of
+86262a3 run again on rec30's placement (rerun-30) left 71 overflow after
+the full route, in the pin corner at the port strip's foot, where the
+other machines' clean checkout stopped with 43; no change tried here
+removes it (grt-probes-30).
 
 Since the last top sign-off:
 
@@ -56,12 +65,8 @@ Since the last top sign-off:
   2^31, where both trees' carry rows have bit 35 set; dropping that bit
   from any of the four high halves at E8 passed every run before and fails
   it now (8f655d1, carry-mutants-lo);
-- the partition's global route stage routes the whole block again when the
-  incremental route after the repairs leaves overflow, as a clean checkout
-  at 00f77df did on other machines (43 overflow); on this machine the
-  stage repeats rec29 and the full route does not run, and a probe that
-  forces it ended without overflow (d35bd90, grt-full-probe);
-- CI passes at d35bd90 (ci-d35bd90).
+- the partition's static drop is within 1% on both rails (signoff-part-31);
+- CI passes at 03ca391 (ci-03ca391).
 
 ## Targets and measured results
 
@@ -69,11 +74,11 @@ Since the last top sign-off:
 |---|---|---|---|
 | cells a partition at synthesis, `PIPES` nearest the estimate | nearest 24,000 | 23,433 with three pipes (22,302 without buffers and macros), 30,963 with four | release-15 (4f8f33e), trial-ae22e42 |
 | cells at the top at synthesis | estimate 12,000 | 8,073 (7,465 without buffers and partitions) | top-abstract-15 (4f8f33e) |
-| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | ci-d35bd90 (d35bd90) |
-| input to output latency | 12 cycles | 11 cycles | ci-d35bd90 |
-| bench runs on RTL | all pass | all sixteen | ci-d35bd90 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one equivalent), 100% (20 of 20) | ci-d35bd90 |
-| RTL coverage (lines, branches) | 90%, 90% | 100% (474 of 474), 100% (143 of 143) | ci-d35bd90 |
+| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | ci-03ca391 (03ca391) |
+| input to output latency | 12 cycles | 11 cycles | ci-03ca391 |
+| bench runs on RTL | all pass | all sixteen | ci-03ca391 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one equivalent), 100% (20 of 20) | ci-03ca391 |
+| RTL coverage (lines, branches) | 90%, 90% | 100% (474 of 474), 100% (143 of 143) | ci-03ca391 |
 | valid-bit lost-reset mutants of the partition | proved equal or caught | proved equal by induction under the 2-cycle minimum reset; both fail with a 1-cycle reset | formal-169c92f (`make check-formal`, 169c92f) |
 | partition starting utilization, aspect | 53%, 1.6 | 52.6%, 1.585 | floorplan-15 (4f8f33e, flow files of 2933a4d) |
 | placed setup at SS, within 5% of the period | WNS -44 ps or better | partition +137.0 ps; top +47.2 ps on abstract views of release-15 | release-16d (11d3349), top-abstract-15 (4f8f33e) |
@@ -87,6 +92,7 @@ Since the last top sign-off:
 | top at global route on the partition's real views | no overflow, timing met | no overflow; setup +7.1 ps at SS; hold +6.0 ps at FF; spine-to-partition hold +25.0 ps (`smp_*`), +28.3 ps (`par_*`), +28.1 ps (`sta_*`); hold buffers 7.7%; H-tree taps 160.1 ps | rec26 (362b821), on signoff-part-26's views |
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation after the eco; setup +5.2 ps at SS with the scan ports; hold +10.0 ps at FF; spine-to-partition hold +15.5 ps (`smp_*`), +24.3 ps (`par_*`), +27.0 ps (`sta_*`); hold buffers 8.3%; H-tree taps 174.0 to 175.6 ps | top-27 (49026ac), on rec26's partition |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 passed; open only on ir, its pending row (1.244% on VSS against 1%, VDD 0.817%); clock slew at TT 59.641 ps against 60 ps; electrical, all 22 gate-level runs, the deck and the mutant draw pass; setup +19.1 ps at SS, hold +7.7 ps at FF; `scan_en` met in `shift`; figures written to the record | signoff-part-30b (da735f2, rec30's layout); signoff-part-30 in `make signoff` failed clocks only on the row then pending |
+| partition static drop, sign-off | at most 1% a rail | 0.689% on VDD, 0.651% on VSS (1.244% on VSS in signoff-part-30b); register clock slew at TT 59.57 ps against 60 ps | signoff-part-31 (cccaf23, rec31, no record) |
 | top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF OPEN`: 27 passed; open on ir (`tool:` row, 4.36% and 4.69%) and levels (the partition's `SIGNOFF OPEN`); setup +5.2 ps at SS, hold +10.1 ps at FF in both modes; three-pipe record written | signoff-top-27 (49026ac, on top-27) |
 | flat timing, SS, TT and FF, func and shift | met | met but hold at FF in both modes, -0.8 ps on `out_data`; spine-to-partition hold +17.1 ps; `scan_en` met in `shift` | flat-27 (49026ac, rec26 and top-27) |
 | insertion delay, SS derated | at most 595 ps | 595.5 ps (over) | flat-27 |
@@ -118,20 +124,20 @@ Closed at three pipes:
 - the bridge assertion armed once the register port has been reset: every gate-level run passes (signoff-part-27), the mutant draw and CI pass with it (ci-49026ac), and on the bridge before its mend `test=bundle_reset` and `test=both_reset` still fail on it (bundle-before-26)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
 - a hand-off folder by `make handoff` and the integration notes (handoff-16d; written again, 29 files, in flat-27)
-- CI, passing from a fresh clone in 24 min 11 s at the lowest priority beside layout runs (ci-d35bd90)
+- CI, passing from a fresh clone in 22 min 49 s at the lowest priority beside a layout run (ci-03ca391)
+- the partition's static drop within 1% on both rails, 0.689% on VDD and 0.651% on VSS, with the clock cells at the straps (signoff-part-31 on rec31)
 
 Open, each with its figure and run:
 
 - the top on rec30's views (top-30): 4 router violations left after the eco's two cleanup rounds, and no sign-off or flat figures yet
-- the partition's register clock slew at TT passes by 0.36 ps (59.641 ps against 60 ps on rec30) on the leaf net `clknet_leaf_4_gen_pipe[1].u_pipe/clk_e9`, already on the largest buffer, and read 61.1 ps on rec29c, whose global route was the same; splitting the net's loads is not yet tried
-- the partition's global route on other machines: at 00f77df and eight threads the repairs' incremental route left 43 overflow (32104 cells against this machine's 32045), and which step first differs there is not known; since d35bd90 the stage then routes the whole block again, which only a forced probe has run (grt-full-probe, no overflow)
+- the partition's register clock slew at TT passes by 0.43 ps on rec31 (59.57 ps against 60 ps, signoff-part-31), on a leaf net of 7 registers and an inverter over 51 um that rec31's split left out; 03ca391 splits such nets too, and rec32 has not yet measured it
+- the partition's global route stage does not repeat: at 00f77df on other machines the repairs left 43 overflow, and here the same stages of 86262a3 run again on rec30's placement left 84 after the repairs and 71 after the full route (rerun-30), in the pin corner at the port strip's foot, whose first 3 um from the pins are 95 to 111% full; padding, spreading and lower routing reserves made it no better, and neither did input cells without pads at the routed rebalance (grt-probes-30)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
 - the bench's sixteen runs take 46 to 53 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks (bench-lo, ci-d35bd90, signoff-part-30)
 - no run of record at three pipes: rec30, a clean `make signoff` at d35bd90, built the partition and stopped at its sign-off, which failed on the pending row of the clock slew that the layout had met; the top and the sign-offs go on by hand from there
-- the partition's static drop (`pnt_partition:ir`): 1.244% on VSS against 1% at `clkpad_110` in the pin corner, VDD 0.817% (signoff-part-30); two strap trials did not route (ir17, ir17b)
 - flat hold at FF (`flat_timing`): -0.8 ps on `out_data` in both modes, against a reference register inside partition 2 (flat-27)
 - the insertion delay (`clock_figures`): 595.5 ps late and derated against 595 ps (flat-27)
 - the sign-off's static drop at the top (`kagera_pnt:ir`, a `tool:` row, tried again with signoff 1.6d): 4.36% and 4.69% at the partitions against 2%, where the project's check reads 0.457% and 0.467% (signoff-top-27); the top's `levels` item stays open with the partition's rows
