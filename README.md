@@ -23,35 +23,25 @@ The plan gives 260 ps from the clock port to the tap and 280 ps from the tap
 to the latest flop before derate, under an insertion cap of 595 ps at SS
 after derate.
 
-![Partition at three pipes after its eco, run rec30](runs/pictures/pnt_partition_eco_rec30.png)
+![Partition at three pipes after its eco, run rec32](runs/pictures/pnt_partition_eco_rec32.png)
 
 ## Status
 
 `PIPES` is 3 since commit 4f8f33e.
-Nothing at three pipes is signed off, and no run of record (one clean
+The partition is signed off: its layout rec32 (stages from the clock tree
+at 03ca391, on the placement of 00f77df's stages) has `SIGNOFF PASS` with
+28 items (signoff-part-32), setup +9.4 ps at SS and hold +7.2 ps at FF, the
+static drop at 0.713% (VDD) and 0.642% (VSS), and the register clock slew
+at TT at 58.733 ps.
+Nothing else at three pipes is signed off, and no run of record (one clean
 `make signoff` at one commit that passes) exists at three pipes.
 
-The last partition layout with GDS and views is rec30, built by `make
-signoff` from an empty build (synthesis to the clock tree at 00f77df, the
-rest at d35bd90); its sign-off, signoff-part-30b, is `SIGNOFF OPEN`, 27
-passed, open only on ir (1.244% on VSS).
-The top's last finished layout is top-27 (49026ac, on rec26's partition).
-The top on rec30's views, top-30, left 4 router violations after its eco
-and did not finish.
-
-Since then the partition's clock tree stage moves the clock cells out of
-the port strip's far part to its straps and splits long leaf nets, and its
-global route stage always routes the whole block again after the repairs
-(cccaf23, 03ca391).
-Run rec31, those stages at cccaf23 from the clock tree to the cleanup, has
-no router violation, setup +35.6 ps at SS and hold +7.4 ps at FF; its
-sign-off without a record, signoff-part-31, passes 27 items, reads the
-static drop at 0.689% (VDD) and 0.651% (VSS) and the register clock slew
-at TT at 59.57 ps, and fails only ir on the pending row of the drop, which
-is now gone.
-rec31 was stopped after its cleanup for the leaf split of 03ca391 and has
-no views; rec32, the partition at 03ca391 from the clock tree, was running
-at this record.
+The top's last finished layout is top-27 (49026ac, on rec26's partition);
+its sign-off and the flat scripts ran on it (signoff-top-27, flat-27).
+The top on rec32's views, top-32 (`make kagera_pnt` at 03ca391), was
+running at this record, past its clock tree (H-tree taps at 165.5 ps
+before derate) and in its global route; no top sign-off or flat run exists
+on rec32.
 
 The partition's global route stage does not repeat: the same stages of
 86262a3 run again on rec30's placement (rerun-30) left 71 overflow after
@@ -65,7 +55,8 @@ Since the last top sign-off:
   2^31, where both trees' carry rows have bit 35 set; dropping that bit
   from any of the four high halves at E8 passed every run before and fails
   it now (8f655d1, carry-mutants-lo);
-- the partition's static drop is within 1% on both rails (signoff-part-31);
+- the partition is signed off (signoff-part-32), with its clock cells at
+  the straps and its long leaf nets split (cccaf23, 03ca391);
 - CI passes at 03ca391 (ci-03ca391).
 
 ## Targets and measured results
@@ -82,17 +73,17 @@ Since the last top sign-off:
 | valid-bit lost-reset mutants of the partition | proved equal or caught | proved equal by induction under the 2-cycle minimum reset; both fail with a 1-cycle reset | formal-169c92f (`make check-formal`, 169c92f) |
 | partition starting utilization, aspect | 53%, 1.6 | 52.6%, 1.585 | floorplan-15 (4f8f33e, flow files of 2933a4d) |
 | placed setup at SS, within 5% of the period | WNS -44 ps or better | partition +137.0 ps; top +47.2 ps on abstract views of release-15 | release-16d (11d3349), top-abstract-15 (4f8f33e) |
-| partition after its clock tree | setup and hold met, tap share 280 ps | setup +19.5 ps at SS, hold +7.7 ps at FF, tap to latest flop 316.2 ps before derate | release-16d (11d3349) |
-| partition at global route | no overflow, timing met | no overflow at 25% reserve, first or after the repairs; setup +24.0 ps at SS, hold -22.7 ps at FF (left to the eco); hold buffers 5.1%; tap to latest flop 400.3 ps before derate | rec30 (d35bd90) |
-| partition detailed route | no violation | none; on its extraction setup +46.5 ps at SS, hold -15.0 ps at FF | rec30 (d35bd90) |
-| partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in the eco or the cleanup; extracted setup +19.1 ps at SS, hold +6.8 ps at FF; hold buffers 6.9% of cell area; SLVT 12.1% of cells; tap to latest flop 372.0 ps before derate (over) | rec30 (d35bd90) |
+| partition after its clock tree | setup and hold met, tap share 280 ps | setup +92.5 ps at SS, hold +8.0 ps at FF, tap to latest flop 313.9 ps before derate | rec32 (03ca391) |
+| partition at global route | no overflow, timing met | no overflow at 25% reserve, first, after the repairs or after the block's route again; setup +72.6 ps at SS, hold -11.9 ps at FF (left to the eco); hold buffers 4.6%; tap to latest flop 358.9 ps before derate | rec32 (03ca391) |
+| partition detailed route | no violation | none; on its extraction setup +52.8 ps at SS, hold -10.5 ps at FF | rec32 (03ca391) |
+| partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in the eco or the cleanup; extracted setup +9.4 ps at SS, hold +7.2 ps at FF; hold buffers 6.2% of cell area; SLVT 12.3% of cells; tap to latest flop 355.4 ps before derate (over the share) | rec32 (03ca391) |
 | top at global route, abstract views of the partition after its clock tree | no overflow, timing met | no overflow; setup +13.3 ps at SS with the scan ports (+220.3 ps in, +52.7 ps out); hold +9.0 ps at FF; hold buffers 7.6%; H-tree taps at 159.9 to 160.3 ps before derate | top-abstract-16d (c5fd658), on release-16d |
 | top at global route, abstract views of the partition's global route, input registers at the common target | no overflow, timing met, hold buffers at most 10% | no overflow; setup +11.9 ps at SS; hold +4.4 ps at FF; spine-to-partition hold +23.2 ps (`smp_*`), +28.8 ps (`par_*`), +18.8 ps (`sta_*`) on the views' arcs; hold buffers 8.4%; H-tree taps 159.9 to 160.2 ps | top-abstract-25 (6720a5b), on rec25 |
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
 | top at global route on the partition's real views | no overflow, timing met | no overflow; setup +7.1 ps at SS; hold +6.0 ps at FF; spine-to-partition hold +25.0 ps (`smp_*`), +28.3 ps (`par_*`), +28.1 ps (`sta_*`); hold buffers 7.7%; H-tree taps 160.1 ps | rec26 (362b821), on signoff-part-26's views |
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation after the eco; setup +5.2 ps at SS with the scan ports; hold +10.0 ps at FF; spine-to-partition hold +15.5 ps (`smp_*`), +24.3 ps (`par_*`), +27.0 ps (`sta_*`); hold buffers 8.3%; H-tree taps 174.0 to 175.6 ps | top-27 (49026ac), on rec26's partition |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 passed; open only on ir, its pending row (1.244% on VSS against 1%, VDD 0.817%); clock slew at TT 59.641 ps against 60 ps; electrical, all 22 gate-level runs, the deck and the mutant draw pass; setup +19.1 ps at SS, hold +7.7 ps at FF; `scan_en` met in `shift`; figures written to the record | signoff-part-30b (da735f2, rec30's layout); signoff-part-30 in `make signoff` failed clocks only on the row then pending |
-| partition static drop, sign-off | at most 1% a rail | 0.689% on VDD, 0.651% on VSS (1.244% on VSS in signoff-part-30b); register clock slew at TT 59.57 ps against 60 ps | signoff-part-31 (cccaf23, rec31, no record) |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`: 28 passed; setup +9.4 ps at SS, hold +7.2 ps at FF in func and shift; every pin's slew within 320 ps; electrical, all gate-level runs, the deck and the mutant draw pass; figures written to the record | signoff-part-32 (03ca391, rec32) |
+| partition static drop and register clock slew, sign-off | at most 1% a rail; 60 ps at TT | 0.713% on VDD, 0.642% on VSS (1.244% on VSS in signoff-part-30b); 58.733 ps | signoff-part-32 (03ca391, rec32) |
 | top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF OPEN`: 27 passed; open on ir (`tool:` row, 4.36% and 4.69%) and levels (the partition's `SIGNOFF OPEN`); setup +5.2 ps at SS, hold +10.1 ps at FF in both modes; three-pipe record written | signoff-top-27 (49026ac, on top-27) |
 | flat timing, SS, TT and FF, func and shift | met | met but hold at FF in both modes, -0.8 ps on `out_data`; spine-to-partition hold +17.1 ps; `scan_en` met in `shift` | flat-27 (49026ac, rec26 and top-27) |
 | insertion delay, SS derated | at most 595 ps | 595.5 ps (over) | flat-27 |
@@ -116,8 +107,8 @@ Closed at three pipes:
 - the register port bundle held through a register port reset, with `test=bundle_reset`, which fails on the bridge before 8d14096 on its assertion `bundle_still` and catches the mutant that reloads the bundle every cycle (6720a5b)
 - the valid-bit resets of the partition's pipes, proved by `make check-formal` (formal-169c92f)
 - the interface document's statements on the variance's clip bias, the core reset, `cfg_ack` timing, `clk_cfg` stopping, `GAP_ODD` and both resets together, taken from the design (a1fe9fd, ff36c01)
-- the partition to GDS and views by `make signoff` from an empty build, every eco round and the cleanup routed clean, timing met on the extracted route (rec30)
-- the partition's slew within 320 ps at every pin and corner (signoff-part-29, signoff-part-30), and its register clock slew at TT within 60 ps (59.641 ps, signoff-part-30)
+- the partition to GDS and views, every eco round and the cleanup routed clean, timing met on the extracted route (rec32), and signed off with `SIGNOFF PASS` (signoff-part-32)
+- the partition's slew within 320 ps at every pin and corner, and its register clock slew at TT within 60 ps (58.733 ps, signoff-part-32)
 - the bench's dark updates with the variance offset in the top bits of both trees, which catch a carry row's bit 35 dropped from any high half (8f655d1, carry-mutants-lo)
 - the top to GDS on rec26's partition views, timing met with the scan ports, hold buffers 8.3% (top-27)
 - the scan ports in func under an honest bound, and `scan_en` timed in `shift`, met at both levels and flat (signoff-part-27, signoff-top-27, flat-27)
@@ -125,25 +116,25 @@ Closed at three pipes:
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
 - a hand-off folder by `make handoff` and the integration notes (handoff-16d; written again, 29 files, in flat-27)
 - CI, passing from a fresh clone in 22 min 49 s at the lowest priority beside a layout run (ci-03ca391)
-- the partition's static drop within 1% on both rails, 0.689% on VDD and 0.651% on VSS, with the clock cells at the straps (signoff-part-31 on rec31)
+- the partition's static drop within 1% on both rails, 0.713% on VDD and 0.642% on VSS, with the clock cells at the straps (signoff-part-32; 0.689% and 0.651% in signoff-part-31 on rec31)
 
 Open, each with its figure and run:
 
-- the top on rec30's views (top-30): 4 router violations left after the eco's two cleanup rounds, and no sign-off or flat figures yet
-- the partition's register clock slew at TT passes by 0.43 ps on rec31 (59.57 ps against 60 ps, signoff-part-31), on a leaf net of 7 registers and an inverter over 51 um that rec31's split left out; 03ca391 splits such nets too, and rec32 has not yet measured it
+- the top on rec32's views (top-32) was running at this record; the top has no layout, sign-off or flat run on a partition after rec26, so the insertion delay, flat hold and tap spread are not measured on rec32
+- the partition's register clock slew at TT passes by 1.3 ps (58.733 ps, signoff-part-32) on `clknet_2_2__leaf_gen_pipe[2].u_pipe/clk_e3`, 4 registers and an inverter over 83 um that the clock tree stage's leaf split did not take, for a reason not yet known; the cleanup sized its driver to BUFx24
 - the partition's global route stage does not repeat: at 00f77df on other machines the repairs left 43 overflow, and here the same stages of 86262a3 run again on rec30's placement left 84 after the repairs and 71 after the full route (rerun-30), in the pin corner at the port strip's foot, whose first 3 um from the pins are 95 to 111% full; padding, spreading and lower routing reserves made it no better, and neither did input cells without pads at the routed rebalance (grt-probes-30)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
-- the bench's sixteen runs take 46 to 53 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks (bench-lo, ci-d35bd90, signoff-part-30)
-- no run of record at three pipes: rec30, a clean `make signoff` at d35bd90, built the partition and stopped at its sign-off, which failed on the pending row of the clock slew that the layout had met; the top and the sign-offs go on by hand from there
+- the bench's sixteen runs take 43 to 53 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks (bench-lo, ci-03ca391, signoff-part-31)
+- no run of record at three pipes: rec32 and its sign-off ran stage by stage on a build folder that `make` had filled (synthesis to placement of rec30, at 00f77df), not as one clean `make signoff`
 - flat hold at FF (`flat_timing`): -0.8 ps on `out_data` in both modes, against a reference register inside partition 2 (flat-27)
 - the insertion delay (`clock_figures`): 595.5 ps late and derated against 595 ps (flat-27)
 - the sign-off's static drop at the top (`kagera_pnt:ir`, a `tool:` row, tried again with signoff 1.6d): 4.36% and 4.69% at the partitions against 2%, where the project's check reads 0.457% and 0.467% (signoff-top-27); the top's `levels` item stays open with the partition's rows
 - partition tap to latest flop at 390.8 to 391.4 ps before derate against its 280 ps share, with the top's port to tap at 175.8 ps against 260 (flat-27)
 - partition hold buffers at 7.8% of cell area against the planned 5% (flat-27)
-- partition global route below its own targets: setup -24.0 ps against +30 ps, left to the eco (release-16d, repeated by rec25)
+- the partition's global route leaves hold to the eco: -11.9 ps at FF on its estimate, where setup reads +72.6 ps at SS (rec32)
 - the detailed route is not repeatable: from the same global route, rec29 and rec30 read setup +48.3 and +46.5 ps and hold -16.4 and -15.0 ps on their extraction, as release-16d and rec17 differed on an earlier machine
 - the partition's mutant draw in signoff-part-16d left six survivors within the bars, of which the datapath bit of `product_low_e8` is caught by `test=extremes` since 8621b5b and the valid-bit resets are proved by `make check-formal` (with the memories cut out and the clock gates read as enables), and the top's draw leaves the result clock gate of partition 7 held open, which only the gating check catches
 - `test=engine` skips its row check after a scan shift on a netlist with stitched chains, whose first edges after the shift capture shifted contents, and gate-level simulation has not run on the new bench
