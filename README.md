@@ -38,9 +38,10 @@ Nothing else at three pipes is signed off, and no run of record (one clean
 
 The top's last finished layout is top-27 (49026ac, on rec26's partition);
 its sign-off and the flat scripts ran on it (signoff-top-27, flat-27).
-The top on rec32's views, top-32 (`make kagera_pnt` at 03ca391), was
-running at this record, past its clock tree (H-tree taps at 165.5 ps
-before derate) and in its global route; no top sign-off or flat run exists
+The top on rec32's views, top-32 (`make kagera_pnt` at 03ca391), routed
+with no overflow and no router violation, setup +11.1 ps at SS and hold
++12.2 ps at FF at its global route, H-tree taps at 160.6 ps before derate;
+its eco was running at this record, and no top sign-off or flat run exists
 on rec32.
 
 The partition's global route stage does not repeat: the same stages of
@@ -120,7 +121,7 @@ Closed at three pipes:
 
 Open, each with its figure and run:
 
-- the top on rec32's views (top-32) was running at this record; the top has no layout, sign-off or flat run on a partition after rec26, so the insertion delay, flat hold and tap spread are not measured on rec32
+- the top on rec32's views (top-32) had routed with no router violation and was in its eco at this record; the top has no finished layout, sign-off or flat run on a partition after rec26, so the insertion delay, flat hold and tap spread are not measured on rec32
 - the partition's register clock slew at TT passes by 1.3 ps (58.733 ps, signoff-part-32) on `clknet_2_2__leaf_gen_pipe[2].u_pipe/clk_e3`, 4 registers and an inverter over 83 um: the clock tree stage's split halves a net by count along its longer side, and this net's 10 loads lie at both ends of 85 um, so its first half still spans 82.6 um (a copy of rec32's clock tree stage with prints, leafsplit-32); the cleanup sized its driver to BUFx24
 - the partition's global route stage does not repeat: at 00f77df on other machines the repairs left 43 overflow, and here the same stages of 86262a3 run again on rec30's placement left 84 after the repairs and 71 after the full route (rerun-30), in the pin corner at the port strip's foot, whose first 3 um from the pins are 95 to 111% full; padding, spreading and lower routing reserves made it no better, and neither did input cells without pads at the routed rebalance (grt-probes-30)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
