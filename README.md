@@ -25,32 +25,36 @@ after derate.
 
 ![Partition at three pipes after its eco, run rec32](runs/pictures/pnt_partition_eco_rec32.png)
 
+![Top with its eight partitions, routed, run top-32](runs/pictures/kagera_pnt_route_top-32.png)
+
 ## Status
 
 `PIPES` is 3 since commit 4f8f33e.
-The partition is signed off: its layout rec32 (stages from the clock tree
-at 03ca391, on the placement of 00f77df's stages) has `SIGNOFF PASS` with
-28 items (signoff-part-32), setup +9.4 ps at SS and hold +7.2 ps at FF, the
+The last finished layout of both levels is rec32's partition with
+top-32's top, both laid out at 03ca391.
+The partition is signed off: rec32 (stages from the clock tree at
+03ca391, on the placement of 00f77df's stages) has `SIGNOFF PASS` with 28
+items (signoff-part-32), setup +9.4 ps at SS and hold +7.2 ps at FF, the
 static drop at 0.713% (VDD) and 0.642% (VSS), and the register clock slew
 at TT at 58.733 ps.
-Nothing else at three pipes is signed off, and no run of record (one clean
-`make signoff` at one commit that passes) exists at three pipes.
-
-The top's last finished layout is top-27 (49026ac, on rec26's partition);
-its sign-off and the flat scripts ran on it (signoff-top-27, flat-27).
-The top on rec32's views, top-32 (`make kagera_pnt` at 03ca391), routed
-with no overflow and no router violation, setup +11.1 ps at SS and hold
-+12.2 ps at FF at its global route, H-tree taps at 160.6 ps before derate;
-its eco was running at this record, and no top sign-off or flat run exists
-on rec32.
+The top, top-32 (`make kagera_pnt` at 03ca391 on rec32's views), routed
+with no overflow and no router violation in its route, eco and resize,
+setup +5.5 ps at SS and hold +6.7 ps at FF on its extraction.
+The project's scripts on both (flat-32) pass: flat timing in both modes at
+SS, TT and FF (hold +0.5 ps at FF), the insertion delay at 551.6 ps late
+and derated against 595 ps, skew 84.5 ps, the H-tree tap spread 1.7 ps,
+the cell mix, the final floorplans, every scan chain and the gating run.
+The top's sign-off on top-32 (signoff-top-32) was running at this record.
+No run of record (one clean `make signoff` at one commit that passes)
+exists at three pipes.
 
 The partition's global route stage does not repeat: the same stages of
 86262a3 run again on rec30's placement (rerun-30) left 71 overflow after
 the full route, in the pin corner at the port strip's foot, where the
 other machines' clean checkout stopped with 43; no change tried here
-removes it (grt-probes-30).
+removes it (grt-probes-30, hb-32).
 
-Since the last top sign-off:
+Since the last top sign-off (signoff-top-27):
 
 - the bench's `test=extremes` runs dark updates with `Ve << s` from 2^27 to
   2^31, where both trees' carry rows have bit 35 set; dropping that bit
@@ -82,19 +86,19 @@ Since the last top sign-off:
 | top at global route, abstract views of the partition's global route, input registers at the common target | no overflow, timing met, hold buffers at most 10% | no overflow; setup +11.9 ps at SS; hold +4.4 ps at FF; spine-to-partition hold +23.2 ps (`smp_*`), +28.8 ps (`par_*`), +18.8 ps (`sta_*`) on the views' arcs; hold buffers 8.4%; H-tree taps 159.9 to 160.2 ps | top-abstract-25 (6720a5b), on rec25 |
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
 | top at global route on the partition's real views | no overflow, timing met | no overflow; setup +7.1 ps at SS; hold +6.0 ps at FF; spine-to-partition hold +25.0 ps (`smp_*`), +28.3 ps (`par_*`), +28.1 ps (`sta_*`); hold buffers 7.7%; H-tree taps 160.1 ps | rec26 (362b821), on signoff-part-26's views |
-| top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation after the eco; setup +5.2 ps at SS with the scan ports; hold +10.0 ps at FF; spine-to-partition hold +15.5 ps (`smp_*`), +24.3 ps (`par_*`), +27.0 ps (`sta_*`); hold buffers 8.3%; H-tree taps 174.0 to 175.6 ps | top-27 (49026ac), on rec26's partition |
+| top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation in the route, eco or resize; setup +5.5 ps at SS with the scan ports; hold +6.7 ps at FF; spine-to-partition hold +17.6 ps (`smp_*`), +20.5 ps (`par_*`), +22.1 ps (`sta_*`), +6.7 ps (partition resets); hold buffers 7.4%; H-tree taps 174.5 to 176.2 ps | top-32 (03ca391), on rec32's views |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`: 28 passed; setup +9.4 ps at SS, hold +7.2 ps at FF in func and shift; every pin's slew within 320 ps; electrical, all gate-level runs, the deck and the mutant draw pass; figures written to the record | signoff-part-32 (03ca391, rec32) |
 | partition static drop and register clock slew, sign-off | at most 1% a rail; 60 ps at TT | 0.713% on VDD, 0.642% on VSS (1.244% on VSS in signoff-part-30b); 58.733 ps | signoff-part-32 (03ca391, rec32) |
-| top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF OPEN`: 27 passed; open on ir (`tool:` row, 4.36% and 4.69%) and levels (the partition's `SIGNOFF OPEN`); setup +5.2 ps at SS, hold +10.1 ps at FF in both modes; three-pipe record written | signoff-top-27 (49026ac, on top-27) |
-| flat timing, SS, TT and FF, func and shift | met | met but hold at FF in both modes, -0.8 ps on `out_data`; spine-to-partition hold +17.1 ps; `scan_en` met in `shift` | flat-27 (49026ac, rec26 and top-27) |
-| insertion delay, SS derated | at most 595 ps | 595.5 ps (over) | flat-27 |
-| skew over every flop and SRAM | at most 100 ps | 95.8 ps | flat-27 |
-| H-tree tap spread, extracted | at most 15 ps | 1.7 ps | flat-27 |
-| partition tap to latest flop, before derate | share of 280 ps | 390.8 to 391.4 ps (port to taps 175.8 ps against 260) | flat-27 |
-| hold buffers, top and partition | at most 10% | 8.3% and 7.8% | flat-27 |
-| SLVT share, top and partition | at most 25% | 19.1% and 13.3% | flat-27 |
-| static drop, project's check | at most 2% | 0.457% (VDD) and 0.467% (VSS) at the partitions, 0.869% and 0.844% at the top's cells | signoff-top-27 (`make check-ir-drop` on its power, 49026ac) |
-| scan shift through every chain | all 18 | all 18 at the top, both of the partition | flat-27 |
+| top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | running at this record; every item that had ended passed but ir (the `tool:` row, 4.21% and 4.50%) | signoff-top-32 (03ca391, on top-32) |
+| flat timing, SS, TT and FF, func and shift | met | met: setup +10.4 ps at SS, hold +0.5 ps at FF on `out_data[260]` (-0.8 ps in flat-27); spine-to-partition hold +4.9 ps at FF; `shift` setup +664.2 ps at SS | flat-32 (03ca391, rec32 and top-32) |
+| insertion delay, SS derated | at most 595 ps | 551.6 ps (595.5 ps in flat-27) | flat-32 |
+| skew over every flop and SRAM | at most 100 ps | 84.5 ps | flat-32 |
+| H-tree tap spread, extracted | at most 15 ps | 1.7 ps | flat-32 |
+| partition tap to latest flop, before derate | share of 280 ps | 348.1 to 348.7 ps, over its share (port to taps 176.6 ps against 260) | flat-32 |
+| hold buffers, top and partition | at most 10% | 7.4% and 6.3% | flat-32 |
+| SLVT share, top and partition | at most 25% | 18.3% and 13.6% | flat-32 |
+| static drop, project's check | at most 2% | 0.456% (VDD) and 0.466% (VSS) at the partitions, 0.849% and 0.876% at the top's cells | signoff-top-32 (`make check-ir-drop` on its power, 03ca391) |
+| scan shift through every chain | all 18 | all 18 at the top, both of the partition | flat-32 |
 
 SRAM figures rest on a typical-only model and are estimates.
 
@@ -111,30 +115,31 @@ Closed at three pipes:
 - the partition to GDS and views, every eco round and the cleanup routed clean, timing met on the extracted route (rec32), and signed off with `SIGNOFF PASS` (signoff-part-32)
 - the partition's slew within 320 ps at every pin and corner, and its register clock slew at TT within 60 ps (58.733 ps, signoff-part-32)
 - the bench's dark updates with the variance offset in the top bits of both trees, which catch a carry row's bit 35 dropped from any high half (8f655d1, carry-mutants-lo)
-- the top to GDS on rec26's partition views, timing met with the scan ports, hold buffers 8.3% (top-27)
-- the scan ports in func under an honest bound, and `scan_en` timed in `shift`, met at both levels and flat (signoff-part-27, signoff-top-27, flat-27)
+- the top to GDS on rec32's views with no router violation, timing met with the scan ports, hold buffers 7.4% (top-32)
+- the scan ports in func under an honest bound, and `scan_en` timed in `shift`, met at both levels and flat (signoff-part-32, flat-32)
 - the bridge assertion armed once the register port has been reset: every gate-level run passes (signoff-part-27), the mutant draw and CI pass with it (ci-49026ac), and on the bridge before its mend `test=bundle_reset` and `test=both_reset` still fail on it (bundle-before-26)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
-- a hand-off folder by `make handoff` and the integration notes (handoff-16d; written again, 29 files, in flat-27)
+- a hand-off folder by `make handoff` and the integration notes (handoff-16d; written again, 29 files, in flat-32 on rec32 and top-32)
 - CI, passing from a fresh clone in 22 min 49 s at the lowest priority beside a layout run (ci-03ca391)
 - the partition's static drop within 1% on both rails, 0.713% on VDD and 0.642% on VSS, with the clock cells at the straps (signoff-part-32; 0.689% and 0.651% in signoff-part-31 on rec31)
 
+- flat timing in both modes at SS, TT and FF on rec32 and top-32, hold +0.5 ps at FF (flat-32)
+- the insertion delay at 551.6 ps late and derated against 595 ps, skew 84.5 ps and the H-tree tap spread 1.7 ps on the extracted layout of both levels (flat-32)
+
 Open, each with its figure and run:
 
-- the top on rec32's views (top-32) had routed with no router violation and was in its eco at this record; the top has no finished layout, sign-off or flat run on a partition after rec26, so the insertion delay, flat hold and tap spread are not measured on rec32
 - the partition's register clock slew at TT passes by 1.3 ps (58.733 ps, signoff-part-32) on `clknet_2_2__leaf_gen_pipe[2].u_pipe/clk_e3`, 4 registers and an inverter over 83 um: the clock tree stage's split halves a net by count along its longer side, and this net's 10 loads lie at both ends of 85 um, so its first half still spans 82.6 um (a copy of rec32's clock tree stage with prints, leafsplit-32); the cleanup sized its driver to BUFx24
-- the partition's global route stage does not repeat: at 00f77df on other machines the repairs left 43 overflow, and here the same stages of 86262a3 run again on rec30's placement left 84 after the repairs and 71 after the full route (rerun-30), in the pin corner at the port strip's foot, whose first 3 um from the pins are 95 to 111% full; padding, spreading and lower routing reserves made it no better, and neither did input cells without pads at the routed rebalance (grt-probes-30)
+- the partition's global route stage does not repeat: at 00f77df on other machines the repairs left 43 overflow, and here the same stages of 86262a3 run again on rec30's placement left 84 after the repairs and 71 after the full route (rerun-30), in the pin corner at the port strip's foot, whose first 3 um from the pins are 95 to 111% full; padding, spreading and lower routing reserves made it no better, and neither did input cells without pads at the routed rebalance (grt-probes-30); the kit's delay cells for hold at the clock tree and global route cut the clock tree's hold cells by 30% but left setup at -244.5 ps at SS after the global route (hb-32)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
 - the bench's sixteen runs take 43 to 53 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks (bench-lo, ci-03ca391, signoff-part-31)
+- the flat spine-to-partition hold at FF is met by 4.9 ps (partition 3, flat-32) where flat-27 met it by 17.1 ps
 - no run of record at three pipes: rec32 and its sign-off ran stage by stage on a build folder that `make` had filled (synthesis to placement of rec30, at 00f77df), not as one clean `make signoff`
-- flat hold at FF (`flat_timing`): -0.8 ps on `out_data` in both modes, against a reference register inside partition 2 (flat-27)
-- the insertion delay (`clock_figures`): 595.5 ps late and derated against 595 ps (flat-27)
-- the sign-off's static drop at the top (`kagera_pnt:ir`, a `tool:` row, tried again with signoff 1.6d): 4.36% and 4.69% at the partitions against 2%, where the project's check reads 0.457% and 0.467% (signoff-top-27); the top's `levels` item stays open with the partition's rows
-- partition tap to latest flop at 390.8 to 391.4 ps before derate against its 280 ps share, with the top's port to tap at 175.8 ps against 260 (flat-27)
-- partition hold buffers at 7.8% of cell area against the planned 5% (flat-27)
+- the sign-off's static drop at the top (`kagera_pnt:ir`, a `tool:` row, tried again with signoff 1.6d in signoff-top-32): 4.21% and 4.50% at the partitions against 2%, where the project's check reads 0.456% and 0.466% (signoff-top-32)
+- partition tap to latest flop at 348.1 to 348.7 ps before derate against its 280 ps share, with the top's port to tap at 176.6 ps against 260; the total is within the cap (flat-32)
+- partition hold buffers at 6.3% of cell area against the planned 5% (flat-32)
 - the partition's global route leaves hold to the eco: -11.9 ps at FF on its estimate, where setup reads +72.6 ps at SS (rec32)
 - the detailed route is not repeatable: from the same global route, rec29 and rec30 read setup +48.3 and +46.5 ps and hold -16.4 and -15.0 ps on their extraction, as release-16d and rec17 differed on an earlier machine
 - the partition's mutant draw in signoff-part-16d left six survivors within the bars, of which the datapath bit of `product_low_e8` is caught by `test=extremes` since 8621b5b and the valid-bit resets are proved by `make check-formal` (with the memories cut out and the clock gates read as enables), and the top's draw leaves the result clock gate of partition 7 held open, which only the gating check catches
