@@ -18,9 +18,9 @@ marked *run of record*.
 The run of record is ``make signoff signoff_flags=--record`` on a clean clone
 of the release commit, which builds both levels, signs them off and writes
 the hand-off.
-The latest three-pipe build of both levels is rec26's partition with
-top-27's top (commit 49026ac), and ``make handoff`` on it was part of run
-flat-27; handoff-16d was the same on release-16d's build (commit 4b46c15).
+The latest three-pipe build of both levels is rec32's partition with
+top-32's top (commit 03ca391), and ``make handoff`` on it was part of run
+flat-32; handoff-16d was the same on release-16d's build (commit 4b46c15).
 Section `Figures to fill`_ lists where it writes each figure.
 Figures that are quoted from an earlier run name that run.
 
@@ -207,17 +207,18 @@ pin.
 The mean of each clock is written for each corner in
 ``kagera_pnt_<corner>_clock.txt``, over the top's own registers, which the
 spine trees clock at the partitions' mean.
-In flat-27's hand-off the ``clk_core`` means were 503.4 ps at SS, 395.6 ps
-at TT and 338.6 ps at FF (498.4, 391.4 and 334.6 ps in handoff-16d).
+In flat-32's hand-off the ``clk_core`` means were 477.4 ps at SS, 375.7 ps
+at TT and 321.8 ps at FF (503.4, 395.6 and 338.6 ps in flat-27).
 
 Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
 ``write_timing_model`` gives ``clk_core`` must not be taken as the insertion
 delay.
 They count the partitions' clock pins and the top's own registers only,
 and leave out the tree inside each partition.
-In flat-27's hand-off they read 162.8 ps (min) and 168.9 ps (max) at SS,
-against a mean register clock of 503.4 ps; in handoff-16d 446.8 and
-168.4 ps, the wrong way round, and on release-14's four-pipe top (commit
+In flat-32's hand-off they read 86.1 to 93.4 ps (min) and 149.7 to
+162.0 ps (max) at SS, against a mean register clock of 477.4 ps; in
+flat-27's 162.8 and 168.9 ps; in handoff-16d 446.8 and 168.4 ps, the wrong
+way round, and on release-14's four-pipe top (commit
 accfd14) 182 and 471 ps.
 
 ``clk_cfg`` enters on the left edge at the bottom, clocks only the register
@@ -333,9 +334,10 @@ spine input leaves its register no sooner than 14 ps after the mean.
 The spine inputs are given 20 ps, which counts on 6 ps or more of the
 spine's own transit to the pin.
 The top's sign-off times that transit against the partition's hold arcs,
-and flat timing across both levels times it again: on rec26's partition and
-top-27's top, spine-to-partition hold at FF is met by 15.5 ps at the least
-on the views (``smp_*``, top-27) and by 17.1 ps flat (flat-27).
+and flat timing across both levels times it again: on rec32's partition and
+top-32's top, spine-to-partition hold at FF is met by 6.7 ps at the least
+on the views (the partition resets; 17.6 ps on ``smp_*``, top-32) and by
+4.9 ps flat (flat-32).
 The partition clocks its input boundary registers 15 ps before its other
 registers, so that they meet that hold with no buffers at the pins, and any
 hold buffers go on the paths from the boundary registers into the pipes.
@@ -388,9 +390,9 @@ register clock.
 The partition's signal pins are on M4 along the bottom 42.5 um of its spine
 edge (inputs from 0.05 to 22.85 um, outputs from 22.99 to 42.43 um), and its
 clock pin is at mid-height, 59.388 um.
-Its mean register clock after the clock pin was 333.8 ps at SS, 276.1 ps at
-TT and 246.8 ps at FF on rec26's routed partition (337.6, 279.7 and
-250.4 ps on release-16d's).
+Its mean register clock after the clock pin was 310.4 ps at SS, 256.6 ps at
+TT and 229.4 ps at FF on rec32's routed partition (333.8, 276.1 and
+246.8 ps on rec26's).
 
 Resets
 ------
@@ -470,7 +472,7 @@ The reset synchronizers are not scanned.
    * - Chains
      - Location
      - Clock
-     - Flops a chain (release-16d, rec26 and top-27)
+     - Flops a chain (release-16d, rec32 and top-32)
      - Run of record
    * - ``2*p`` and ``2*p + 1``
      - partition ``p``, 0 to 7
@@ -489,8 +491,9 @@ The reset synchronizers are not scanned.
      - *run of record*
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
-The lengths come from the chains stages of rec26 (commit 362b821) and
-top-27 (commit 49026ac), and equal those of release-16d (commit 4b46c15).
+The lengths come from the chains stages of rec32 (rec30's stage, commit
+00f77df) and top-32 (commit 03ca391), and equal those of release-16d
+(commit 4b46c15).
 
 Power
 -----

@@ -637,17 +637,20 @@ partition's farthest sinks, some 260 um of wire from the tap against some
 190 um when every register stood in the lane band.
 The partition keeps its share of 280 ps to them as its target, and does
 not meet it yet.
-Its tree reaches the latest flop in 316.2 ps before derate on the clock
-tree stage's estimate, and in 395.0 ps on the routed block's extraction
-(release-16d), because the placement estimate that the tree builder and
-the balancing use lays wires straight across the SRAMs.
+Its tree reaches the latest flop in 313.9 ps before derate on the clock
+tree stage's estimate, and in 348.1 to 348.7 ps on the extracted layout of
+both levels timed flat (rec32 and top-32, run flat-32), because the
+placement estimate that the tree builder and the balancing use lays wires
+straight across the SRAMs.
 A clock net between two dead ends therefore gets a buffer at the foot of
 each, and the global route stage balances the tree once more on the first
 route's parasitics, each cell against the register cells' median.
-At three pipes the top's H-tree is shorter (about 450 um of wire) and
-reaches the taps in 160 ps before derate on abstract views of the partition
-(top-abstract-16), so the port reaches the latest partition flop in about
-555 ps, or 583 ps derated, within the cap of 595 ps but with little room.
+At three pipes the top's H-tree is shorter (about 450 um of wire) and its
+share is not used up: flat, it reaches the taps in 176.6 ps before derate,
+within 1.7 ps of each other.
+The port so reaches the latest flop or SRAM in 551.6 ps late and derated,
+within the cap of 595 ps, with skew over every flop and SRAM at 84.5 ps
+(flat-32).
 
 The top's input registers form groups of their own in the bottom band,
 padded to the same target as the other registers.
