@@ -3,19 +3,19 @@ kagera_pnt,bench_burst_cycles,512
 kagera_pnt,bench_latency_cycles,11
 kagera_pnt,bench_traffic_end_ns,4100
 kagera_pnt,bench_traffic_start_ns,1201
-kagera_pnt,cell_area_um2,2622.94
+kagera_pnt,cell_area_um2,2621.97
 kagera_pnt,core_area_um2,221303
 kagera_pnt,die_area_um2,222209
 kagera_pnt,excepted_endpoints,348
 kagera_pnt,exceptions,17
-kagera_pnt,hold_slack_ns,0.010071
+kagera_pnt,hold_slack_ns,0.006746
 kagera_pnt,max_delays_ns,10.8888
 kagera_pnt,period_ns,0.8888
-kagera_pnt,power_mw,593.611
-kagera_pnt,setup_slack_ns,0.005223
+kagera_pnt,power_mw,592.698
+kagera_pnt,setup_slack_ns,0.005543
 kagera_pnt,synth_cells,7860
 kagera_pnt,timed_endpoints,15462
-kagera_pnt,wire_length_um,556775
+kagera_pnt,wire_length_um,562035
 pnt_partition,bench_burst_cycles,512
 pnt_partition,bench_latency_cycles,11
 pnt_partition,bench_traffic_end_ns,4100

@@ -44,7 +44,13 @@ The project's scripts on both (flat-32) pass: flat timing in both modes at
 SS, TT and FF (hold +0.5 ps at FF), the insertion delay at 551.6 ps late
 and derated against 595 ps, skew 84.5 ps, the H-tree tap spread 1.7 ps,
 the cell mix, the final floorplans, every scan chain and the gating run.
-The top's sign-off on top-32 (signoff-top-32) was running at this record.
+The top's sign-off on top-32 (signoff-top-32) reads `SIGNOFF OPEN` with
+28 items passed, open only on the static drop's `tool:` row
+(`kagera_pnt:ir`), where the project's own drop check reads 0.456% and
+0.466% at the partitions and passes; its levels item passes on the
+partition's `SIGNOFF PASS`.
+So the top is not signed off: the sign-off's drop analysis cannot serve a
+hardened partition's supply pins (signoff/pending).
 No run of record (one clean `make signoff` at one commit that passes)
 exists at three pipes.
 
@@ -54,7 +60,7 @@ the full route, in the pin corner at the port strip's foot, where the
 other machines' clean checkout stopped with 43; no change tried here
 removes it (grt-probes-30, hb-32).
 
-Since the last top sign-off (signoff-top-27):
+Since the top sign-off before this one (signoff-top-27):
 
 - the bench's `test=extremes` runs dark updates with `Ve << s` from 2^27 to
   2^31, where both trees' carry rows have bit 35 set; dropping that bit
@@ -89,7 +95,7 @@ Since the last top sign-off (signoff-top-27):
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation in the route, eco or resize; setup +5.5 ps at SS with the scan ports; hold +6.7 ps at FF; spine-to-partition hold +17.6 ps (`smp_*`), +20.5 ps (`par_*`), +22.1 ps (`sta_*`), +6.7 ps (partition resets); hold buffers 7.4%; H-tree taps 174.5 to 176.2 ps | top-32 (03ca391), on rec32's views |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`: 28 passed; setup +9.4 ps at SS, hold +7.2 ps at FF in func and shift; every pin's slew within 320 ps; electrical, all gate-level runs, the deck and the mutant draw pass; figures written to the record | signoff-part-32 (03ca391, rec32) |
 | partition static drop and register clock slew, sign-off | at most 1% a rail; 60 ps at TT | 0.713% on VDD, 0.642% on VSS (1.244% on VSS in signoff-part-30b); 58.733 ps | signoff-part-32 (03ca391, rec32) |
-| top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | running at this record; every item that had ended passed but ir (the `tool:` row, 4.21% and 4.50%) | signoff-top-32 (03ca391, on top-32) |
+| top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF OPEN`: 28 passed; open on ir alone (`tool:` row, 4.21% and 4.50%); levels passes on the partition's `SIGNOFF PASS`; setup +5.5 ps at SS, hold +6.7 ps at FF in both modes; deck 0 violations; figures written to the record | signoff-top-32 (03ca391, on top-32) |
 | flat timing, SS, TT and FF, func and shift | met | met: setup +10.4 ps at SS, hold +0.5 ps at FF on `out_data[260]` (-0.8 ps in flat-27); spine-to-partition hold +4.9 ps at FF; `shift` setup +664.2 ps at SS | flat-32 (03ca391, rec32 and top-32) |
 | insertion delay, SS derated | at most 595 ps | 551.6 ps (595.5 ps in flat-27) | flat-32 |
 | skew over every flop and SRAM | at most 100 ps | 84.5 ps | flat-32 |
