@@ -54,11 +54,15 @@ hardened partition's supply pins (signoff/pending).
 No run of record (one clean `make signoff` at one commit that passes)
 exists at three pipes.
 
-The partition's global route stage does not repeat: the same stages of
+The partition's layout does not repeat across machines: the same stages of
 86262a3 run again on rec30's placement (rerun-30) left 71 overflow after
 the full route, in the pin corner at the port strip's foot, where the
-other machines' clean checkout stopped with 43; no change tried here
-removes it yet (grt-probes-30, hb-32, inbuf-32).
+other machines' clean checkout stopped with 43.
+At a fixed thread count the global route stage repeats from the same clock
+tree (grt-repeat-32), but the clock tree stage follows the CPUs that the
+process sees and its OpenMP team (cpus-32), which the flow does not pin;
+no change tried here gives the pin corner the margin to absorb that
+(grt-probes-30, hb-32, inbuf-32).
 
 Since the top sign-off before this one (signoff-top-27):
 
@@ -135,7 +139,7 @@ Closed at three pipes:
 Open, each with its figure and run:
 
 - the partition's register clock slew at TT passes by 1.3 ps (58.733 ps, signoff-part-32) on `clknet_2_2__leaf_gen_pipe[2].u_pipe/clk_e3`, 4 registers and an inverter over 83 um: the clock tree stage's split halves a net by count along its longer side, and this net's 10 loads lie at both ends of 85 um, so its first half still spans 82.6 um (a copy of rec32's clock tree stage with prints, leafsplit-32); the cleanup sized its driver to BUFx24
-- the partition's global route stage does not repeat: at 00f77df on other machines the repairs left 43 overflow, and here the same stages of 86262a3 run again on rec30's placement left 84 after the repairs and 71 after the full route (rerun-30), in the pin corner at the port strip's foot, whose first 3 um from the pins are 95 to 111% full; padding, spreading and lower routing reserves made it no better, and neither did input cells without pads at the routed rebalance (grt-probes-30); the kit's delay cells for hold at the clock tree and global route cut the clock tree's hold cells by 30% but left setup at -244.5 ps at SS after the global route (hb-32); the corner's hold buffers all delay input ports (pincorner-32), and delay cells as the input port buffers took them out of the corner (21.8 against 37.9 um^2 of cells at the clock tree, 30.9 against 38.1 at the global route) but lengthen the spine inputs by 35 to 50 ps at SS, where the top has 5.5 ps, so that change waits for a layout run of both levels (inbuf-32)
+- the partition's global route stage does not repeat: at 00f77df on other machines the repairs left 43 overflow, and here the same stages of 86262a3 run again on rec30's placement left 84 after the repairs and 71 after the full route (rerun-30), in the pin corner at the port strip's foot, whose first 3 um from the pins are 95 to 111% full; padding, spreading and lower routing reserves made it no better, and neither did input cells without pads at the routed rebalance (grt-probes-30); the kit's delay cells for hold at the clock tree and global route cut the clock tree's hold cells by 30% but left setup at -244.5 ps at SS after the global route (hb-32); the corner's hold buffers all delay input ports (pincorner-32), and delay cells as the input port buffers took them out of the corner (21.8 against 37.9 um^2 of cells at the clock tree, 30.9 against 38.1 at the global route) but lengthen the spine inputs by 35 to 50 ps at SS, where the top has 5.5 ps, so that change waits for a layout run of both levels (inbuf-32); the global route stage repeats from the same clock tree (grt-repeat-32), and the clock tree stage repeats at four threads on the same CPUs but gave 1896 to 1925 hold buffers as the CPUs and the OpenMP team changed (cpus-32)
 - the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
