@@ -72,7 +72,7 @@ Since the top sign-off before this one (signoff-top-27):
   it now (8f655d1, carry-mutants-lo);
 - the partition is signed off (signoff-part-32), with its clock cells at
   the straps and its long leaf nets split (cccaf23, 03ca391);
-- CI passes at c5b24f1, whose flow files are those of 03ca391 (ci-c5b24f1).
+- CI passes at efabbce, whose flow files are those of 03ca391 (ci-efabbce; ci-c5b24f1 before it).
 
 ## Targets and measured results
 
@@ -80,11 +80,11 @@ Since the top sign-off before this one (signoff-top-27):
 |---|---|---|---|
 | cells a partition at synthesis, `PIPES` nearest the estimate | nearest 24,000 | 23,433 with three pipes (22,302 without buffers and macros), 30,963 with four | release-15 (4f8f33e), trial-ae22e42 |
 | cells at the top at synthesis | estimate 12,000 | 8,073 (7,465 without buffers and partitions) | top-abstract-15 (4f8f33e) |
-| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | ci-c5b24f1 (c5b24f1) |
-| input to output latency | 12 cycles | 11 cycles | ci-c5b24f1 |
-| bench runs on RTL | all pass | all sixteen | ci-c5b24f1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one equivalent), 100% (20 of 20) | ci-c5b24f1 |
-| RTL coverage (lines, branches) | 90%, 90% | 100% (474 of 474), 100% (143 of 143) | ci-c5b24f1 |
+| throughput, gapless 16-frame burst | 512 cycles | 512 cycles | ci-efabbce (efabbce) |
+| input to output latency | 12 cycles | 11 cycles | ci-efabbce |
+| bench runs on RTL | all pass | all sixteen | ci-efabbce |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30, one equivalent), 100% (20 of 20) | ci-efabbce |
+| RTL coverage (lines, branches) | 90%, 90% | 100% (474 of 474), 100% (143 of 143) | ci-efabbce |
 | valid-bit lost-reset mutants of the partition | proved equal or caught | proved equal by induction under the 2-cycle minimum reset; both fail with a 1-cycle reset | formal-169c92f (`make check-formal`, 169c92f) |
 | partition starting utilization, aspect | 53%, 1.6 | 52.6%, 1.585 | floorplan-15 (4f8f33e, flow files of 2933a4d) |
 | placed setup at SS, within 5% of the period | WNS -44 ps or better | partition +137.0 ps; top +47.2 ps on abstract views of release-15 | release-16d (11d3349), top-abstract-15 (4f8f33e) |
@@ -130,7 +130,7 @@ Closed at three pipes:
 - the bridge assertion armed once the register port has been reset: every gate-level run passes (signoff-part-27), the mutant draw and CI pass with it (ci-49026ac), and on the bridge before its mend `test=bundle_reset` and `test=both_reset` still fail on it (bundle-before-26)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
 - a hand-off folder by `make handoff` and the integration notes (handoff-16d; written again, 29 files, in flat-32 on rec32 and top-32)
-- CI, passing from a fresh clone in 18 min 6 s at the lowest priority beside a sign-off run (ci-c5b24f1)
+- CI, passing from a fresh clone in 16 min 58 s at the lowest priority (ci-efabbce)
 - the partition's static drop within 1% on both rails, 0.713% on VDD and 0.642% on VSS, with the clock cells at the straps (signoff-part-32; 0.689% and 0.651% in signoff-part-31 on rec31)
 
 - flat timing in both modes at SS, TT and FF on rec32 and top-32, hold +0.5 ps at FF (flat-32)
@@ -144,7 +144,7 @@ Open, each with its figure and run:
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
-- the bench's sixteen runs take 43 to 53 s against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks (bench-lo, ci-03ca391, signoff-part-31)
+- the bench's sixteen runs take 43 to 53 s (52 s in ci-efabbce) against the 40 s that the sign-off's bench asks for, which slows the gate-level and mutant checks (bench-lo, ci-03ca391, signoff-part-31)
 - the flat spine-to-partition hold at FF is met by 4.9 ps (partition 3, flat-32) where flat-27 met it by 17.1 ps
 - no run of record at three pipes: rec32 and its sign-off ran stage by stage on a build folder that `make` had filled (synthesis to placement of rec30, at 00f77df), not as one clean `make signoff`
 - the sign-off's static drop at the top (`kagera_pnt:ir`, a `tool:` row, tried again with signoff 1.6d in signoff-top-32): 4.21% and 4.50% at the partitions against 2%, where the project's check reads 0.456% and 0.466% (signoff-top-32)
