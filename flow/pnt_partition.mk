@@ -82,8 +82,8 @@ pnt_partition-views: $(pnt_partition_build)/views/pnt_partition.lef
 pnt_partition: pnt_partition-gds pnt_partition-views
 
 $(eval $(call pnt_partition_stage,chains,place,$(pnt_partition_scripts),$(pnt_partition_build)/place.odb))
-$(eval $(call pnt_partition_stage,cts,chains,$(pnt_partition_scripts) flow/pnt_partition/balance.tcl,$(pnt_partition_build)/chains.odb))
-$(eval $(call pnt_partition_stage,grt,cts,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl flow/pnt_partition/balance.tcl,$(pnt_partition_build)/cts.odb))
+$(eval $(call pnt_partition_stage,cts,chains,$(pnt_partition_scripts) flow/pnt_partition/balance.tcl flow/pnt_partition/delays.tcl,$(pnt_partition_build)/chains.odb))
+$(eval $(call pnt_partition_stage,grt,cts,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl flow/pnt_partition/balance.tcl flow/pnt_partition/delays.tcl,$(pnt_partition_build)/cts.odb))
 $(eval $(call pnt_partition_stage,route,grt,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl flow/pnt_partition/keepouts.tcl,$(pnt_partition_build)/grt.odb))
 $(eval $(call pnt_partition_stage,eco,route,$(pnt_partition_scripts) flow/pnt_partition/picture.tcl flow/pnt_partition/balance.tcl flow/pnt_partition/slew.tcl,$(pnt_partition_build)/route.odb))
 $(eval $(call pnt_partition_stage,cleanup,eco,$(pnt_partition_scripts) flow/scripts/eco_route.tcl flow/pnt_partition/cleanup_final.tcl flow/scripts/finish.tcl flow/pnt_partition/patches.tcl flow/pnt_partition/slew.tcl flow/pnt_partition/clock_slew.tcl,$(pnt_partition_build)/eco.odb))

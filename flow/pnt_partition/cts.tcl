@@ -262,7 +262,11 @@ set_false_path -setup -from [get_ports scan_en]
 
 # Hold is repaired with a margin for the top's flat timing, which reads
 # hold inside a partition a few picoseconds worse than the partition alone.
+# The spine inputs' port buffers take their delay first.
 set hold_margin 8
+source flow/pnt_partition/delays.tcl
+puts "spine input port buffers: [input_delay_cells $hold_margin $input_setup_floor]"
+estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
 
 join_regions

@@ -131,6 +131,28 @@ if {$rebalanced_overflow > 0} {
   error "global route after the clock rebalance leaves $rebalanced_overflow overflow"
 }
 
+# The spine inputs' port buffers are chosen again on this route, which
+# clocks the input registers later than the placement estimate did, so
+# that the hold repair puts as few cells as it can beside the pins. Only a
+# whole route reads their paths as the detailed route will: after the
+# incremental route of the electrical repair, their hold read some 18 ps
+# better. The swaps leave the routed parasitics in a state that the repairs
+# refuse (EST-0104), so the block is routed again.
+set hold_margin 8
+estimate_parasitics -global_routing
+source flow/pnt_partition/delays.tcl
+puts "spine input port buffers: [input_delay_cells $hold_margin $input_setup_floor]"
+estimate_parasitics -placement
+join_regions
+detailed_placement
+tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_input_delays.rpt \
+  -congestion_iterations 30 -allow_congestion -verbose]
+set delays_overflow [total_overflow $congestion $reports/grt_congestion_input_delays.rpt]
+if {$delays_overflow > 0} {
+  write_db $build/grt_congested.odb
+  error "global route after the input delay cells leaves $delays_overflow overflow"
+}
+
 # electrical and timing repair with routed parasitics
 estimate_parasitics -global_routing
 repair_design
@@ -140,7 +162,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-set hold_margin 8
 set fences [lift_fences]
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
 set_fences $fences

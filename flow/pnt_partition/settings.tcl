@@ -79,6 +79,10 @@ set place_density 0.60
 # much before the registers (ps)
 set sram_lead 40.0
 set input_lead 15.0
+# A spine input's port buffer becomes a delay cell only while the input's
+# setup slack at SS stays at this much or more (ps); the top's paths into
+# the partition read the same delay.
+set input_setup_floor 100.0
 # The tree's buffers are SLVT. With LVT buffers the far pipe's clock gates,
 # which set the balancing target, came 318 ps after the tap, and the flat
 # insertion delay read 604.7 ps against 595 (run flat-5). On the same
