@@ -39,6 +39,25 @@ proc total_overflow {text file} {
   return $overflow
 }
 
+# The block legalized on the placement estimate and routed whole again with
+# the first route's congestion passes, after cell changes that leave the
+# routed parasitics in a state that the repairs refuse (EST-0104). Repair
+# on a congested route is wasted, so overflow stops the stage.
+proc route_again {name changes} {
+  global reports build
+  estimate_parasitics -placement
+  join_regions
+  detailed_placement
+  set file $reports/grt_congestion_$name.rpt
+  tee -variable congestion [list global_route -congestion_report_file $file \
+    -congestion_iterations 30 -allow_congestion -verbose]
+  set overflow [total_overflow $congestion $file]
+  if {$overflow > 0} {
+    write_db $build/grt_congested.odb
+    error "global route after $changes leaves $overflow overflow"
+  }
+}
+
 # The fences, lifted for a repair and set again after it. The repair in
 # global-routing mode legalizes its new cells as it goes, before
 # join_regions can make the buffers inside a channel members of the
@@ -114,44 +133,24 @@ if {$initial_overflow > 0} {
 # The clock tree again, balanced on the routed parasitics, and the block
 # routed afresh before the repairs. The pads that the rebalance takes out
 # leave the routed parasitics in a state that repair_design refuses
-# (EST-0104, release-16d), so the placement estimate takes over until the
-# new route.
+# (EST-0104, release-16d).
 source flow/pnt_partition/balance.tcl
 estimate_parasitics -global_routing
 lassign [rebalance_routed 8] clock_pads clock_target
 puts [format "clock pads %+d against the register cells' median of %.1f ps" $clock_pads $clock_target]
-estimate_parasitics -placement
-join_regions
-detailed_placement
-tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_rebalanced.rpt \
-  -congestion_iterations 30 -allow_congestion -verbose]
-set rebalanced_overflow [total_overflow $congestion $reports/grt_congestion_rebalanced.rpt]
-if {$rebalanced_overflow > 0} {
-  write_db $build/grt_congested.odb
-  error "global route after the clock rebalance leaves $rebalanced_overflow overflow"
-}
+route_again rebalanced "the clock rebalance"
 
 # The spine inputs' port buffers are chosen again on this route, which
 # clocks the input registers later than the placement estimate did, so
 # that the hold repair puts as few cells as it can beside the pins. Only a
 # whole route reads their paths as the detailed route will: after the
 # incremental route of the electrical repair, their hold read some 18 ps
-# better. The swaps leave the routed parasitics in a state that the repairs
-# refuse (EST-0104), so the block is routed again.
+# better.
 set hold_margin 8
 estimate_parasitics -global_routing
 source flow/pnt_partition/delays.tcl
 puts "spine input port buffers: [input_delay_cells $hold_margin $input_setup_floor]"
-estimate_parasitics -placement
-join_regions
-detailed_placement
-tee -variable congestion [list global_route -congestion_report_file $reports/grt_congestion_input_delays.rpt \
-  -congestion_iterations 30 -allow_congestion -verbose]
-set delays_overflow [total_overflow $congestion $reports/grt_congestion_input_delays.rpt]
-if {$delays_overflow > 0} {
-  write_db $build/grt_congested.odb
-  error "global route after the input delay cells leaves $delays_overflow overflow"
-}
+route_again input_delays "the input delay cells"
 
 # electrical and timing repair with routed parasitics
 estimate_parasitics -global_routing
