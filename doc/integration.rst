@@ -339,8 +339,10 @@ top-32's top, spine-to-partition hold at FF is met by 6.7 ps at the least
 on the views (the partition resets; 17.6 ps on ``smp_*``, top-32) and by
 4.9 ps flat (flat-32).
 The partition clocks its input boundary registers 15 ps before its other
-registers, so that they meet that hold with no buffers at the pins, and any
-hold buffers go on the paths from the boundary registers into the pipes.
+registers, and the port buffer of each spine input is a delay cell
+(BUFx2 or HB1xp67 to HB4xp67) chosen to meet the rest of that hold, so that
+the spine inputs' pins see one cell each and few hold buffers stand beside
+them.
 The outputs keep a hold budget of 0 ps.
 The values below are external delays in ps against the partition's mean
 register clock.

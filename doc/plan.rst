@@ -684,6 +684,23 @@ the lead covers that too.
 The output registers keep the registers' target, because their hold
 against the spine's 0 ps budget would lose what the lead gains.
 
+The lead does not cover the whole of that margin once the block is routed:
+the input paths still need some 10 to 40 ps at FF between the pin and the
+boundary register, and as one to three BUFx2 hold buffers an input they
+filled the pin corner at the port strip's foot, whose first 4.5 by 9 um
+held 243 of them, and the global route overflowed there (run record "Delay
+cells at the spine inputs", before-33).
+So before each hold repair, at the clock tree and again on the rebalanced
+global route, the port buffer of every spine input becomes the first of
+BUFx2 and HB1xp67 to HB4xp67, in LVT or RVT, that meets the repair's 8 ps
+hold margin at FF while the input keeps 100 ps of setup slack at SS; the
+hold repair adds only what is still short.
+The delay cells give about as much delay at SS for each picosecond at FF
+as BUFx2 does (1.7 to 2.0 times), so the inputs' setup pays about what it
+paid for the buffers, and the corner keeps 4 to 6 hold buffers (after-33).
+Only a whole global route reads these paths as the detailed route will,
+so the stage routes the block whole once more after the swaps.
+
 The tree's nets that drive no register are routed with the global
 router's clock layer range, M4 and M5, which it applies to every clock net
 that drives buffers and gates only.

@@ -54,15 +54,22 @@ hardened partition's supply pins (signoff/pending).
 No run of record (one clean `make signoff` at one commit that passes)
 exists at three pipes.
 
-The partition's layout does not repeat across machines: the same stages of
-86262a3 run again on rec30's placement (rerun-30) left 71 overflow after
-the full route, in the pin corner at the port strip's foot, where the
-other machines' clean checkout stopped with 43.
-At a fixed thread count the global route stage repeats from the same clock
-tree (grt-repeat-32), but the clock tree stage follows the CPUs that the
-process sees and its OpenMP team (cpus-32), which the flow does not pin;
-no change tried here gives the pin corner the margin to absorb that
-(grt-probes-30, hb-32, inbuf-32).
+The flow of that layout does not get through the partition's global
+route stage on every machine: on this one, its clock tree and global route
+stages left 579 to 585 overflow after the block's route again, in the pin
+corner at the port strip's foot, under every CPU set and OpenMP team tried
+(before-33), as the clean checkout of 00f77df did on two other machines.
+Since 9428566 the port buffer of each spine input becomes a delay cell
+before each hold repair (design plan, "Clock tree"), so that few input
+paths take hold buffers beside the pins.
+The same stages then left no overflow under five CPU sets and OpenMP teams
+from the same placement (after-33), and a clean `make signoff` from a
+fresh clone at 251d5e7, on ten CPUs (clean-251d5e7), routed its partition
+without overflow.
+That build is the first layout of the present flow; until it is finished
+and signed off at both levels, the figures below are of 03ca391's layout,
+whose partition clock tree and global route stages differ from the
+present flow's.
 
 Since the top sign-off before this one (signoff-top-27):
 
@@ -90,6 +97,7 @@ Since the top sign-off before this one (signoff-top-27):
 | placed setup at SS, within 5% of the period | WNS -44 ps or better | partition +137.0 ps; top +47.2 ps on abstract views of release-15 | release-16d (11d3349), top-abstract-15 (4f8f33e) |
 | partition after its clock tree | setup and hold met, tap share 280 ps | setup +92.5 ps at SS, hold +8.0 ps at FF, tap to latest flop 313.9 ps before derate | rec32 (03ca391) |
 | partition at global route | no overflow, timing met | no overflow at 25% reserve, first, after the repairs or after the block's route again; setup +72.6 ps at SS, hold -11.9 ps at FF (left to the eco); hold buffers 4.6%; tap to latest flop 358.9 ps before derate | rec32 (03ca391) |
+| partition global route under other CPU sets and OpenMP teams | no overflow | none in the stages of 251d5e7 from one placement under five CPU sets and OpenMP teams, nor in a fresh clone's build on ten CPUs; 579 to 585 after the block's route again with the stages of 886ccd2 (the flow of 03ca391) under four | after-33 and clean-251d5e7 (251d5e7), before-33 (886ccd2) |
 | partition detailed route | no violation | none; on its extraction setup +52.8 ps at SS, hold -10.5 ps at FF | rec32 (03ca391) |
 | partition eco, cleanup, GDS and views | no violation, timing met, hold buffers at most 10%, tap share 280 ps | no router violation in the eco or the cleanup; extracted setup +9.4 ps at SS, hold +7.2 ps at FF; hold buffers 6.2% of cell area; SLVT 12.3% of cells; tap to latest flop 355.4 ps before derate (over the share) | rec32 (03ca391) |
 | top at global route, abstract views of the partition after its clock tree | no overflow, timing met | no overflow; setup +13.3 ps at SS with the scan ports (+220.3 ps in, +52.7 ps out); hold +9.0 ps at FF; hold buffers 7.6%; H-tree taps at 159.9 to 160.3 ps before derate | top-abstract-16d (c5fd658), on release-16d |
@@ -139,8 +147,9 @@ Closed at three pipes:
 Open, each with its figure and run:
 
 - the partition's register clock slew at TT passes by 1.3 ps (58.733 ps, signoff-part-32) on `clknet_2_2__leaf_gen_pipe[2].u_pipe/clk_e3`, 4 registers and an inverter over 83 um: the clock tree stage's split halves a net by count along its longer side, and this net's 10 loads lie at both ends of 85 um, so its first half still spans 82.6 um (a copy of rec32's clock tree stage with prints, leafsplit-32); the cleanup sized its driver to BUFx24
-- the partition's global route stage does not repeat: at 00f77df on other machines the repairs left 43 overflow, and here the same stages of 86262a3 run again on rec30's placement left 84 after the repairs and 71 after the full route (rerun-30), in the pin corner at the port strip's foot, whose first 3 um from the pins are 95 to 111% full; padding, spreading and lower routing reserves made it no better, and neither did input cells without pads at the routed rebalance (grt-probes-30); the kit's delay cells for hold at the clock tree and global route cut the clock tree's hold cells by 30% but left setup at -244.5 ps at SS after the global route (hb-32); the corner's hold buffers all delay input ports (pincorner-32), and delay cells as the input port buffers took them out of the corner (21.8 against 37.9 um^2 of cells at the clock tree, 30.9 against 38.1 at the global route) but lengthen the spine inputs by 35 to 50 ps at SS, where the top has 5.5 ps, so that change waits for a layout run of both levels (inbuf-32); the global route stage repeats from the same clock tree (grt-repeat-32), and the clock tree stage repeats at four threads on the same CPUs but gave 1896 to 1925 hold buffers as the CPUs and the OpenMP team changed (cpus-32)
-- the eco's hold repairs now use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell; the earlier stages still repair hold with BUFx2 (rec26g)
+- the partition's layout does not repeat across CPU sets and OpenMP teams, and the flow pins neither: from one placement the global route stage of 251d5e7 read setup +5.2 to +38.7 ps at SS and hold -26.0 to -3.7 ps at FF under five of them (after-33), each without overflow, and in clean-251d5e7 it read -171.5 ps at SS on one path from a lane band engine register to an SRAM address pin, whose inverter stood in pipe 0's channel and whose hold buffer stood 80 um from its driver; the eco brought that build to +25.9 ps; the worst setup path of every such run ends at an SRAM address pin (cpus-32, after-33, clean-251d5e7)
+- the spine inputs' port buffers are chosen on the global route's estimate, which after the electrical repair's incremental route read those inputs' hold 18.8 ps better than a whole route did (inputs-33), so the stage routes the whole block once more for them; the flow of 03ca391, which the last finished layout used, overflows in the pin corner on this machine (before-33)
+- the eco's hold repairs use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell but for the spine inputs' port buffers; the hold repairs of the clock tree and global route stages still use BUFx2 (rec26g, delays-33)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
 - a core reset shorter than the specified 64 cycles, after the register port has taken the acknowledge, can repeat the access and change the read data as `clk_cfg` takes it (found by simulating the bridge alone; outside the specification)
