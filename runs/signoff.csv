@@ -20,15 +20,15 @@ pnt_partition,bench_burst_cycles,512
 pnt_partition,bench_latency_cycles,11
 pnt_partition,bench_traffic_end_ns,4100
 pnt_partition,bench_traffic_start_ns,1201
-pnt_partition,cell_area_um2,4356.8
+pnt_partition,cell_area_um2,4329.69
 pnt_partition,core_area_um2,22172.3
 pnt_partition,die_area_um2,22324.9
 pnt_partition,excepted_endpoints,0
 pnt_partition,exceptions,1
-pnt_partition,hold_slack_ns,0.007151
+pnt_partition,hold_slack_ns,0.005061
 pnt_partition,period_ns,0.8888
-pnt_partition,power_mw,72.0628
-pnt_partition,setup_slack_ns,0.009409
+pnt_partition,power_mw,72.1277
+pnt_partition,setup_slack_ns,0.027206
 pnt_partition,synth_cells,23427
 pnt_partition,timed_endpoints,27876
-pnt_partition,wire_length_um,281284
+pnt_partition,wire_length_um,282341
