@@ -63,13 +63,24 @@ Since 9428566 the port buffer of each spine input becomes a delay cell
 before each hold repair (design plan, "Clock tree"), so that few input
 paths take hold buffers beside the pins.
 The same stages then left no overflow under five CPU sets and OpenMP teams
-from the same placement (after-33), and a clean `make signoff` from a
-fresh clone at 251d5e7, on ten CPUs (clean-251d5e7), routed its partition
-without overflow.
-That build is the first layout of the present flow; until it is finished
-and signed off at both levels, the figures below are of 03ca391's layout,
-whose partition clock tree and global route stages differ from the
-present flow's.
+from the same placement (after-33).
+A clean `make signoff` from a fresh clone at 251d5e7, on ten CPUs
+(clean-251d5e7), then laid the partition out without overflow or router
+violation and signed it off: `SIGNOFF PASS` with 27 items, setup +27.2 ps
+at SS, hold +5.1 ps at FF, the static drop at 0.729% (VDD) and 0.697%
+(VSS), the register clock slew at TT at 41.564 ps.
+Its top routed without overflow or router violation but missed setup on
+the partitions' views by 12.5 ps at SS (state data into partition 3), so
+its sign-off failed on slack and was stopped before its deck ended, and
+the build stopped there.
+On that layout the project's scripts (flat-clean-251d5e7) read flat setup
+met (+17.1 ps at SS), but hold at FF missed by 4.8 ps on `out_data[256]`,
+and the skew over every flop and SRAM at 101.2 ps against 100: the new
+partition's clock reaches its latest flops 22 ps later than rec32's.
+So the present flow has no finished layout of both levels yet, and the
+figures below are of 03ca391's layout (rec32 and top-32) unless a row
+names clean-251d5e7; its partition clock tree and global route stages
+differ from the present flow's.
 
 Since the top sign-off before this one (signoff-top-27):
 
@@ -105,6 +116,9 @@ Since the top sign-off before this one (signoff-top-27):
 | top routed, eco, resize and final files, abstract views | no violation, timing met | no router violation; setup +5.4 ps at SS but on the scan ports (-88.8 ps); hold +9.9 ps at FF; hold buffers 8.2%; taps within 2.3 ps | top-abstract-15b (ef1bc88), on release-15 |
 | top at global route on the partition's real views | no overflow, timing met | no overflow; setup +7.1 ps at SS; hold +6.0 ps at FF; spine-to-partition hold +25.0 ps (`smp_*`), +28.3 ps (`par_*`), +28.1 ps (`sta_*`); hold buffers 7.7%; H-tree taps 160.1 ps | rec26 (362b821), on signoff-part-26's views |
 | top routed on the partition's real views, eco, resize, GDS | no violation, timing met, hold buffers at most 10% | no router violation in the route, eco or resize; setup +5.5 ps at SS with the scan ports; hold +6.7 ps at FF; spine-to-partition hold +17.6 ps (`smp_*`), +20.5 ps (`par_*`), +22.1 ps (`sta_*`), +6.7 ps (partition resets); hold buffers 7.4%; H-tree taps 174.5 to 176.2 ps | top-32 (03ca391), on rec32's views |
+| partition sign-off, present flow | `SIGNOFF PASS` | `SIGNOFF PASS`: 27 passed; setup +27.2 ps at SS, hold +5.1 ps at FF; drop 0.729% (VDD) and 0.697% (VSS); register clock slew at TT 41.564 ps; every pin's slew within 320 ps (318 ps at the worst) | clean-251d5e7 (251d5e7) |
+| top routed on the present flow's partition views | no violation, timing met | no overflow and no router violation; setup -12.5 ps at SS on the views (`sta_wdata[102]` into partition 3), hold +10.0 ps at FF; hold buffers 7.3% | clean-251d5e7 (251d5e7) |
+| flat timing, clock figures on the present flow's layout | met; skew at most 100 ps, insertion at most 595 ps | flat setup +17.1 ps at SS; hold -4.8 ps at FF on `out_data[256]`; spine-to-partition hold +19.1 ps at FF; insertion 574.6 ps; skew 101.2 ps; taps within 1.6 ps | flat-clean-251d5e7 (251d5e7) |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`: 28 passed; setup +9.4 ps at SS, hold +7.2 ps at FF in func and shift; every pin's slew within 320 ps; electrical, all gate-level runs, the deck and the mutant draw pass; figures written to the record | signoff-part-32 (03ca391, rec32) |
 | partition static drop and register clock slew, sign-off | at most 1% a rail; 60 ps at TT | 0.713% on VDD, 0.642% on VSS (1.244% on VSS in signoff-part-30b); 58.733 ps | signoff-part-32 (03ca391, rec32) |
 | top sign-off | `SIGNOFF PASS`, or `SIGNOFF OPEN` on the ir `tool:` row | `SIGNOFF OPEN`: 28 passed; open on ir alone (`tool:` row, 4.21% and 4.50%); levels passes on the partition's `SIGNOFF PASS`; setup +5.5 ps at SS, hold +6.7 ps at FF in both modes; deck 0 violations; figures written to the record | signoff-top-32 (03ca391, on top-32) |
@@ -149,6 +163,9 @@ Open, each with its figure and run:
 - the partition's register clock slew at TT passes by 1.3 ps (58.733 ps, signoff-part-32) on `clknet_2_2__leaf_gen_pipe[2].u_pipe/clk_e3`, 4 registers and an inverter over 83 um: the clock tree stage's split halves a net by count along its longer side, and this net's 10 loads lie at both ends of 85 um, so its first half still spans 82.6 um (a copy of rec32's clock tree stage with prints, leafsplit-32); the cleanup sized its driver to BUFx24
 - the partition's layout does not repeat across CPU sets and OpenMP teams, and the flow pins neither: from one placement the global route stage of 251d5e7 read setup +5.2 to +38.7 ps at SS and hold -26.0 to -3.7 ps at FF under five of them (after-33), each without overflow, and in clean-251d5e7 it read -171.5 ps at SS on one path from a lane band engine register to an SRAM address pin, whose inverter stood in pipe 0's channel and whose hold buffer stood 80 um from its driver; the eco brought that build to +25.9 ps; the worst setup path of every such run ends at an SRAM address pin (cpus-32, after-33, clean-251d5e7)
 - the spine inputs' port buffers are chosen on the global route's estimate, which after the electrical repair's incremental route read those inputs' hold 18.8 ps better than a whole route did (inputs-33), so the stage routes the whole block once more for them; the flow of 03ca391, which the last finished layout used, overflows in the pin corner on this machine (before-33)
+- the present flow's first layout of both levels (clean-251d5e7) is not finished: its top misses setup on the partitions' views by 12.5 ps at SS on the state data into partition 3, launched from a spine group padded 13 times to the new partition's later mean register clock, where the eco's and the resize stage's repairs stall (RSZ-0062); flat timing reads that path at +17.1 ps
+- on that layout flat hold at FF misses by 4.8 ps on `out_data[256]` and four more bits of lane 4, against a reference register inside a partition that at FF comes some 39 ps after the output registers; the top's own report reads those ports at +28.9 ps (flat-clean-251d5e7)
+- on that layout the skew over every flop and SRAM reads 101.2 ps against 100: the partition's flops reach 377.4 ps at SS before derate, against 354.8 ps in rec32, and its root clock net runs 67.4 um below M4 (clean-251d5e7); the partition stages do not bound that spread
 - the eco's hold repairs use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell but for the spine inputs' port buffers; the hold repairs of the clock tree and global route stages still use BUFx2 (rec26g, delays-33)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
