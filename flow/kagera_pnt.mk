@@ -160,7 +160,7 @@ $(eval $(call kagera_pnt_stage,route,grt,$(kagera_pnt_back_end) flow/scripts/fin
 kagera_pnt_repairs := flow/scripts/finish.tcl flow/scripts/eco_route.tcl flow/kagera_pnt/eco_steps.tcl \
   flow/kagera_pnt/eco_cleanup.tcl
 $(eval $(call kagera_pnt_stage,eco,route,$(kagera_pnt_back_end) $(kagera_pnt_repairs) flow/kagera_pnt/leaves.tcl,$(kagera_pnt_build)/route.odb))
-$(eval $(call kagera_pnt_stage,resize,eco,$(kagera_pnt_back_end) $(kagera_pnt_repairs),$(kagera_pnt_build)/eco.odb))
+$(eval $(call kagera_pnt_stage,resize,eco,$(kagera_pnt_back_end) $(kagera_pnt_repairs) flow/kagera_pnt/leaves.tcl,$(kagera_pnt_build)/eco.odb))
 $(eval $(call kagera_pnt_stage,final,resize,$(kagera_pnt_back_end) flow/scripts/finish.tcl,$(kagera_pnt_build)/resize.odb))
 
 # picture of the routed die

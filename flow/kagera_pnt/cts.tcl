@@ -15,25 +15,6 @@ set_routing_layers -signal $signal_layers -clock $htree_layers
 set_wire_rc -clock -resistance $htree_wire_resistance -capacitance $htree_wire_capacitance
 set_dont_use $dont_use
 
-# registers at the leaves of a clock net, through buffers and clock gates
-proc tree_sinks {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend found {*}[tree_sinks $output] }
-    } elseif {[string match ICG* $master]} {
-      lappend found {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
-    } else {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
 proc late_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -241,7 +222,10 @@ foreach group $groups {
   set feed [[$root findITerm A] getNet]
   lassign [$root getLocation] x y
   set sinks [tree_sinks $feed]
-  set group_target [expr {[string match input* [dict get $group name]] ? $target - $input_lead : $target}]
+  set group_name [dict get $group name]
+  set group_target $target
+  if {[string match input* $group_name]} { set group_target [expr {$target - $input_lead}] }
+  if {[string match u_output/* $group_name]} { set group_target [expr {$target + $output_lag}] }
   set count 0
   while {[mean_arrival $sinks] < $group_target - $spine_pad_step / 2} {
     set loads [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]

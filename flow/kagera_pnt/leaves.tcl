@@ -126,3 +126,22 @@ proc buffer_far_clock_loads {block reach_um master_name prefix} {
   }
   return $added
 }
+
+# registers at the leaves of a clock net, through buffers and clock gates
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend found {*}[tree_sinks $output] }
+    } elseif {[string match ICG* $master]} {
+      lappend found {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}

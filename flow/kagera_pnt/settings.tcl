@@ -139,6 +139,13 @@ set spine_pad_step 16.0
 # them costs hold buffer chains (759 in top-abstract-16, 7.3% of the cell
 # area, against 457 at a lead of 25 ps).
 set input_lead 0.0
+# The groups of the output registers, behind the clock gates of u_output's
+# lanes, are padded this much after the rest (ps, SS late). Flat timing
+# reads the out_* ports' hold against the register nearest the mean clock
+# arrival of the whole chip, a partition register, which at FF comes some
+# 40 ps after these groups: in clean-251d5e7 flat timing read -4.8 ps of
+# hold at FF on out_data[256], where the top's own report read +28.9 ps.
+set output_lag 24.0
 set clock_leaf_reach 50.0
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
