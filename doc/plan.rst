@@ -665,6 +665,21 @@ change 26 ps before the mean, and a partition closed against that took 418
 more hold buffers at its port strip, where its global route stage could not
 legalize them (run record "Run of record, attempts").
 
+The output registers' groups, behind the clock gates of ``u_output``'s
+lanes, are padded 24 ps later than the rest.
+Their ``out_*`` ports' output delay counts, in flat timing, from the
+chip's register nearest the mean clock arrival, a partition register.
+The groups are aligned to the partitions' mean at SS, and at FF that
+register comes some 39 ps after them: without the lag flat hold
+at FF missed by 4.8 ps on ``out_data[256]``, and with it met by 5.1 ps
+(run record "Delay cells at the spine inputs", flat-clean-251d5e7 and
+topfix-33).
+After the eco, the resize stage takes the last pad off a spine group whose
+registers launch a setup miss while their own inputs keep a pad and the
+margin to spare, and its hold repair takes up what the launched paths
+lose: about 15 ps at SS for the state data into the far partitions, which
+is not enough on every build (topfix-33).
+
 The boundary registers that take a partition input come 15 ps ahead of the
 registers' target.
 Every spine input changes no sooner than 20 ps after the mean register
