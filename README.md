@@ -90,7 +90,7 @@ Since the top sign-off before this one (signoff-top-27):
   it now (8f655d1, carry-mutants-lo);
 - the partition is signed off (signoff-part-32), with its clock cells at
   the straps and its long leaf nets split (cccaf23, 03ca391);
-- CI passes at efabbce, whose flow files are those of 03ca391 (ci-efabbce; ci-c5b24f1 before it).
+- CI passes at e50aa35, whose flow files are those of dfb4949 (ci-e50aa35, 8 min 4 s; ci-0045617 at the flow of 251d5e7).
 
 ## Targets and measured results
 
@@ -152,7 +152,7 @@ Closed at three pipes:
 - the bridge assertion armed once the register port has been reset: every gate-level run passes (signoff-part-27), the mutant draw and CI pass with it (ci-49026ac), and on the bridge before its mend `test=bundle_reset` and `test=both_reset` still fail on it (bundle-before-26)
 - input port buffers before placement, the global route stage's last incremental route taking the hold repair's buffers, and the cleanup stage's slew repair exercised once (release-16d)
 - a hand-off folder by `make handoff` and the integration notes (handoff-16d; written again, 29 files, in flat-32 on rec32 and top-32)
-- CI, passing from a fresh clone in 16 min 58 s at the lowest priority (ci-efabbce)
+- CI, passing from a fresh clone in 8 min 4 s at the lowest priority (ci-e50aa35)
 - the partition's static drop within 1% on both rails, 0.713% on VDD and 0.642% on VSS, with the clock cells at the straps (signoff-part-32; 0.689% and 0.651% in signoff-part-31 on rec31)
 
 - flat timing in both modes at SS, TT and FF on rec32 and top-32, hold +0.5 ps at FF (flat-32)
