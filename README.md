@@ -165,7 +165,7 @@ Open, each with its figure and run:
 - the spine inputs' port buffers are chosen on the global route's estimate, which after the electrical repair's incremental route read those inputs' hold 18.8 ps better than a whole route did (inputs-33), so the stage routes the whole block once more for them; the flow of 03ca391, which the last finished layout used, overflows in the pin corner on this machine (before-33)
 - the present flow's first layout of both levels (clean-251d5e7) is not finished: its top misses setup on the partitions' views by 12.5 ps at SS on the state data into partition 3, launched from a spine group padded 13 times to the new partition's later mean register clock, where the eco's and the resize stage's repairs stall (RSZ-0062); flat timing reads that path at +17.1 ps; since dfb4949 the resize stage trims the last pad of a spine group whose registers launch a setup miss, which took clean-251d5e7's eco route to +2.4 ps (trim-33) but a whole top built with it to only -19.4 ps (topfix-33)
 - on that layout flat hold at FF misses by 4.8 ps on `out_data[256]` and four more bits of lane 4, against a reference register inside a partition that at FF comes some 39 ps after the output registers; the top's own report reads those ports at +28.9 ps (flat-clean-251d5e7); since dfb4949 the output registers' groups are padded 24 ps later, and a top built so on the same partition met flat hold at FF by 5.1 ps (topfix-33), which no finished layout shows yet
-- on that layout the skew over every flop and SRAM reads 101.2 ps against 100: the partition's flops reach 377.4 ps at SS before derate, against 354.8 ps in rec32, and its root clock net runs 67.4 um below M4 (clean-251d5e7); the partition stages do not bound that spread
+- on that layout the skew over every flop and SRAM reads 101.2 ps against 100: the partition's flops reach 377.4 ps at SS before derate, against 354.8 ps in rec32, and its root clock net runs 67.4 um below M4 (clean-251d5e7); its two latest clock pins are the output registers `sta_rdata[124]` and `sta_rvalid`, 18 ps after the next flop (late-33); the partition stages do not bound that spread
 - the eco's hold repairs use the kit's delay cells (HB1xp67 to HB4xp67), which the rest of the flow bars with every `*xp*` cell but for the spine inputs' port buffers; the hold repairs of the clock tree and global route stages still use BUFx2 (rec26g, delays-33)
 - two spine hold budgets that hold for the early input registers were tried and failed in the partition's global route stage (DPL-0036): 40 ps before the mean on the 80 inputs they launch (rec25a, 5 hold buffers unplaced) and 10 ps after the mean on every spine input (rec25b, 42 unplaced)
 - the 20 ps spine hold budget counts on 6 ps or more of spine transit to the partition pins, which only the top's sign-off on the partition's views and flat timing check
