@@ -77,10 +77,14 @@ On that layout the project's scripts (flat-clean-251d5e7) read flat setup
 met (+17.1 ps at SS), but hold at FF missed by 4.8 ps on `out_data[256]`,
 and the skew over every flop and SRAM at 101.2 ps against 100: the new
 partition's clock reaches its latest flops 22 ps later than rec32's.
+Since dfb4949 the top pads its output registers 24 ps later and trims a
+pad from a spine group that launches a setup miss; a top built so on the
+same partition met flat hold at FF by 5.1 ps but still missed setup on
+the views by 19.4 ps, and the skew stayed at 101.5 ps (topfix-33).
 So the present flow has no finished layout of both levels yet, and the
 figures below are of 03ca391's layout (rec32 and top-32) unless a row
-names clean-251d5e7; its partition clock tree and global route stages
-differ from the present flow's.
+names clean-251d5e7; its partition clock tree and global route stages,
+and its top clock tree and resize stages, differ from the present flow's.
 
 Since the top sign-off before this one (signoff-top-27):
 
@@ -157,6 +161,8 @@ Closed at three pipes:
 
 - flat timing in both modes at SS, TT and FF on rec32 and top-32, hold +0.5 ps at FF (flat-32)
 - the insertion delay at 551.6 ps late and derated against 595 ps, skew 84.5 ps and the H-tree tap spread 1.7 ps on the extracted layout of both levels (flat-32)
+- the partition's global route stage without overflow, at every pass, under five CPU sets and OpenMP teams from one placement where the flow of 03ca391 left 579 to 585 under four (after-33, before-33), and in a fresh clone's build on ten CPUs (clean-251d5e7)
+- the present flow's partition to GDS and views from a fresh clone, signed off with `SIGNOFF PASS` (clean-251d5e7)
 
 Open, each with its figure and run:
 
